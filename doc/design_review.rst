@@ -1,0 +1,184 @@
+..
+   ============================================================================
+   design_review.rst : faults found in the plan and their fixes
+   ============================================================================
+
+=======================================
+Interference Map Builder: Design Review
+=======================================
+
+.. sectnum::
+
+Plan review
+===========
+
+The plan of the block was reviewed against the requirements before design
+work started, by working concrete cases through it and recomputing its
+budgets. Each fault below was shown with a failing case and has been fixed in
+the plan. The last column names the testbench run or flow step that covers
+it (section 3).
+
+===  ==================================  ========  ======================================  ========================
+No.  Failing case                        Severity  Fix or reason for none                  Covered by
+===  ==================================  ========  ======================================  ========================
+1    With back-to-back fields, slot j    High      A three-entry field context queue       random
+     of field f reaches the update                 travels with the slots, and the slot
+     engine at beat 44 + j, after                  configuration is latched once per slot
+     fields f + 1 and f + 2 have                   and held until the slot drains.
+     started. Settings latched at each
+     field start are then overwritten,
+     and all updates go to the wrong
+     (tx, rx) entry.
+2    The last field of a slot needs up   High      The slot stays open through beat        tail
+     to 10 beats after its last sample             CLOSE_BEAT of its last field, and the
+     before its latest window closes               front end streams at least 10 beats
+     (offset 15, last lag). Idle gating            after a slot.
+     stopped the ingress, so those
+     windows never closed, or closed on
+     the next slot's samples.
+3    At full load the stream carries     High      No update is dropped. Slots issue       backpressure
+     one message per cycle, its whole              against credit from a 16-entry FIFO,
+     capacity. One low cycle of                    the energy unit pauses, and
+     ``upd_ready`` in 16 filled the                ``s_axis_tready`` falls before an
+     8-entry FIFO for good, and later              unread snapshot could be overwritten.
+     low cycles dropped updates,
+     last-of-field messages included.
+4    Eight banks of 16.72 um in          High      The macro region is sized from the LEF  floorplan check,
+     mirrored pairs with 14 um channels            views at about 195 um, with the lanes   placement run
+     need 190 um, but the east 55% of a            in the west 95 um. Channels of at
+     290 um core is 159.5 um. Narrower             least 14 um hold the wrappers and hold
+     channels get no taps, so the                  buffers, and the floorplan check
+     wrappers had no room.                         enforces their width.
+5    A control reset alone in field 10   Medium    A control reset ends the slot in the    resets
+     of a 32-field slot made later                 core. Started fields finish with their
+     fields latch the default schedule,            latched context, and later fields of
+     k and noise floors while the lanes            the slot are ignored.
+     stayed enabled, which wrote 672
+     wrong updates.
+6    A neighbor's scheduled beam         Medium    Scheduled beams are latched per slot.   schedule
+     changes from 5 to 9. Its share                On a change all 32 share words are
+     entry keeps the power of beam 5               rebuilt from the power banks before
+     until beam 9 is measured, so the              the slot's first update.
+     other neighbors' SINR is wrong by
+     up to 10 in log2 for many fields
+     or for good.
+7    Scan chains confined to one clock   Medium    A chain may pass from control to core   scan stitch report, scan
+     domain split about 2,250 control              flip-flops through a lockup latch, and  shift simulation
+     flip-flops and 16,900 core                    chains are cut to equal length.
+     flip-flops into chains 7% apart at
+     LAGS = 4, 21% at LAGS = 5 and 26%
+     at LAGS = 2, beyond the 10%
+     balance.
+8    The share word was forwarded        Low       The word is forwarded only when the     random
+     whenever its read came before the             next group's beam equals that of the
+     pending write, so a group on beam             pending write.
+     4 took the word of beam 0.
+9    A control read of another word      Low       Only the update engine's reads load     readback
+     between an SINR bank's read (s +              the held word. Read-back data has its
+     2) and write (s + 9) replaced the             own register and path in the wrapper.
+     held word, and the write then
+     stored three wrong entries.
+10   The 16-entry energy queue peaks at  Low       Same-cycle bypass.                      workload
+     17 entries without a same-cycle
+     hand-over to the update engine.
+11   Quarter load is at least 0.25 of    Low       Idle is budgeted below its limit, now   idle, quarter, workload
+     full load plus 0.75 of idle, so an            at 10% (second review, case 5).
+     idle of 15% gives at least 36.25%
+     at quarter load, over its limit of
+     35%.
+===  ==================================  ========  ======================================  ========================
+
+Second review
+=============
+
+A second review of the plan found the five cases below. Each held for the plan
+and has been settled.
+
+===  ==================================  ========  ======================================  =======================
+No.  Failing case                        Severity  Fix or reason for none                  Covered by
+===  ==================================  ========  ======================================  =======================
+1    Slot A's last field has closed its  High      Fixed. After a slot's last window       slotgap
+     windows while some of its updates             closes, ``s_axis_tready`` stays low
+     are pending. Slot B's first                   until the slot's last update has left
+     field_start, 42 beats after A's               the update engine, so the next
+     last one and with new codes and               field_start always starts a new slot.
+     offsets written, finds the block
+     busy and continues slot A, so B
+     runs with A's configuration and
+     wrong powers enter the map without
+     an error.
+2    The schedule row was read from the  Medium    Fixed. The whole schedule table is      schedule
+     registers at each field start                 latched with the slot configuration,
+     while the rest of the                         which is stronger than two schedule
+     configuration was latched. A row              pages.
+     rewritten during the slot moved a
+     neighbor's power into the wrong
+     beam's entry, and a field_start
+     between the two writes of a 40-bit
+     row took a mixed row.
+3    After a pause in slot issue, the    Medium    Fixed. The share write has priority,    backpressure, spacing
+     share read of the next group can              and the read and its slot wait one
+     fall in the cycle of the previous             cycle.
+     group's share write, for example
+     after five cycles without credit
+     or with fields 37 beats apart. The
+     beams differ, so either the write
+     is lost or the read returns a
+     wrong word.
+4    A clear command while the egress    Low       Fixed in the specification. Issued      clear
+     FIFO holds updates with                       updates leave, unissued ones are
+     ``upd_ready`` low left open                   discarded, and the cleared field has
+     whether the FIFO is flushed, which            no last-of-field message. The
+     breaks the valid/ready rule, or               scheduler must accept that.
+     drains, which ends the field
+     without a last-of-field message.
+     The RTL, the model and the
+     scheduler could each choose
+     differently.
+5    Quarter load is 0.25 + 0.75 (I +    Medium    Budget settled in the specification at  idle, quarter, workload
+     N), with N the slot power that                10% idle and 3% lane-independent
+     does not scale with lanes, so the             power. The check against the power of
+     limit of 35% needs I + N ≤ 13.3%.             the first synthesized netlist is still
+     An idle budget of 13% left 0.3%               open.
+     for N, while the sample register
+     and its broadcast alone are about
+     3%.
+===  ==================================  ========  ======================================  =======================
+
+Runs
+====
+
+The testbench runs named above hold the cases of the following table. Each run
+checks every update message it receives against the reference model.
+
+============  ======================================================================
+Run           Content
+============  ======================================================================
+workload      At least 64 back-to-back fields at full load with the same pairs,
+              reporting field_cycles, field_updates and update_latency_cycles, with
+              the energy queue occupancy asserted. Its activity gives the full-load
+              power.
+idle          Clocks running with no silent slot, for the idle power.
+quarter       Two codes on all chains (eight lanes), for the quarter-load power.
+random        Random configurations with field_index and receive beams changing
+              every field, chains on equal beams and on different beams of one group
+              of four, and k and noise floors written during a slot.
+backpressure  Random ``upd_ready`` gaps and long low bursts, slot issue pauses of
+              every length from 1 to 8 cycles before a group, and an assertion that
+              no snapshot is overwritten unread.
+resets        Each reset alone and both together at their minimum length, in
+              mid-traffic, from a random start state, in each step of a read-back,
+              with an access in the first cycle after each reset.
+clear         CLEAR during traffic with updates queued and ``upd_ready`` low, CLEAR
+              during a clear and during a core reset.
+readback      Window reads of random entries during full load, each value checked to
+              be the old or the new one, and window reads during a reset or clear.
+tail          A slot whose last field has offset 15 on every lane, with
+              ``s_axis_tvalid`` dropped right after the tail.
+schedule      Scheduled beams changed between slots with traffic, and the schedule
+              table rewritten during a slot.
+slotgap       A new slot starting right after the previous slot's tail with a new
+              configuration, with ``upd_ready`` high and low.
+spacing       Fields of a slot 32 to CLOSE_BEAT beats apart, field_starts closer
+              than 32 beats, and gaps in ``s_axis_tvalid``.
+============  ======================================================================

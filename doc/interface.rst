@@ -1,0 +1,467 @@
+..
+   ============================================================================
+   interface.rst : ports, formats, registers and reset behaviour of imb
+   ============================================================================
+
+===================================
+Interference Map Builder: Interface
+===================================
+
+.. sectnum::
+
+Ports
+=====
+
+The ports are listed in the following table. A budget is the external
+input or output delay in the functional mode, counted from the mean clock
+arrival at the registers of the block, because the front end, the scheduler and the
+fabric are balanced to the insertion delay of the block. All outputs come straight
+from flip-flops, and each input reaches a flip-flop through shallow logic.
+
+==================  ===  =====  ============  ==========  ============================================
+Name                Dir  Width  Clock         Budget      Description
+==================  ===  =====  ============  ==========  ============================================
+``core_clk``        in   1                                Core clock, 680 ps
+``cfg_clk``         in   1                                Control clock, ``core_clk`` divided by 2
+``core_rst_n``      in   1      async         680 ps max  Core domain reset, active low
+``cfg_rst_n``       in   1      async         680 ps max  Control domain reset, active low
+``s_axis_tdata``    in   192    ``core_clk``  270 ps      Samples, two per chain (section 2)
+``s_axis_tuser``    in   26     ``core_clk``  270 ps      Field start, field index, receive beams
+                                                          (section 2)
+``s_axis_tvalid``   in   1      ``core_clk``  270 ps      Beat valid
+``s_axis_tready``   out  1      ``core_clk``  270 ps      Beat ready (section 7.1)
+``upd_data``        out  64     ``core_clk``  340 ps      Update message (section 4)
+``upd_valid``       out  1      ``core_clk``  340 ps      Message valid
+``upd_ready``       in   1      ``core_clk``  340 ps      Message ready
+``s_axil_awaddr``   in   17     ``cfg_clk``   750 ps      Write address, bytes
+``s_axil_awvalid``  in   1      ``cfg_clk``   750 ps
+``s_axil_awready``  out  1      ``cfg_clk``   750 ps
+``s_axil_wdata``    in   32     ``cfg_clk``   750 ps
+``s_axil_wstrb``    in   4      ``cfg_clk``   750 ps      Byte strobes, honoured per byte
+``s_axil_wvalid``   in   1      ``cfg_clk``   750 ps
+``s_axil_wready``   out  1      ``cfg_clk``   750 ps
+``s_axil_bresp``    out  2      ``cfg_clk``   750 ps      OKAY or SLVERR
+``s_axil_bvalid``   out  1      ``cfg_clk``   750 ps
+``s_axil_bready``   in   1      ``cfg_clk``   750 ps
+``s_axil_araddr``   in   17     ``cfg_clk``   750 ps      Read address, bytes
+``s_axil_arvalid``  in   1      ``cfg_clk``   750 ps
+``s_axil_arready``  out  1      ``cfg_clk``   750 ps
+``s_axil_rdata``    out  32     ``cfg_clk``   750 ps
+``s_axil_rresp``    out  2      ``cfg_clk``   750 ps      OKAY or SLVERR
+``s_axil_rvalid``   out  1      ``cfg_clk``   750 ps
+``s_axil_rready``   in   1      ``cfg_clk``   750 ps
+``scan_en``         in   1      shift         2.0 ns      Scan enable, held at 0 in the functional
+                                                          mode
+``scan_in``         in   16     shift         2.0 ns      Scan chain inputs
+``scan_out``        out  16     shift         2.0 ns      Scan chain outputs
+==================  ===  =====  ============  ==========  ============================================
+
+The AXI4-Lite interface has no protection signals. The reset budget is the
+longest delay from the pin to the first synchronizer stage. In the ``shift``
+mode both clocks come from the tester at 5 ns, and the scan budgets apply.
+
+Sample stream
+=============
+
+A beat is accepted in a cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Each beat carries two samples of each chain,
+laid out as the following table gives. Samples are two's complement.
+
+========================  ==================================================
+Bits of ``s_axis_tdata``  Content
+========================  ==================================================
+[48c + 11 : 48c]          I of the earlier sample of chain c (even sample
+                          number)
+[48c + 23 : 48c + 12]     Q of the earlier sample
+[48c + 35 : 48c + 24]     I of the later sample
+[48c + 47 : 48c + 36]     Q of the later sample
+========================  ==================================================
+
+``s_axis_tuser`` is read only on an accepted beat that carries field_start,
+with the fields of the following table. On other beats it is ignored.
+
+========================  =================================
+Bits of ``s_axis_tuser``  Field
+========================  =================================
+0                         field_start
+5:1                       field_index (0 to 31)
+5c + 10 : 5c + 6          Receive beam of chain c (0 to 31)
+========================  =================================
+
+Front-end contract
+==================
+
+The front end delivers each field whole, as 32 accepted beats that begin with
+the beat carrying field_start. It may drop ``s_axis_tvalid`` at any time,
+because fields are counted in accepted beats. Within a slot, let d be the
+number of accepted beats since the field_start of the current field (that beat
+is d = 0). A field_start is handled as the following table gives. CLOSE_BEAT
+is 40 at LAGS = 4, and its value for other LAGS is given in the specification
+(Interference Map Builder: Specification), section 3.3.
+
+================================  ============================================================
+When the field_start is accepted  Outcome
+================================  ============================================================
+Block idle                        Starts a slot, whose first field this is.
+In a slot, d < 32                 Ignored. The beat's samples belong to the current field, and
+                                  the framing error count rises by one.
+In a slot, 32 ≤ d ≤ CLOSE_BEAT    Starts the next field of the slot.
+================================  ============================================================
+
+If beat d = CLOSE_BEAT carries no field_start, the slot ends after that beat
+and drains (section 7.1). A field_start that comes later is held by
+``s_axis_tready`` and starts a new slot. The front end must therefore keep
+streaming until beat CLOSE_BEAT of a slot's last field has been accepted,
+which is at most 10 beats after the field's last beat for any LAGS. If those
+beats do not come, the slot stays open and its last field's updates wait for
+them. Beats accepted while the block is idle are dropped unless they carry
+field_start.
+
+The framing error count is 16 bits wide and saturates at 0xFFFF. Only a core
+reset clears it. A field_start ignored because of a control reset (section
+8.3) is not counted unless its d is below 32.
+
+Update stream
+=============
+
+Each update leaves as one 64-bit message with the fields of the following
+table.
+
+====================  ========================
+Bits of ``upd_data``  Field
+====================  ========================
+15:0                  SINR, signed 8.8
+47:16                 New average P', unsigned
+52:48                 Receive beam r
+57:53                 Transmit beam tx
+60:58                 Code n
+62:61                 Chain c
+63                    Last-of-field
+====================  ========================
+
+Messages leave in issue order, field by field, and within a field in lane
+order j = 8c + n with disabled lanes skipped. Bit 63 is set on the message of
+the highest enabled lane, and a slot with no enabled lane sends nothing. The
+values follow the specification, section 4.
+
+With all lanes enabled, back-to-back fields and ``upd_ready`` high, the block
+takes one field every 32 beats and sends 32 messages per field. The last
+message of a field then leaves at most 64 cycles after the field's beat d = 31
+at LAGS = 4. The workload run of the testbench reports these figures as
+field_cycles, field_updates and update_latency_cycles.
+
+Registers
+=========
+
+Access rules
+------------
+
+The control interface is AXI4-Lite with 32-bit data and 17-bit byte addresses.
+Address bits 1:0 are ignored. The slave takes one write and one read at a time,
+and the two are independent. A control reset returns the registers to the
+values in the table. The following rules apply to all accesses.
+
+* Writes honour ``s_axil_wstrb`` per byte.
+* Unused bits read 0, and writes to them are ignored.
+* Writes to read-only registers are ignored with OKAY.
+* Unmapped addresses in 0x00000 to 0x07FFF read 0 with OKAY, and writes there
+  are ignored with OKAY.
+* A write anywhere in 0x08000 to 0x1FFFF returns SLVERR and changes nothing.
+* A read whose address is accepted in the cycle in which a write to the same
+  register takes effect returns the value before the write. A read accepted
+  later returns the written value.
+
+Register changes reach the core at the next slot start (specification,
+section 3.1).
+
+Register map
+------------
+
+The registers are listed in the following table. Indices run over c = 0 to 3,
+n = 0 to 7, j = 0 to 31 and f = 0 to 31.
+
+====================  =================  ======  ==========  ==============================================
+Address               Name               Access  Reset       Fields
+====================  =================  ======  ==========  ==============================================
+0x00000               ID                 RO      0x494D4201  Block identifier
+0x00004               CONTROL            WO      0           Bit 0 CLEAR. Writing 1 starts a clear of all
+                                                             memories. Reads return 0.
+0x00008               STATUS             RO                  Section 5.3
+0x00010               LANE_ENABLE        RW      0           Bit j enables lane j = 8c + n
+0x00014               EMA_SHIFT          RW      0           Bits 3:0, the shift k of the average
+0x00020 + 4c          NOISE_FLOOR[c]     RW      0           Bits 31:0, noise floor N0 of chain c, unsigned
+0x00040 + 4n          SCHEDULED_BEAM[n]  RW      0           Bits 4:0, scheduled transmit beam of neighbor
+                                                             n
+0x00080 + 8n          CODE_LO[n]         RW      0           Bit i holds chip i of code n, i = 0 to 31
+0x00084 + 8n          CODE_HI[n]         RW      0           Bit i holds chip 32 + i of code n
+0x00100 + 4j          OFFSET[j]          RW      0           Bits 3:0, arrival offset o_j of lane j
+0x00400 + 4(32n + f)  SCHEDULE[n][f]     RW      0           Bits 4:0, transmit beam of neighbor n in field
+                                                             f
+====================  =================  ======  ==========  ==============================================
+
+Status register
+---------------
+
+STATUS shows the state of the core domain with the fields of the following
+table. A control reset does not change them.
+
+=====  ==============  ================  ==============================================
+Bits   Field           Core reset value  Meaning
+=====  ==============  ================  ==============================================
+0      SLOT_ACTIVE     0                 A slot is open or draining
+1      CLEAR_BUSY      1                 A clear is pending or running, including the
+                                         clear after a core reset
+2      CORE_RESET      1                 The core domain is in reset or in the clear
+                                         that follows it
+15:3                   0                 Reserved
+31:16  FRAMING_ERRORS  0                 Framing error count (section 3)
+=====  ==============  ================  ==============================================
+
+Matrix read-back
+================
+
+The maps are read through three read-only windows, whose addresses follow the
+formulas of the following table.
+
+======  ====================================  ==============================  =============================
+Window  Address                               Indices                         Data
+======  ====================================  ==============================  =============================
+Power   0x08000 + 4 (1024 code + 32 tx + rx)  code 0 to 7, tx and rx 0 to 31  P, 32-bit unsigned
+SINR    0x10000 + 4 (1024 code + 32 tx + rx)  code 0 to 7, tx and rx 0 to 31  SINR sign-extended to 32 bits
+Share   0x18000 + 4 (8 rx + n)                rx 0 to 31, n 0 to 7            share[rx][n], 32-bit unsigned
+Unused  0x18400 to 0x1FFFF                                                    0 with OKAY, at any time
+======  ====================================  ==============================  =============================
+
+A window read is served in a cycle in which the target macro is free
+(section 9). It returns the value of the entry at that cycle, and an entry that an
+update is writing then returns its old or its new value. While STATUS shows
+CORE_RESET or CLEAR_BUSY, a window read returns SLVERR with ``s_axil_rdata``
+at 0. A window read waits while a share rebuild runs. Without a rebuild it
+completes within 16 ``cfg_clk`` cycles of its address being accepted.
+
+.. TODO confirm cycle count
+
+Backpressure
+============
+
+Sample port
+-----------
+
+``s_axis_tready`` is high in idle and in an open slot, and low in the cases of
+the following table.
+
+================  ====================================  ======================================================
+Cause             Low from                              High again
+================  ====================================  ======================================================
+Core reset        The core reset (section 8.2)          After the clear that follows the reset
+Clear             The cycle after the core takes the    After the clear
+                  CLEAR request
+Slot drain        The cycle after beat d = CLOSE_BEAT   When the slot's last update has left the update engine
+                  of a slot's last field
+Unread snapshots  Before a beat that could close a      When those snapshots have been read
+                  window of the next field while a
+                  snapshot of the previous field is
+                  unread, at the earliest its d = 31
+================  ====================================  ======================================================
+
+A control reset alone does not lower ``s_axis_tready``.
+
+Update port
+-----------
+
+``upd_valid`` and ``upd_data`` come from flip-flops. Once ``upd_valid`` is
+high, it stays high with ``upd_data`` unchanged until a cycle with
+``upd_ready`` high, in which the message is transferred. ``upd_ready`` may stay
+low for any number of cycles, and no message is lost. A full egress FIFO stops
+slot issue, the energy queue then fills, and ``s_axis_tready`` falls as the
+table above gives. The only exception to these rules is a core reset, which
+empties the egress FIFO and lowers ``upd_valid`` without a transfer.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``cfg_clk`` is ``core_clk`` divided by 2 outside the block from the same
+source, and each rising edge of ``cfg_clk`` coincides with a rising edge of
+``core_clk``. Data crosses between the domains on ordinary synchronous paths.
+Both clocks must run while either reset is asserted.
+
+Reset structure
+---------------
+
+Each reset pin is asynchronous and active low. It is synchronized by two
+flip-flops of its clock, the first of which takes the pin. All other
+flip-flops have a synchronous reset from the synchronizer output, or hold
+data that a reset valid bit qualifies. There is no asynchronous reset inside
+the block. The outputs that a reset holds low are low at most 4 cycles of its
+clock after its pin falls, and a transfer accepted before that is abandoned
+with the rest of the work of that domain.
+
+Reset of each domain
+--------------------
+
+The following table gives what each reset does. A reset of both domains
+together has both effects, and the order in which the two are released is free.
+
+=============  ========================================  ============================================================
+Reset          While asserted                            After release
+=============  ========================================  ============================================================
+Core alone     All fields, slots, contexts, energy       A clear of all 17 macros runs with ``s_axis_tready`` low.
+               results and issued updates are            The previous scheduled beams count as all 0. The block is
+               abandoned, and the egress FIFO is         then idle.
+               emptied. ``s_axis_tready`` and
+               ``upd_valid`` are low. The framing error
+               count is cleared. STATUS shows
+               CORE_RESET and CLEAR_BUSY, and window
+               reads return SLVERR. The registers keep
+               their values and register accesses work.
+Control alone  The registers go to their reset values,   The next field_start that finds the block idle starts a slot
+               with all lanes disabled.                  with the registers as they are then.
+               ``s_axil_awready``, ``s_axil_wready``,
+               ``s_axil_arready``, ``s_axil_bvalid``
+               and ``s_axil_rvalid`` are low, and a
+               transfer in progress is abandoned
+               without a response. In the core, a slot
+               that is open while the core sees the
+               reset takes no further field. Its
+               accepted fields finish with their
+               latched configuration and contexts, its
+               later field_starts are ignored, and it
+               drains as usual. The maps are not
+               changed.
+=============  ========================================  ============================================================
+
+A field_start that finds the block idle during a control reset still starts a
+slot, which then ends after its first field. All registers reset on one
+``cfg_clk`` edge, so such a slot latches either the values before the reset or
+the reset values, not a mix. With the reset values all its lanes are
+disabled and it sends no message.
+
+Minimum reset length
+--------------------
+
+Each reset pin must be held low for at least 4 cycles of its clock, that
+is 4 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
+``cfg_rst_n``. The first synchronizer stage may take the pin one edge late,
+so 4 cycles give at least 3 cycles of synchronized reset. One cycle resets
+all flip-flops, because the clock gates are held open during a reset. A
+second cycle makes the reset visible in the other domain and returns the
+read-back handshake to idle. Two cycles of synchronized core reset always
+include a ``cfg_clk`` edge, so the control side sees CORE_RESET, and the clear
+that follows keeps it visible. A control reset lowers ``rb_req``, and the core
+lowers ``rb_ack`` within the next two ``core_clk`` cycles, before the control
+domain leaves reset. The third cycle is margin.
+
+First cycle after each reset
+----------------------------
+
+After ``core_rst_n`` rises, the synchronized reset falls 2 or 3 ``core_clk``
+cycles later, and the clear of 256 cycles follows at once. ``s_axis_tready``
+rises in the cycle after the last write of the clear, and a beat presented in that
+cycle is accepted. If it carries field_start it starts a slot. ``upd_valid``
+stays low until the first message of that slot. Window reads are served from
+the cycle in which STATUS shows CORE_RESET and CLEAR_BUSY clear.
+
+.. TODO confirm cycle count
+
+After ``cfg_rst_n`` rises, the synchronized reset falls 2 or 3 ``cfg_clk``
+cycles later. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
+high from the next ``cfg_clk`` cycle, and a transfer presented then is
+accepted. Reads return the reset values. ``s_axil_bvalid`` and
+``s_axil_rvalid`` stay low until a transfer completes.
+
+.. TODO confirm cycle count
+
+Read-back across the clock domains
+==================================
+
+A window read crosses from the control domain to the core by a four-phase
+handshake on ``rb_req`` (control domain, with a stable address ``rb_addr``)
+and ``rb_ack`` (core domain, with the data ``rb_data``). The following table
+gives the steps of one read.
+
+====  ======  ============================================================
+Step  Domain  Action
+====  ======  ============================================================
+1     cfg     The read address is accepted. If STATUS shows CORE_RESET or
+              CLEAR_BUSY, the read ends at once with SLVERR. Otherwise
+              ``rb_req`` rises with ``rb_addr``.
+2     core    The core sees ``rb_req`` and reads the macro in the first
+              cycle in which it is free. The data is taken into the
+              read-back register of the wrapper.
+3     core    ``rb_ack`` rises with ``rb_data``, if ``rb_req`` is still
+              high.
+4     cfg     At its next edge the control side sees ``rb_ack``, returns
+              ``rb_data`` with OKAY and lowers ``rb_req``.
+5     core    The core sees ``rb_req`` low and lowers ``rb_ack``.
+6     cfg     A new ``rb_req`` may rise only once ``rb_ack`` is seen low.
+====  ======  ============================================================
+
+While ``rb_req`` is high, the control side watches STATUS. When it shows
+CORE_RESET or CLEAR_BUSY, ``rb_req`` falls and the read ends with SLVERR and
+``s_axil_rdata`` at 0. This check takes priority over ``rb_ack``, so a read
+that meets a core reset before it completes ends with SLVERR. A reset that
+meets a read-back has the outcome of the following table in each step.
+
+============  ========================================  ============================================================
+Step reached  Core reset                                Control reset
+============  ========================================  ============================================================
+1             SLVERR                                    The read is abandoned without a response.
+2             The read is abandoned, and the control    ``rb_req`` falls, and the core cancels the read. No
+              side returns SLVERR.                      response.
+3             ``rb_ack`` falls with the reset. The      ``rb_req`` falls, and the core lowers ``rb_ack``. No
+              control side returns SLVERR, unless it    response.
+              completed the read with OKAY before it
+              saw CORE_RESET.
+4             The read has completed with OKAY.         ``s_axil_rvalid`` falls and the response is lost. The core
+              ``rb_ack`` falls with the reset.          lowers ``rb_ack``.
+5 or 6        No effect on the read.                    No effect on the read.
+============  ========================================  ============================================================
+
+Meeting requests
+================
+
+The following table lists the places where two requests can meet on one
+address or resource, with the outcome or the statement that the order is free.
+
+===  ======================================  ========================================================
+No.  Case                                    Outcome
+===  ======================================  ========================================================
+1    AXI read and write to one register in   The read returns the value before the write (section
+     one cycle                               5.1).
+2    Window read of an entry that an update  The old or the new value, with OKAY.
+     is writing
+3    Window read during a core reset or a    SLVERR with ``s_axil_rdata`` at 0. The macro is not
+     clear                                   read.
+4    Window read and a CLEAR request         OKAY with the value before the clear if the core served
+     together                                the read first, otherwise SLVERR. The order is free.
+5    Window read during a share rebuild      The read waits for the end of the rebuild and returns
+                                             the rebuilt value.
+6    Write to a window                       SLVERR, no effect.
+7    CLEAR written during a clear, or while  OKAY. The running or following clear is the only one.
+     the core is in reset
+8    CLEAR written during traffic            The open slot ends at once and the fields in progress
+                                             are abandoned. Issued updates still leave the stream,
+                                             unissued ones are discarded, and the cleared field has
+                                             no last-of-field message. After the clear all windows
+                                             read 0.
+9    field_start during slot drain           Not accepted while ``s_axis_tready`` is low. Accepted
+                                             when it rises, and it starts a new slot with the
+                                             registers of that cycle.
+10   field_start with d below 32 in a slot   Ignored and counted (section 3).
+11   Register write during a slot            No effect on the running slot. The next slot latches the
+                                             value (specification, section 3.1).
+12   SCHEDULE write during a slot            The same, since the whole schedule table is latched at
+                                             slot start.
+13   field_start in the cycle in which a     The field is either accepted and abandoned or not
+     clear starts                            accepted. It makes no update in either case, and the
+                                             order is free.
+14   Core reset and control reset together   Both effects (section 8.3). The order of release is
+                                             free.
+15   Core reset during traffic               Section 8.3. Messages in the egress FIFO are lost.
+16   Control reset during a slot             Section 8.3.
+17   Reset during a cross-domain read-back   Section 9, in each step.
+18   STATUS read while the core changes it   The old or the new value.
+===  ======================================  ========================================================

@@ -1,0 +1,697 @@
+..
+   ============================================================================
+   specification.rst : design specification of the imb block
+   ============================================================================
+
+=======================================
+Interference Map Builder: Specification
+=======================================
+
+.. sectnum::
+
+Design
+======
+
+The interference map builder (top module ``imb``) measures, during scheduled
+silent slots, the power that each of up to eight neighbors delivers from each
+of its 32 transmit beams into each of the node's 32 receive beams. It keeps a
+running average of that power for each beam pair, derives the
+signal-to-interference-plus-noise ratio (SINR) of the pair and sends each
+update to the link scheduler. The modem carries one instance, which serves the
+node's four receive chains.
+
+During a silent slot each chain listens on one receive beam, while the
+neighbors send 64-chip binary training codes in lockstep, one transmit beam per
+field. A field is 64 samples per chain and arrives in 32 core cycles. In each
+field the block correlates the four chains against the eight codes at LAGS lags
+each, reduces each of the 32 lanes to one energy value and performs 32 pair
+updates. This rate is sustained indefinitely, with the same pairs rewritten
+field after field.
+
+The block is one flat ASAP7 level with 17 SRAM macros and about 82,000 standard
+cells (estimate). It closes at 680 ps on ``core_clk`` (1.47 GHz) at the SS
+corner (0.63 V, 100 C), and its control interface runs on ``cfg_clk`` at
+1360 ps. Because there is only one level, timing is flat and one analysis
+covers all paths. The ports, stream formats, registers and resets are
+specified in the interface document (Interference Map Builder: Interface).
+
+The size parameter LAGS sets the number of lags per lane. It is planned at 4
+and may be set from 2 to 5. Throughput does not depend on it. Figures in this
+document are for LAGS = 4 unless stated otherwise.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+The block is built from the units in the following table. Cell counts are
+estimates for LAGS = 4 before scan insertion. They add up to about 76,000 cells.
+
+=============  ==============================  ========================================  =====
+Unit           Module                          Function                                  Cells
+=============  ==============================  ========================================  =====
+Ingress        ``imb_ingress``                 Stream slave, field and slot tracking,    0.4k
+                                               sample register
+Lane (32)      ``imb_lane``, ``imb_lag``       Sample copy, chip sequencer, LAGS lag     48k
+                                               accumulators, snapshot
+Energy         ``imb_energy``                  Two lanes per cycle, 4 × LAGS squarers,   6.5k
+                                               16-entry queue
+Update engine  ``imb_update``, ``imb_log2``    Slot configuration, field contexts, slot  8k
+                                               sequencer, average, share word,
+                                               aggregate, SINR, share rebuild,
+                                               read-back, clear
+Bank wrappers  ``imb_power_bank`` (8),         Held word, entry merge, read-back         5k
+               ``imb_sinr_bank`` (8),          register
+               ``imb_share_bank``
+Egress         ``imb_egress``                  16-entry message FIFO with credit return  1.6k
+Registers      ``imb_regs``                    AXI4-Lite slave and register file on      6k
+                                               ``cfg_clk``
+Common         ``imb_reset_sync``,             Wrappers and sizes                        0.3k
+               ``imb_clock_gate``,
+               ``imb_pkg``
+=============  ==============================  ========================================  =====
+
+The update engine figure includes the latched copy of the schedule table
+(1,280 flip-flops and its row select).
+
+Ingress
+-------
+
+The ingress unit is the slave of the sample stream. It counts accepted beats,
+applies the field and slot rules, and loads the 192-bit sample register on
+each accepted beat of an open slot. Outside a slot the sample register does
+not load, and only the field_start detection keeps running. The unit drives
+``s_axis_tready`` from a flip-flop and keeps the framing error count.
+
+Lanes and lags
+--------------
+
+Lane j = 8c + n serves chain c (0 to 3) and code n (0 to 7). Each lane has its
+own copy of its chain's 48 sample bits, loaded from the sample register and
+clock-gated by the enable of the lane. A disabled lane therefore sees no toggles,
+and each bit of the sample register drives only the eight lanes of its chain.
+A chip sequencer steps through the latched code of the lane two chips per beat.
+Each of the LAGS lags has a window counter and a pair of accumulators (I
+and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
+pair when its window closes.
+
+Energy
+------
+
+The energy unit starts on a field once beat CLOSE_BEAT of that field has been
+accepted (section 3.3). It reads the snapshots of two lanes per cycle in the
+order j = 0 to 31, for all lanes whether enabled or not, and forms their
+energies with 4 × LAGS squarers. Results go into a 16-entry queue. A result
+that finds the queue empty is handed to the update engine in the cycle in
+which it is produced (same-cycle bypass). The unit pauses when the queue,
+counting the results still in its pipeline, is full.
+
+Update engine
+-------------
+
+The update engine holds the slot configuration and the field contexts. Its
+slot sequencer issues one slot per cycle in the fixed order j = 0 to 31, and
+the pipeline behind it performs the pair update of section 4 for each enabled
+slot. The engine also rebuilds the share words when the scheduled beams change
+(section 3.4), serves matrix read-back in free macro cycles (section 5.4) and
+runs the clear (section 7).
+
+Bank wrappers
+-------------
+
+Each macro has a wrapper, which is placed in the pin channel beside the
+macro. The wrapper holds the word read by the update engine, replaces one entry
+and writes the merged word back, because the macros have no write mask. It
+also has a separate 32-bit read-back register. The held word is loaded only by
+the update engine's reads. Only the address, the entry select, the new entry,
+the read-back data and the control lines cross the block between a wrapper and
+the update engine.
+
+Egress
+------
+
+The egress unit is a FIFO of 16 messages of 64 bits. ``upd_data`` and
+``upd_valid`` come from its output register. Each message that leaves returns
+one credit to the slot sequencer.
+
+Registers
+---------
+
+The register unit is the AXI4-Lite slave and register file, clocked by
+``cfg_clk``. Its outputs form the configuration bus, which the core latches at
+each slot start. It also runs the control side of the read-back handshake and
+sends the clear request to the core.
+
+Common wrappers
+---------------
+
+``imb_reset_sync`` synchronizes one reset pin with two flip-flops of its own
+clock domain, the first of which takes the pin. ``imb_clock_gate`` wraps the
+integrated clock gate cell ``ICGx1_ASAP7_75t_R`` and ties its test enable to
+``scan_en``. The SRAM macros are instantiated only inside the bank wrappers,
+and ``imb_pkg`` holds the sizes.
+
+Per-field schedule
+------------------
+
+The following table gives the events of one field, counted in accepted beats d
+after its field_start beat (d = 0). It holds for back-to-back fields at
+LAGS = 4, with the stream running without gaps and ``upd_ready`` high. The
+cycles from d = 41 on are planned figures, which the testbench measures.
+
+========  ============================================================
+d         Event
+========  ============================================================
+0         field_start accepted with samples 0 and 1. The field context
+          is pushed. At a slot start the configuration is latched, and
+          a share rebuild starts if the scheduled beams changed.
+31        Samples 62 and 63. Earliest window close (offset 0, lag 0).
+32        Earliest next field_start.
+40        Beat CLOSE_BEAT. Latest window close (offset 15, lag 3). The
+          energy unit may start. The slot ends after this beat if it
+          carries no field_start.
+41 to 56  The energy unit reads two lanes per cycle.
+44        First energy result. Slot 0 issues.
+63        d = 31 of the next field, where its earliest window closes.
+75        Slot 31 issues.
+87        The message of slot 31 is on ``upd_data``, 56 cycles after
+          beat 31.
+========  ============================================================
+
+Slots and fields
+================
+
+Slot start and end
+------------------
+
+A slot starts at an accepted field_start that finds the block idle. In that
+cycle the core latches the slot configuration from the registers: the codes,
+the offsets, the lane enables, k, the scheduled beams, the noise floors and the
+whole 8 × 32 schedule table. The latched values hold for the whole slot, so a
+register write takes effect at the next slot start. A write that takes effect
+in the cycle in which a slot starts is not seen by that slot.
+
+The field_start rules that continue or end a slot are given in the interface
+document, section 3. A slot ends after beat CLOSE_BEAT of its last field, so
+the sample register, the lane copies and the window counters load until all
+windows of that field have closed. ``s_axis_tready`` then stays low until the
+slot's last update has left the update engine, which is when its message has
+been pushed into the egress FIFO. Only then is the block idle and the idle
+clock gating takes over. The next field_start therefore always starts a new
+slot with a new latch of the configuration.
+
+Field contexts
+--------------
+
+Each accepted field of a slot pushes a field context into a three-entry queue.
+The context holds the four receive beams and the field_index of the
+field_start beat, together with the schedule row of that field taken from the
+latched table (schedule[n][field_index] for n = 0 to 7). Each slot carries its
+field's context down the pipeline, and the entry is freed once the field's
+last slot has issued. Section 11.3 shows why three entries suffice.
+
+Window close beat
+-----------------
+
+The latest window of a field belongs to offset 15 and lag LAGS − 1, so its last
+sample is 77 + LAGS. That sample is carried by beat CLOSE_BEAT =
+(77 + LAGS) / 2 in integer division, which the following table gives for each
+LAGS.
+
+==================  ==  ==  ==  ==
+LAGS                2   3   4   5
+==================  ==  ==  ==  ==
+CLOSE_BEAT          39  40  40  41
+Beats after d = 31  8   9   9   10
+==================  ==  ==  ==  ==
+
+Share rebuild
+-------------
+
+Share entry n of receive beam r holds the average of neighbor n's scheduled
+beam into beam r, so share[r][n] = power[n][sched_beam[n]][r] at each slot
+boundary. When a slot latches scheduled beams that differ from those of the
+previous slot, the update engine rebuilds all 32 share words before the slot's
+first update. After a core reset the previous scheduled beams count as all 0.
+
+For each group g = 0 to 7 the rebuild reads word {sched_beam[n], g} of all
+eight power banks in one cycle, which gives entry n of share words 4g to
+4g + 3. The 32 share words are then written one per cycle. The rebuild takes
+about 40 cycles (estimate) and is planned to end before the first slot issues
+at d = 44. If it ends later, the first slot waits for it.
+
+Arithmetic
+==========
+
+Correlation
+-----------
+
+The samples of a field are numbered from 0, the low sample of its field_start
+beat, so beat d carries samples 2d in its low half and 2d + 1 in its high half.
+Lag l of lane j = 8c + n correlates samples o_j + l to o_j + l + 63 of chain c
+with chips 0 to 63 of code n, where o_j (0 to 15) is the offset of the lane. Chip i
+multiplies sample o_j + l + i by +1 when the chip is 1 and by −1 when it is 0,
+separately for I and Q. The products are added into 19-bit signed
+accumulators, two samples per beat.
+
+A window that starts on an odd sample takes one sample in its first beat and
+one in its last. With fields 32 beats apart, the next field's window of the
+same lag then opens in the beat in which the previous one closes. The low
+sample of that beat ends the old window and the high sample opens the new one.
+With fields further apart the windows of one lag leave a gap. They do not
+overlap, because fields are at least 32 beats apart.
+
+Each accumulator covers −131,072 to +131,072 in its 19 bits without wrapping
+(section 11.3).
+
+Snapshot
+--------
+
+When a lag's window closes, each of its accumulators is shifted right
+arithmetically by 6 (floor) and the 13-bit result is written into the lane's
+snapshot, which then covers −2048 to +2048.
+
+Lane energy
+-----------
+
+The energy of lane j is E_j = Σ (I_l² + Q_l²), summed over the lane's lags l
+from the snapshot values. It is unsigned and fits the 28 bits that carry it
+(section 11.3).
+
+Logarithm
+---------
+
+The logarithm log2(v) of an unsigned value v is a signed 8.8 number. For v = 0
+it is 0x8000 (−128.0). Otherwise, with p the position of the leading one, it
+is p × 256 + m, where m holds the eight bits of v below the leading one (bits
+p − 1 to p − 8, with zeros below bit 0). The fraction is thus truncated. The
+following table gives examples.
+
+========  ====  =======  ===========
+v         p     log2(v)  Value
+========  ====  =======  ===========
+0         none  0x8000   −128.0
+1         0     0x0000   0.0
+3         1     0x0180   1.5
+1000      9     0x09F4   9.953125
+2^36 − 1  35    0x23FF   35.99609375
+========  ====  =======  ===========
+
+Average
+-------
+
+P is the stored 32-bit unsigned average of a pair, and P = 0 marks an empty
+entry. With x = E_j and k from EMA_SHIFT (0 to 15), the new average is
+P' = x when P = 0, and P' = P + ((x − P) >>> k) otherwise. The difference
+x − P is formed as a 33-bit signed value and shifted arithmetically (floor),
+and the sum is taken modulo 2^32. P' then lies between P and x and cannot
+overflow. An average that reaches 0 marks its entry empty again.
+
+Share and denominator
+---------------------
+
+When the transmit beam tx of a slot equals neighbor n's latched scheduled beam,
+entry n of the working share word of receive beam r is replaced by P'. The
+aggregate of beam r is the sum of the eight entries of that word after the
+replacement. The denominator is D = N0[c] + Σ share[r][m] − share[r][n],
+summed over m = 0 to 7. It is formed in 36 bits unsigned without wrapping
+(section 11.3). D cannot be negative, since share[r][n] is one of the summed
+entries.
+
+SINR
+----
+
+SINR = log2(P') − log2(D) in signed 8.8. The difference is formed in 17 bits
+and saturated to the range −32768 to 32767 (−128.0 to 127.996). With P' = 0
+and D = 0 the result is 0.
+
+Update order
+------------
+
+For each field of a slot the slots j = 0 to 31 are processed in order, one per
+cycle at full rate. Slot j belongs to chain c = j / 8 and code n = j mod 8. For
+an enabled slot, tx = schedule[n][field_index] and r = rx_beam[c], both from
+the field's context. The slot reads P = power[n][tx][r], computes P' and writes
+it back, replaces the share entry when tx equals sched_beam[n], computes D and
+the SINR, writes sinr[n][tx][r] and sends its update message. This order is
+binding. Each slot sees the results of all earlier slots, in its field and
+in earlier ones.
+
+A disabled lane's slot is empty. It takes its issue cycle like any other slot
+but makes no bank access and sends no message. The message of the highest
+enabled lane of the slot configuration carries the last-of-field flag.
+
+Memories
+========
+
+Macros
+------
+
+The 17 macros are listed in the following table, with sizes from their LEF
+views. None of them has a write mask, so each entry write is a
+read-modify-write of its word. The macros' Liberty views are typical-only, so
+their read time of 218 ps and their power budgets are estimates.
+
+============  ===================  ===============  ============  ============  ==========  =========
+Memory        Macro                Count            Words × bits  Size (um)     Area (um²)  IR budget
+============  ===================  ===============  ============  ============  ==========  =========
+Power matrix  ``fakeram_256x128``  8, one per code  256 × 128     16.72 × 84.0  11,235.8    3 mW each
+SINR matrix   ``fakeram_256x64``   8, one per code  256 × 64      16.72 × 42.0  5,617.9     2 mW each
+Shares        ``fakeram7_64x256``  1                64 × 256      33.25 × 46.8  1,556.1     4 mW
+Total                              17                                           18,409.8    44 mW
+============  ===================  ===============  ============  ============  ==========  =========
+
+Each macro takes its address at a clock edge and gives the read data after the
+next edge. Its clock enable is high for a read or a write.
+
+Memory maps
+-----------
+
+The following table gives the place of each entry.
+
+============  =================  ==============================  ================  ==========
+Memory        Word address       Entry                           Entry bits        Words used
+============  =================  ==============================  ================  ==========
+Power bank n  {tx[4:0], r[4:2]}  P of (n, tx, r), e = r[1:0]     [32e + 31 : 32e]  256
+SINR bank n   {tx[4:0], r[4:2]}  SINR of (n, tx, r), e = r[1:0]  [16e + 15 : 16e]  256
+Shares        r (0 to 31)        share[r][n]                     [32n + 31 : 32n]  32 of 64
+============  =================  ==============================  ================  ==========
+
+Words 32 to 63 of the shares macro are written only by the clear and are not
+read.
+
+Access schedule per slot
+------------------------
+
+An enabled slot issued in cycle s makes the accesses of the following table.
+A slot never stalls once it has issued, and only issue can pause.
+
+=====  ======  ============================================================
+Cycle  Latest  Access
+=====  ======  ============================================================
+s      s       Power bank n read, word {tx, r[4:2]}
+s + 2  s + 2   SINR bank n read, same word address
+s + 3  s + 4   Power bank n write, entry r[1:0] replaced by P'
+s + 9  s + 9   SINR bank n write, entry r[1:0] replaced by the SINR,
+               message pushed into the egress FIFO
+=====  ======  ============================================================
+
+Bank n is used by slots j = n, n + 8, n + 16 and n + 24 of each field, and
+fields keep the same order, so two slots that use one bank issue at least eight
+cycles apart. The accesses of one slot therefore do not meet those of another
+slot on a power or SINR bank.
+
+The shares macro serves the four groups of eight slots (one group per chain).
+Group c reads its working word one cycle before slot 8c issues, if one of its
+lanes is enabled. It writes the word back five cycles after slot 8c + 7 issues,
+if one of its slots replaced an entry.
+
+Hazards
+-------
+
+The following table lists the places where two accesses can meet on one word
+or one macro, and how each case is resolved.
+
+==========  ====================================  ======================================================
+Hazard      Case                                  Resolution
+==========  ====================================  ======================================================
+Power word  Read after write. Slots j and j + 8   Slot j writes by s + 4 and slot j + 8 reads at s + 8
+            (chains c and c + 1, one code) use    or later, so the macro returns the new word. No
+            the same word when both receive       forwarding is needed.
+            beams have equal r[4:2].
+SINR word   Read after write, for the same pair   Slot j writes by s + 9 and slot j + 8 reads at s + 10
+            of slots.                             or later.
+Share word  Read after write. Group c + 1 needs   When group c + 1 has the same receive beam as the last
+            the word of its beam while the write  group of the slot that read the shares macro, that
+            of group c may be pending.            working word is forwarded instead of read, whether or
+                                                  not its write has been made. Otherwise the macro is
+                                                  read. No write to that word can then be pending,
+                                                  because the last group that wrote it issued its last
+                                                  slot at least eight cycles earlier. Forwarding works
+                                                  across field boundaries within a slot, not across
+                                                  slots.
+Share port  Read and write in one cycle. A pause  The write has priority. The read and the first slot of
+            in slot issue can move the read of    group c + 1 wait one cycle. This happens only after a
+            group c + 1 onto the write of group   pause, so the sustained rate is kept.
+            c, for example a pause of five
+            cycles, or fields 37 beats apart.
+Read-back   Matrix read-back against the update   A read-back uses a cycle in which the target macro has
+            engine.                               no access from slots, rebuild or clear. Its data goes
+                                                  to the read-back register of the wrapper, not to the
+                                                  held word. An entry that an update is writing returns
+                                                  its old or its new value.
+Rebuild     Share rebuild against slots and       The rebuild runs before the slot's first issue, when
+            read-back.                            no slot is in flight. Read-backs wait until it ends.
+Clear       Clear against issued slots.           The clear writes zeros only after all issued slots
+                                                  have made their last bank writes.
+==========  ====================================  ======================================================
+
+Backpressure and credits
+========================
+
+Apart from a clear or a core reset, no update is ever dropped. The slot
+sequencer issues a slot only while the egress FIFO has a free entry for each
+message in flight plus one for the new slot. Empty slots follow the same rule.
+When issue pauses, the energy queue fills and the energy unit pauses. Its
+snapshots then stay unread, and ``s_axis_tready`` falls before any beat that
+could close a window over an unread snapshot. The earliest such beat is d = 31
+of the next field (offset 0, lag 0), so the hold is taken at that beat whatever
+the offsets are. Windows count accepted beats, so a pause of the stream loses no
+sample. The rules seen at the ports are given in the interface document,
+section 7.
+
+Clear
+=====
+
+A clear runs after each core reset and when CONTROL.CLEAR is written with 1.
+It takes the following steps.
+
+1. Slot issue and the ingress stop at once, and ``s_axis_tready`` falls.
+2. The fields in progress are abandoned with their windows, snapshots, energy
+   queue entries, contexts and slot state. The open slot ends.
+3. Slots already issued finish, write their banks and push their messages. The
+   messages leave the egress FIFO as ``upd_ready`` allows, and the clear does
+   not wait for them.
+4. All words of the 17 macros are written with 0, word i of each macro in
+   cycle i, in 256 cycles. The block is then idle and the next field_start
+   starts a new slot.
+
+Updates that had not issued are discarded, so the cleared field ends without a
+last-of-field message. A clear request that arrives while a clear is pending or
+running has no further effect. A clear changes neither the registers nor the
+framing error count.
+
+Floorplan
+=========
+
+Outline and regions
+-------------------
+
+The core is a rectangle of 1.6:1 with its long side east-west, sized for 62%
+utilization of cells and macros. It is about 290 × 180 um (estimate, section
+11.1). The data flows from west to east, and the regions are placed as the
+following table gives.
+
+============  ======================  ========================================  ==============
+Region        Place                   Contents                                  Size (um)
+============  ======================  ========================================  ==============
+Lanes         West                    The 32 lanes in four horizontal bands,    about 95 × 180
+                                      one per chain with chain 0 north, eight
+                                      lanes each
+Registers     North-west, above the   Register file, below the AXI4-Lite pins   part of the
+              chain 0 band                                                      lane region
+Power banks   North-east, flush with  Eight ``fakeram_256x128`` in four         about 195 × 84
+              the north edge          mirrored pairs
+SINR banks    South-east, flush with  Eight ``fakeram_256x64``, paired and      about 195 × 42
+              the south edge          mirrored the same way
+Centre band   Centre-east, between    Shares macro, energy unit, update         about 195 × 54
+              the two rows            engine, egress FIFO
+Pin channels  Between the macros of   Bank wrappers and the hold buffers of     at least 14
+              each pair               the SRAM inputs                           wide
+============  ======================  ========================================  ==============
+
+Banks n and n + 1 (n even) form a pair, with banks 0 and 1 farthest west. All
+signal pins of a macro lie on its west edge on M4, so the western macro of each
+pair is mirrored about the vertical axis and the pin edges of the pair face one
+shared channel. The SINR pairs sit under the power pairs, so power bank n and
+SINR bank n share one channel column with their wrappers. A channel narrower
+than 14 um beside a macro gets a placement blockage, because rows there
+receive no taps, and the floorplan check holds this.
+
+Pins
+----
+
+The pins are placed by edge as the following table gives. Pins on the west and
+east edges use M4, and pins on the north edge use M5.
+
+=====  ============================================================
+Edge   Pins
+=====  ============================================================
+West   ``s_axis_tdata`` of chain c beside the band of chain c.
+       ``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tready`` at
+       mid height, between the bands of chains 1 and 2.
+East   ``upd_data``, ``upd_valid`` and ``upd_ready`` at mid height.
+North  ``s_axil_*``, resets and ``scan_*`` above the register file.
+       ``core_clk`` and ``cfg_clk`` at the boundary between lanes
+       and memories.
+South  None.
+=====  ============================================================
+
+Routing and power grid
+----------------------
+
+Signals route on M1 to M7. The power grid has M1 rails and a mesh on M8 and M9,
+fed from the block's M9 pins, with straps over each macro. The static IR drop
+is at most 2.5% on each rail. The block is one level, so this whole limit is
+its own. Clock nets use M5 and above with double width and spacing.
+
+Clocking and test
+=================
+
+Clocks
+------
+
+``core_clk`` has a period of 680 ps and ``cfg_clk`` of 1360 ps. ``cfg_clk`` is
+divided by 2 outside the block from the same source, so each rising edge of
+``cfg_clk`` coincides with one of ``core_clk``. The clocks are related, and
+paths between the domains are timed as synchronous paths of one ``core_clk``
+period, without synchronizers on data. The clock uncertainty is 20 ps for setup
+and 8 ps for hold. The block has no asynchronous clocks.
+
+Clock trees
+-----------
+
+Both trees are built to the same insertion delay, with a target of 340 ps and a
+limit of 380 ps, and a skew of at most 60 ps within each tree and between the
+two. The registers on port paths lie within 30 ps of the mean arrival, which is
+the reference of the port budgets. The SRAM clock pins hang on the register
+tree, with no separate macro tree. The clock gates are ``imb_clock_gate``
+instances, and their levels count within the insertion limit.
+
+Scan
+----
+
+The block has full scan with synchronous resets. In the ``shift`` mode both
+clocks run in phase at 5 ns from the tester, with ``scan_en`` high. The 16
+chains are cut to equal length within one flip-flop at any LAGS, which keeps
+them within the 10% limit. A chain may pass from ``cfg_clk`` flip-flops to
+``core_clk`` flip-flops through a lockup latch, and no chain ends on the first
+stage of a synchronizer. The clock gates take ``scan_en`` as their test enable.
+The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0, because the
+chains are inserted and stitched after synthesis.
+
+Power
+=====
+
+Each register bank has a clock gate, with the enables of the following table.
+At least 90% of the flip-flops sit behind a gate.
+
+============================  ================================
+Registers                     Gate enable
+============================  ================================
+Sample register               Accepted beat of an open slot
+Lane copies and accumulators  Lane enable while a slot is open
+Snapshots                     Window close of the lag
+Pipeline stages               Slot valid of the stage
+Configuration registers       Their write enables
+Latched slot configuration    Slot start
+============================  ================================
+
+A clock gate is enabled while the reset of its domain is asserted, so that the
+synchronous reset reaches the flip-flops behind it. Outside a silent slot the
+sample register does not load, so only field_start detection, the clock trunk
+and leakage remain. SLVT cells are used only where a path needs them, and at
+most 32% of the cells are SLVT.
+
+Derived sizes and margins
+=========================
+
+Area and outline
+----------------
+
+The outline follows from the macro sizes and the cell area, as the following
+table shows.
+
+==================  ========================================  ==================  ========
+Quantity            Derivation                                Value               Basis
+==================  ========================================  ==================  ========
+Macro area          8 × 16.72 × 84 + 8 × 16.72 × 42 + 33.25   18,410 um²          LEF
+                    × 46.8
+Cell area           After repair                              14,000 um²          Estimate
+Core area           (14,000 + 18,410) / 0.62                  52,270 um²          Estimate
+Core outline        1.6:1 of 52,270 um², 289 × 181 um         about 290 × 180 um  Estimate
+Macro region width  8 × 16.72 + 4 × 14 = 189.8 um, plus       about 195 um        LEF
+                    about 5 um of halos (estimate)
+Lane region width   290 − 195                                 about 95 um         Estimate
+Centre band height  180 − 84 − 42, room for the 46.8 um       54 um               LEF
+                    shares macro
+==================  ========================================  ==================  ========
+
+Latency and timing
+------------------
+
+The following table derives the timing figures of the per-field schedule.
+
+===============  ========================================  ======================  ========
+Quantity         Derivation                                Value                   Basis
+===============  ========================================  ======================  ========
+Field period     64 samples at two per beat                32 cycles               Exact
+Update latency   (CLOSE_BEAT − 31) + 4 to the first        56 cycles at LAGS = 4,  Planned
+                 energy result + 31 slots + 12 from issue  57 at LAGS = 5,
+                 to ``upd_data``, that is CLOSE_BEAT + 16  against 64
+Snapshot margin  Next field's earliest close at d = 63,    7 cycles                Planned
+                 last read at d = 56
+Rebuild margin   About 40 cycles of rebuild against the    about 4 cycles          Estimate
+                 first issue at d = 44
+SRAM read        218 ps within the 680 ps cycle            462 ps left             Estimate
+===============  ========================================  ======================  ========
+
+Queues and widths
+-----------------
+
+The queue depths and datapath widths follow from the rates and the sample
+width, as the following table shows.
+
+==============  ==================================================  ========================
+Size            Derivation                                          Value
+==============  ==================================================  ========================
+Egress FIFO     At least the depth of the update pipeline from      16 entries
+                issue to FIFO write (planned 10) plus one, so that
+                slots issue in each cycle with ``upd_ready`` high
+Energy queue    Two results in and one out per cycle for 16         16 entries with bypass
+                cycles. The peak is 16 with the same-cycle bypass
+                and 17 without it.
+Field contexts  One field issuing, one closing its windows, one in  3 entries
+                ingress. A fourth field cannot start before the
+                second field's snapshots are read, and since the
+                energy queue and pipeline hold fewer than 32
+                results, that needs the first field's slots all
+                issued and its context freed.
+Accumulator     64 terms of magnitude at most 2048 (−2048 negated   19 bits
+                gives +2048) span ±2^17, which needs 12 + 6 + 1
+                bits signed
+Snapshot        ±2^17 shifted right by 6 spans −2048 to +2048       13 bits
+Energy          Each square is at most 2^22, so E_j is below LAGS   28 bits carried, 26 used
+                × 2^23, which is under 2^26 at LAGS = 5
+Denominator     The noise floor and eight shares, each below 2^32,  36 bits
+                sum below 9 × 2^32
+Clear           One word per cycle in the 256-word macros           256 cycles
+==============  ==================================================  ========================
+
+Power budget
+------------
+
+Let full load be 1, let I be the idle power and let N be the slot power that
+runs whatever lanes are enabled (the sample register and its broadcast, the
+field and window control), all as fractions of full load. Quarter load runs
+eight of the 32 lanes, so quarter load = I + N + 0.25 (1 − I − N), which is
+0.25 + 0.75 (I + N). The quarter-load limit of 35% therefore requires
+I + N ≤ 13.3%. The budget is 10% for idle and 3% for N, which gives 34.75% at
+quarter load and keeps idle below its limit of 15%. Both parts will be
+checked against the power of the first synthesized netlist.
+
+RTL freeze
+==========
+
+The outline is not frozen yet. It joins the sign-off limits at RTL freeze.
