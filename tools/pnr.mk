@@ -1,0 +1,94 @@
+# ============================================================================
+# pnr.mk : layout stages on laypnr through the ORFS make flow
+# ============================================================================
+
+# Included files must not take the default goal from the main Makefile.
+pnr_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME       ?= /opt/orfs/flow
+PNR_EXE         ?= /usr/local/bin/laypnr
+LAYOUT_EXE      ?= openroad
+PNR_THREADS     ?= 8
+PNR_WORK        ?= build/pnr
+PNR_NETLIST     ?= build/synth/imb_synth.v
+PNR_SDC         ?= constraints/func.sdc
+PNR_RESULTS      = $(PNR_WORK)/results/asap7/imb/base
+PNR_FLOW_ARGS   ?=
+
+# The platform assigns DONT_USE_CELLS itself, so only the command line can
+# change it: DFFHQx4 has no scan twin, and the SDFH scan flops must stay
+# free for sizing.
+PNR_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(PNR_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+  IMB_SDC_FILE=$(abspath $(PNR_SDC)) \
+  DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  $(PNR_FLOW_ARGS)
+
+CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
+FLOORPLAN_SOURCES = flow/config.mk flow/floorplan.py flow/scan_swap.tcl flow/macros.tcl \
+                    flow/lane_bands.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/band_cells.tcl flow/place_repair.tcl
+CTS_SOURCES       = flow/post_cts.tcl
+
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-picture pnr-check pnr-check-test
+
+pnr-floorplan: $(PNR_WORK)/2_floorplan.def
+pnr-place: $(PNR_WORK)/3_place.def $(PNR_WORK)/3_place_timing.rpt
+pnr-cts: $(PNR_WORK)/4_cts.def
+pnr-route: $(PNR_WORK)/5_route.def
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage runs by its do- target, so that a stage whose scripts changed
+# is redone alone from the saved database of the stage before.
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(CONSTRAINT_FILES)
+	$(ORFS) synth
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(FLOORPLAN_SOURCES)
+	$(ORFS) do-floorplan
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PLACE_SOURCES)
+	$(ORFS) do-place
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(CTS_SOURCES)
+	$(ORFS) do-cts
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# DEF copies for the checks and for tools that cannot read the database
+$(PNR_WORK)/%.def: $(PNR_RESULTS)/%.odb
+	$(ORFS) $*.odb.def
+	cp $(PNR_RESULTS)/$*.odb.def $@
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+$(PNR_WORK)/3_place_timing.rpt: $(PNR_RESULTS)/3_place.odb flow/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_timing ODB_FILE=$(abspath $<) > $@
+
+# The picture is drawn by OpenROAD from the DEF, since the placer draws none.
+pnr-picture: $(PNR_WORK)/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(PNR_WORK))/3_place.png \
+	  CONGESTION_FILE=$(abspath $(PNR_WORK))/3_place_rudy.png \
+	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_picture
+
+pnr-check: $(PNR_WORK)/3_place.def
+	python3 flow/check_floorplan.py --def $< --config flow/config.mk
+
+pnr-check-test: $(PNR_WORK)/3_place.def
+	python3 flow/check_floorplan_test.py --def $< --config flow/config.mk
+
+.DEFAULT_GOAL := $(pnr_default_goal)
