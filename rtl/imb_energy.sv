@@ -1,0 +1,277 @@
+// ============================================================================
+// imb_energy.sv : lane energies and the queue to the update engine
+// ============================================================================
+
+module imb_energy
+  import imb_pkg::*;
+#(
+  parameter int LAGS = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            clear_active,
+  input  logic                            scan_en,
+
+  // Field whose last window has closed
+  input  logic                            field_close,
+  output logic                            snapshot_hold,
+
+  // Snapshots of all lanes, lane j at [LAGS*2*SNAP_W*j +: LAGS*2*SNAP_W]
+  input  logic [LANES*LAGS*2*SNAP_W-1:0]  snapshot,
+
+  // Energies in lane order
+  output logic                            energy_valid,
+  output logic [LANE_W-1:0]               energy_lane,
+  output logic [ENERGY_W-1:0]             energy_value,
+  input  logic                            energy_pop
+);
+
+  localparam int LANE_SNAP_W = LAGS * 2 * SNAP_W;
+  localparam int PAIRS       = LANES / 2;
+  localparam int PAIR_W      = $clog2(PAIRS);
+  localparam int SQUARE_W    = 2 * SNAP_W - 1;
+  localparam int COUNT_W     = $clog2(ENERGY_DEPTH) + 1;
+  localparam int POINTER_W   = $clog2(ENERGY_DEPTH);
+
+  logic flush;
+
+  assign flush = rst | clear_active;
+
+  // --------------------------------------------------------------------------
+  // Read sequencer
+  // --------------------------------------------------------------------------
+
+  // Reading starts two cycles after the close, once the lanes have written
+  // the snapshots of that beat.
+  logic              close_delay;
+  logic              reading;
+  logic [PAIR_W-1:0] pair;
+  logic              read;
+  logic              last_read;
+  logic              stage_free;
+
+  assign read      = reading & stage_free;
+  assign last_read = read & (&pair);
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      close_delay   <= 1'b0;
+      reading       <= 1'b0;
+      snapshot_hold <= 1'b0;
+    end
+    else begin
+      close_delay   <= field_close;
+      reading       <= close_delay | (reading & ~last_read);
+      snapshot_hold <= field_close | (snapshot_hold & ~last_read);
+    end
+  end
+
+  logic pair_enable;
+  logic pair_clk;
+
+  assign pair_enable = flush | read;
+
+  imb_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (flush) begin
+      pair <= '0;
+    end
+    else begin
+      pair <= pair + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pipeline control
+  // --------------------------------------------------------------------------
+
+  // Every stage holds while the next one is full, and the last stage enters
+  // the queue only with room for both lanes, so the read side runs ahead of
+  // the update engine by up to three pairs besides the queue.
+  logic               select_valid;
+  logic               square_valid;
+  logic               sum_valid;
+  logic               select_move;
+  logic               square_move;
+  logic               sum_move;
+  logic               square_free;
+  logic               sum_free;
+  logic [COUNT_W-1:0] count;
+
+  assign sum_move    = sum_valid & (count <= COUNT_W'(ENERGY_DEPTH - 2));
+  assign sum_free    = ~sum_valid | sum_move;
+  assign square_move = square_valid & sum_free;
+  assign square_free = ~square_valid | square_move;
+  assign select_move = select_valid & square_free;
+  assign stage_free  = ~select_valid | select_move;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      select_valid <= 1'b0;
+      square_valid <= 1'b0;
+      sum_valid    <= 1'b0;
+    end
+    else begin
+      select_valid <= read | (select_valid & ~select_move);
+      square_valid <= select_move | (square_valid & ~square_move);
+      sum_valid    <= square_move | (sum_valid & ~sum_move);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Snapshot select, two lanes
+  // --------------------------------------------------------------------------
+
+  logic [LANE_SNAP_W-1:0] lane_snapshot [LANES];
+  logic [LANE_SNAP_W-1:0] select_snapshot [2];
+  logic                   select_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_snapshot[lane] = snapshot[LANE_SNAP_W*lane +: LANE_SNAP_W];
+  end
+
+  imb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_snapshot[0] <= lane_snapshot[{pair, 1'b0}];
+    select_snapshot[1] <= lane_snapshot[{pair, 1'b1}];
+  end
+
+  // --------------------------------------------------------------------------
+  // Squares
+  // --------------------------------------------------------------------------
+
+  logic [SQUARE_W-1:0] square [2][2*LAGS];
+  logic                square_clk;
+
+  imb_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (select_move),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_square_side
+    for (genvar index = 0; index < 2*LAGS; index++) begin : g_square
+      logic signed [SNAP_W-1:0]   value;
+      logic signed [SQUARE_W-1:0] wide;
+
+      assign value = select_snapshot[side][SNAP_W*index +: SNAP_W];
+      assign wide  = SQUARE_W'(value);
+
+      always_ff @(posedge square_clk) begin
+        square[side][index] <= wide * wide;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sum over lags of I^2 + Q^2
+  // --------------------------------------------------------------------------
+
+  logic [ENERGY_W-1:0] lane_energy [2];
+  logic                sum_clk;
+
+  imb_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (square_move),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_sum_side
+    logic [ENERGY_W-1:0] total;
+
+    always_comb begin
+      total = '0;
+      for (int index = 0; index < 2*LAGS; index++) begin
+        total = total + ENERGY_W'(square[side][index]);
+      end
+    end
+
+    always_ff @(posedge sum_clk) begin
+      lane_energy[side] <= total;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue with bypass
+  // --------------------------------------------------------------------------
+
+  // Both lanes of a pair are written, and an empty queue hands the first one
+  // out in the same cycle. The stage above enters only with two free entries.
+  logic [ENERGY_W-1:0]  entry [ENERGY_DEPTH];
+  logic [POINTER_W-1:0] head;
+  logic [POINTER_W-1:0] tail;
+  logic [POINTER_W-1:0] tail_second;
+  logic                 queue_empty;
+  logic                 take;
+
+  assign queue_empty  = count == '0;
+  assign energy_valid = ~queue_empty | sum_valid;
+  assign energy_value = queue_empty ? lane_energy[0] : entry[head];
+  assign take         = energy_pop & energy_valid;
+  assign tail_second  = tail + 1'b1;
+
+  for (genvar index = 0; index < ENERGY_DEPTH; index++) begin : g_entry
+    logic                entry_clk;
+    logic                write_first;
+    logic                write_second;
+    logic [ENERGY_W-1:0] value;
+
+    assign write_first  = sum_move & (tail == POINTER_W'(index));
+    assign write_second = sum_move & (tail_second == POINTER_W'(index));
+
+    imb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_first | write_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_first ? lane_energy[0] : lane_energy[1];
+    end
+
+    assign entry[index] = value;
+  end
+
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = flush | sum_move | take;
+
+  imb_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (flush) begin
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      energy_lane <= '0;
+    end
+    else begin
+      head        <= head + POINTER_W'(take);
+      tail        <= tail + (sum_move ? POINTER_W'(2) : POINTER_W'(0));
+      count       <= count + (sum_move ? COUNT_W'(2) : COUNT_W'(0)) - COUNT_W'(take);
+      energy_lane <= energy_lane + LANE_W'(take);
+    end
+  end
+
+endmodule
