@@ -21,6 +21,9 @@ POOL_PAYLOADS = 16
 POOL_BEATS = POOL_PAYLOADS * m.FIELD_BEATS
 TAIL_BEATS = 10
 
+# Lags per lane of the block as built (the RTL default of LAGS)
+LAGS = 2
+
 # ============================================================================
 # Command words (the testbench decodes the same values)
 # ============================================================================
@@ -256,7 +259,7 @@ def config_registers(config):
 class Program:
     """Drives the model and records the same steps as testbench commands."""
 
-    def __init__(self, name, pool, lags=4):
+    def __init__(self, name, pool, lags=LAGS):
         self.name = name
         self.pool = pool
         self.model = m.ImbModel(lags)

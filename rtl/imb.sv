@@ -5,7 +5,7 @@
 module imb
   import imb_pkg::*;
 #(
-  parameter int LAGS = 4
+  parameter int LAGS = 2
 ) (
   input  logic                     core_clk,
   input  logic                     cfg_clk,
