@@ -5,7 +5,7 @@
 # Included files must not take the default goal from the main Makefile.
 synth_default_goal := $(.DEFAULT_GOAL)
 
-LAGS          ?= 4
+LAGS          ?= 2
 SYNTH_DIR     ?= build/synth
 SYNTH_THREADS ?= 4
 
