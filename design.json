@@ -31,8 +31,21 @@
     "files": ["tb/imb_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=quarter",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=resets",
+      "+test=clear +seed=5",
+      "+test=readback +seed=6",
+      "+test=fields",
+      "+test=slots +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/imb_model.py",
