@@ -38,7 +38,7 @@ RTL_LIST := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/ICG*.v)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
 # Sign-off

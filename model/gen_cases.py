@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import filecmp
 import random
 import sys
@@ -85,6 +86,9 @@ READY_BURSTS = 2
 READY_LOW = 3
 
 FULL_MASK = 0xFFFFFFFF
+
+# An average with bit 5 as its only bit
+HALVED_POWER = 32
 
 
 class Command:
@@ -740,7 +744,7 @@ def case_resets(program, rng):
     program.wait_tready()
     program.read(m.REG_STATUS)
     config = workload_config()
-    config["offsets"] = [0] * m.LANES
+    config["offsets"] = [2 * (lane % 8) + 1 for lane in range(m.LANES)]
     program.configure(config)
 
     # Core reset alone in mid-traffic
@@ -944,6 +948,16 @@ def case_readback(program, rng):
     config = base_config(schedule=schedule, sched=sched)
     program.configure(config)
 
+    # Power entries that stay still through the traffic below, in the word
+    # beside the ones it rewrites in every bank
+    program.log()
+    still_rx = (8, 9, 10, 11)
+    program.field(13, field_index, still_rx)
+    program.tail(13)
+    program.wait_drain()
+    still = [m.power_address(n, schedule[n][field_index], still_rx[chain])
+             for n in range(m.CODES) for chain in range(m.CHAINS)]
+
     # Entries rewritten by the traffic, and a few that stay still
     entries = []
     for _ in range(24):
@@ -958,16 +972,17 @@ def case_readback(program, rng):
             entries.append(m.share_address(rx[chain], n))
     entries += [m.power_address(1, 0, 0), m.sinr_address(2, 31, 30), m.share_address(31, 7),
                 m.share_address(rx[0], 1)]
-    for address in entries:
+    for address in entries + still:
         program.model.watch_entry(program.model.entry_key(address))
 
     program.log()
-    payloads = [6 + f % 8 for f in range(40)]
+    payloads = [6 + f % 8 for f in range(64)]
     run_fields(program, payloads, field_index, rx)
     program.wait_mark()
     for _ in range(36):
         program.cycles(rng.randint(8, 40))
         program.read_history(rng.choice(entries))
+        program.read_history(rng.choice(still))
     program.wait_drain()
     for address in entries:
         program.read(address)
@@ -1001,6 +1016,27 @@ def case_readback(program, rng):
         program.write_read(address, rng.getrandbits(32))
         program.wait_axi()
         program.read(address)
+
+
+def halving_plan(program, field_index, rx, target, limit):
+    """Payload and count of zero fields after it that bring an average to the target.
+
+    Under k = 1 a field of zeros halves every average (P' = floor(P / 2)), so a
+    trial copy of the model tries each payload until one entry lands on the
+    target.
+    """
+    tuser = m.make_tuser(1, field_index, rx)
+    for payload in range(1, POOL_PAYLOADS):
+        trial = copy.deepcopy(program.model)
+        first = len(trial.messages)
+        for count in range(limit + 1):
+            source = payload if count == 0 else 0
+            for index in range(m.FIELD_BEATS):
+                trial.beat(program.pool[m.FIELD_BEATS * source + index], tuser if index == 0 else 0)
+            powers = [(message >> 16) & FULL_MASK for message in trial.messages[first:]]
+            if target in powers:
+                return payload, count
+    raise AssertionError("no payload halves to {}".format(target))
 
 
 def case_fields(program, rng):
@@ -1058,6 +1094,18 @@ def case_fields(program, rng):
         program.tail(13)
         program.wait_drain()
         program.cycles(50)
+
+    # Averages halved down to 32, whose logarithm rests on bit 5 alone
+    program.log()
+    halving = dict(later)
+    halving["ema_shift"] = 1
+    program.configure(halving)
+    rx = (24, 25, 26, 27)
+    payload, zero_fields = halving_plan(program, 11, rx, HALVED_POWER, 16)
+    first = len(program.model.messages)
+    run_fields(program, [payload] + [0] * zero_fields, 11, rx)
+    program.wait_drain()
+    assert HALVED_POWER in [(message >> 16) & FULL_MASK for message in program.model.messages[first:]]
 
 
 def case_slots(program, rng):

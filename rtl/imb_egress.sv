@@ -28,12 +28,18 @@ module imb_egress
   logic [STORE_DEPTH-1:0] write_select;
   logic [STORE_DEPTH-1:0] read_select;
   logic [UPD_W-1:0]       store_head;
+  logic [UPD_W-1:0]       output_value;
   logic [COUNT_W-1:0]     count;
   logic [COUNT_W-1:0]     count_up;
   logic [COUNT_W-1:0]     count_down;
+  logic [COUNT_W-1:0]     count_taken;
+  logic [COUNT_W-1:0]     count_held;
+  logic                   stored_taken;
+  logic                   stored_held;
   logic                   stored;
   logic                   take;
   logic                   output_load;
+  logic                   output_open;
   logic                   output_clk;
 
   // --------------------------------------------------------------------------
@@ -48,6 +54,13 @@ module imb_egress
 
   assign count_up   = count + 1'b1;
   assign count_down = count - 1'b1;
+
+  // Next count and flag are formed for both outcomes, so that upd_ready only
+  // selects between them.
+  assign count_taken  = (stored & ~push) ? count_down : count;
+  assign count_held   = push ? count_up : count;
+  assign stored_taken = (stored & ~push) ? (count_down != '0) : stored;
+  assign stored_held  = stored | push;
 
   // Pointers are one-hot rings, so that the read is a plain AND-OR.
   function automatic logic [STORE_DEPTH-1:0] advance(input logic [STORE_DEPTH-1:0] pointer);
@@ -70,14 +83,8 @@ module imb_egress
       if (output_load) begin
         read_select <= advance(read_select);
       end
-      if (push && !take) begin
-        count  <= count_up;
-        stored <= 1'b1;
-      end
-      else if (stored && take && !push) begin
-        count  <= count_down;
-        stored <= count_down != '0;
-      end
+      count         <= take ? count_taken : count_held;
+      stored        <= take ? stored_taken : stored_held;
       upd_valid     <= ~take | stored | push;
       credit_return <= upd_valid & upd_ready;
     end
@@ -116,22 +123,23 @@ module imb_egress
     end
   end
 
+  // upd_ready arrives late from the port, so it reaches the register only as
+  // a data enable, and the value behind that enable is settled without it.
+  // The gate opens whenever a message could load. The register has no reset,
+  // since upd_valid qualifies it.
+  assign output_open  = stored | push;
+  assign output_value = stored ? store_head : push_data;
+
   imb_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load | rst),
+    .enable      (output_open),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (rst) begin
-      upd_data <= '0;
-    end
-    else if (stored) begin
-      upd_data <= store_head;
-    end
-    else begin
-      upd_data <= push_data;
+    if (take) begin
+      upd_data <= output_value;
     end
   end
 

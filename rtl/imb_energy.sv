@@ -26,12 +26,17 @@ module imb_energy
   input  logic                            energy_pop
 );
 
-  localparam int LANE_SNAP_W = LAGS * 2 * SNAP_W;
-  localparam int PAIRS       = LANES / 2;
-  localparam int PAIR_W      = $clog2(PAIRS);
-  localparam int SQUARE_W    = 2 * SNAP_W - 1;
-  localparam int COUNT_W     = $clog2(ENERGY_DEPTH) + 1;
-  localparam int POINTER_W   = $clog2(ENERGY_DEPTH);
+  localparam int LANE_SNAP_W   = LAGS * 2 * SNAP_W;
+  localparam int PAIRS         = LANES / 2;
+  localparam int PAIR_W        = $clog2(PAIRS);
+  localparam int LOW_W         = 6;
+  localparam int HIGH_W        = SNAP_W - LOW_W;
+  localparam int HIGH_SQUARE_W = 2 * HIGH_W - 1;
+  localparam int CROSS_W       = HIGH_W + LOW_W;
+  localparam int LOW_SQUARE_W  = 2 * LOW_W;
+  localparam int LAG_ENERGY_W  = 2 * SNAP_W;
+  localparam int COUNT_W       = $clog2(ENERGY_DEPTH) + 1;
+  localparam int POINTER_W     = $clog2(ENERGY_DEPTH);
 
   logic flush;
 
@@ -93,20 +98,25 @@ module imb_energy
 
   // Every stage holds while the next one is full, and the last stage enters
   // the queue only with room for both lanes, so the read side runs ahead of
-  // the update engine by up to three pairs besides the queue.
+  // the update engine by up to four pairs besides the queue.
   logic               select_valid;
   logic               square_valid;
+  logic               lag_valid;
   logic               sum_valid;
   logic               select_move;
   logic               square_move;
+  logic               lag_move;
   logic               sum_move;
   logic               square_free;
+  logic               lag_free;
   logic               sum_free;
   logic [COUNT_W-1:0] count;
 
   assign sum_move    = sum_valid & (count <= COUNT_W'(ENERGY_DEPTH - 2));
   assign sum_free    = ~sum_valid | sum_move;
-  assign square_move = square_valid & sum_free;
+  assign lag_move    = lag_valid & sum_free;
+  assign lag_free    = ~lag_valid | lag_move;
+  assign square_move = square_valid & lag_free;
   assign square_free = ~square_valid | square_move;
   assign select_move = select_valid & square_free;
   assign stage_free  = ~select_valid | select_move;
@@ -115,12 +125,14 @@ module imb_energy
     if (flush) begin
       select_valid <= 1'b0;
       square_valid <= 1'b0;
+      lag_valid    <= 1'b0;
       sum_valid    <= 1'b0;
     end
     else begin
       select_valid <= read | (select_valid & ~select_move);
       square_valid <= select_move | (square_valid & ~square_move);
-      sum_valid    <= square_move | (sum_valid & ~sum_move);
+      lag_valid    <= square_move | (lag_valid & ~lag_move);
+      sum_valid    <= lag_move | (sum_valid & ~sum_move);
     end
   end
 
@@ -128,12 +140,16 @@ module imb_energy
   // Snapshot select, two lanes
   // --------------------------------------------------------------------------
 
-  logic [LANE_SNAP_W-1:0] lane_snapshot [LANES];
+  // Even and odd lanes sit in arrays of their own, so that the pair index
+  // selects within exactly sixteen entries.
+  logic [LANE_SNAP_W-1:0] even_snapshot [PAIRS];
+  logic [LANE_SNAP_W-1:0] odd_snapshot [PAIRS];
   logic [LANE_SNAP_W-1:0] select_snapshot [2];
   logic                   select_clk;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_snapshot[lane] = snapshot[LANE_SNAP_W*lane +: LANE_SNAP_W];
+  for (genvar index = 0; index < PAIRS; index++) begin : g_pair
+    assign even_snapshot[index] = snapshot[LANE_SNAP_W*(2*index) +: LANE_SNAP_W];
+    assign odd_snapshot[index]  = snapshot[LANE_SNAP_W*(2*index+1) +: LANE_SNAP_W];
   end
 
   imb_clock_gate u_select_gate (
@@ -144,16 +160,21 @@ module imb_energy
   );
 
   always_ff @(posedge select_clk) begin
-    select_snapshot[0] <= lane_snapshot[{pair, 1'b0}];
-    select_snapshot[1] <= lane_snapshot[{pair, 1'b1}];
+    select_snapshot[0] <= even_snapshot[pair];
+    select_snapshot[1] <= odd_snapshot[pair];
   end
 
   // --------------------------------------------------------------------------
-  // Squares
+  // Partial squares
   // --------------------------------------------------------------------------
 
-  logic [SQUARE_W-1:0] square [2][2*LAGS];
-  logic                square_clk;
+  // A value v = 64h + l (h signed, l unsigned) is squared in three short
+  // products, h^2, h*l and l^2, which the next stage adds with their weights.
+  // No single stage then holds a whole 13-bit squarer.
+  logic [HIGH_SQUARE_W-1:0] high_square [2][2*LAGS];
+  logic [CROSS_W-1:0]       cross_product [2][2*LAGS];
+  logic [LOW_SQUARE_W-1:0]  low_square [2][2*LAGS];
+  logic                     square_clk;
 
   imb_clock_gate u_square_gate (
     .clk         (clk),
@@ -164,20 +185,62 @@ module imb_energy
 
   for (genvar side = 0; side < 2; side++) begin : g_square_side
     for (genvar index = 0; index < 2*LAGS; index++) begin : g_square
-      logic signed [SNAP_W-1:0]   value;
-      logic signed [SQUARE_W-1:0] wide;
+      logic signed [HIGH_W-1:0] high;
+      logic [LOW_W-1:0]         low;
 
-      assign value = select_snapshot[side][SNAP_W*index +: SNAP_W];
-      assign wide  = SQUARE_W'(value);
+      assign high = select_snapshot[side][SNAP_W*index+LOW_W +: HIGH_W];
+      assign low  = select_snapshot[side][SNAP_W*index +: LOW_W];
 
       always_ff @(posedge square_clk) begin
-        square[side][index] <= wide * wide;
+        high_square[side][index]   <= HIGH_SQUARE_W'(high * high);
+        cross_product[side][index] <= CROSS_W'(high * $signed({1'b0, low}));
+        low_square[side][index]    <= LOW_SQUARE_W'(low * low);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sum over lags of I^2 + Q^2
+  // I^2 + Q^2 of each lag
+  // --------------------------------------------------------------------------
+
+  // v^2 = 4096 h^2 + 128 h*l + l^2. The sum is taken modulo 2^26, which
+  // holds I^2 + Q^2 exactly.
+  function automatic logic [LAG_ENERGY_W-1:0] weigh(input logic [HIGH_SQUARE_W-1:0] high_part,
+                                                    input logic [CROSS_W-1:0]       cross_part,
+                                                    input logic [LOW_SQUARE_W-1:0]  low_part);
+    logic [LAG_ENERGY_W-1:0] high_term;
+    logic [LAG_ENERGY_W-1:0] cross_term;
+    logic [LAG_ENERGY_W-1:0] low_term;
+    high_term  = LAG_ENERGY_W'(high_part) << (2 * LOW_W);
+    cross_term = LAG_ENERGY_W'($signed(cross_part)) << (LOW_W + 1);
+    low_term   = LAG_ENERGY_W'(low_part);
+    return high_term + cross_term + low_term;
+  endfunction
+
+  logic [LAG_ENERGY_W-1:0] lag_energy [2][LAGS];
+  logic                    lag_clk;
+
+  imb_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (square_move),
+    .test_enable (scan_en),
+    .gated_clk   (lag_clk)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : g_lag_side
+    for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
+      localparam int I_INDEX = 2 * lag;
+      localparam int Q_INDEX = 2 * lag + 1;
+
+      always_ff @(posedge lag_clk) begin
+        lag_energy[side][lag] <= weigh(high_square[side][I_INDEX], cross_product[side][I_INDEX], low_square[side][I_INDEX])
+                               + weigh(high_square[side][Q_INDEX], cross_product[side][Q_INDEX], low_square[side][Q_INDEX]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sum over lags
   // --------------------------------------------------------------------------
 
   logic [ENERGY_W-1:0] lane_energy [2];
@@ -185,7 +248,7 @@ module imb_energy
 
   imb_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (square_move),
+    .enable      (lag_move),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -195,8 +258,8 @@ module imb_energy
 
     always_comb begin
       total = '0;
-      for (int index = 0; index < 2*LAGS; index++) begin
-        total = total + ENERGY_W'(square[side][index]);
+      for (int lag = 0; lag < LAGS; lag++) begin
+        total = total + ENERGY_W'(lag_energy[side][lag]);
       end
     end
 

@@ -81,10 +81,14 @@ module imb_share_bank
   // Entry merge and macro
   // --------------------------------------------------------------------------
 
+  // The entry is placed by a compare per position rather than an indexed
+  // part-select write, which some simulators get wrong in netlist form.
   always_comb begin
     merged_word = write_word;
-    if (merge) begin
-      merged_word[ENTRY_W*write_entry +: ENTRY_W] = entry_value;
+    for (int entry = 0; entry < CODES; entry++) begin
+      if (merge && write_entry == CODE_W'(entry)) begin
+        merged_word[ENTRY_W*entry +: ENTRY_W] = entry_value;
+      end
     end
     if (clear) begin
       merged_word = '0;

@@ -25,6 +25,7 @@ module imb_sinr_bank
 );
 
   localparam int ENTRY_W = LOG_W;
+  localparam int ENTRIES = SINR_WORD_W / ENTRY_W;
 
   logic [SINR_WORD_W-1:0] read_word;
   logic [SINR_WORD_W-1:0] held_word;
@@ -79,9 +80,15 @@ module imb_sinr_bank
   // Entry merge and macro
   // --------------------------------------------------------------------------
 
+  // The entry is placed by a compare per position rather than an indexed
+  // part-select write, which some simulators get wrong in netlist form.
   always_comb begin
     write_word = held_word;
-    write_word[ENTRY_W*write_entry +: ENTRY_W] = entry_value;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (write_entry == 2'(entry)) begin
+        write_word[ENTRY_W*entry +: ENTRY_W] = entry_value;
+      end
+    end
     if (clear) begin
       write_word = '0;
     end

@@ -489,11 +489,8 @@ module imb_update
     if (rst || halt) begin
       context_count <= '0;
     end
-    else if (context_push && !context_pop) begin
-      context_count <= context_count + 1'b1;
-    end
-    else if (!context_push && context_pop) begin
-      context_count <= context_count - 1'b1;
+    else if (context_push != context_pop) begin
+      context_count <= context_push ? context_count + 1'b1 : context_count - 1'b1;
     end
   end
 
@@ -899,7 +896,11 @@ module imb_update
       aggregate <= held_total_q;
     end
     else begin
-      work_word[POWER_W*s7_code +: POWER_W] <= s7_power;
+      for (int code = 0; code < CODES; code++) begin
+        if (s7_code == CODE_W'(code)) begin
+          work_word[POWER_W*code +: POWER_W] <= s7_power;
+        end
+      end
       aggregate <= aggregate + {{(AGG_W-POWER_W-1){s7_delta[POWER_W]}}, s7_delta};
     end
   end
