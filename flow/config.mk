@@ -74,15 +74,28 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 
 # Port budgets count from the built tree, so timing is repaired only after
 # the SDC has been read again.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+# SLVT buffers keep the tree near 270 ps, where LVT ones reach 330 and RVT
+# ones 400. Their leakage, for some 1,500 buffers, is under 0.2 mW at TT.
+CLOCK_BUFFERS                 = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS               = -max_skew 40 -apply_ndr none \
+                                -buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_SL)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M5
 export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_grt.tcl
+
+# Fillers only: the decap cells carry M1 obstructions, which routed wires
+# may already cross when the rows are filled.
+export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
 # Reports

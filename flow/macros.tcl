@@ -16,6 +16,10 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # Channel that takes a pair's wrappers and hold buffers
 set channel 14.0
 
+# Macros that do not abut keep the M4 spacing of wide metal apart, since
+# their obstructions cover M1 to M4 whole.
+set macro_gap 0.072
+
 # Instances of one master, in the order of their array index (a single
 # instance may have none)
 proc macros_by_index {master_name} {
@@ -61,11 +65,12 @@ lassign [size_of [lindex $power_banks 0]] bank_width power_height
 lassign [size_of [lindex $sinr_banks 0]] sinr_width sinr_height
 
 # Pairs from the east edge westward: bank 2p+1 has its pins west, bank 2p
-# east, both facing the pair channel. Backs of neighbouring pairs abut.
+# east, both facing the pair channel. Backs of neighbouring pairs stand the
+# least macro gap apart.
 set right $core_urx
 set bank_x [lrepeat 8 0]
 for {set pair 3} {$pair >= 0} {incr pair -1} {
-  set x_west_pins [snap_down [expr {$right - $bank_width}] $core_llx $site_width]
+  set x_west_pins [snap_down [expr {$right - $bank_width - $macro_gap}] $core_llx $site_width]
   set x_east_pins [snap_down [expr {$x_west_pins - $channel - $bank_width}] $core_llx $site_width]
   lset bank_x [expr {2 * $pair + 1}] $x_west_pins
   lset bank_x [expr {2 * $pair}] $x_east_pins
@@ -91,16 +96,24 @@ for {set n 0} {$n < 8} {incr n} {
 # Share macro
 # ----------------------------------------------------------------------------
 
-# Centred under the backs of pairs 1 and 2, pins west towards the channel of
-# pair 1, just under the power row on an eight-row step so that its pins
-# stay on M4 tracks.
+# Centred under the backs of pairs 2 and 3, pins west towards the channel of
+# pair 2, just under the power row. At LAGS 2 the gap between the bank rows
+# is only 1.1 um taller than the macro, so the macro and the banks above and
+# below it form a wall over M1 to M4 across the whole core, which signals
+# cross on M6 alone. Here only pair 3 and the egress lie beyond it. The
+# macro snaps to the M4 tracks rather than to an eight-row step; its pin
+# centres lie 0.060 um above a multiple of the M4 pitch from its lower edge.
 set share [macros_by_index fakeram7_64x256]
 if {[llength $share] != 1} {
   utl::error FLW 903 "expected one share macro, found [llength $share]"
 }
 lassign [size_of $share] share_width share_height
-set share_x [snap_down [expr {[lindex $bank_x 4] - $share_width / 2}] $core_llx $site_width]
-set share_y [snap_down [expr {$power_y - $share_height}] $core_lly [expr {8 * $row_height}]]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [expr {[lindex [$m4_grid getGridY] 0] / double($dbu)}]
+set m4_pitch [expr {([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / double($dbu)}]
+set share_x [snap_down [expr {[lindex $bank_x 6] - $share_width / 2}] $core_llx $site_width]
+set share_y [expr {[snap_down [expr {$power_y - $macro_gap - $share_height + 0.060}] \
+  $m4_origin $m4_pitch] - 0.060}]
 if {$share_y < $core_lly + $sinr_height} {
   utl::error FLW 904 "no room for the share macro between the bank rows"
 }

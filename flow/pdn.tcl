@@ -18,12 +18,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps, denser towards the rails
+# Straps
+# The drop on each layer grows with its own pitch and the square of the
+# pitch of the layer above. M6 carries most horizontal signals over the
+# macros, so its straps are sparse, and the M8 and M9 mesh, which takes no
+# signal track, is dense enough that M6 and M7 feed short spans.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  2.70 -offset 1.500
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 2.000
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.80 -offset 3.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 5.000
 
 # Vias; the two upper pairs need wider cut pitches than pdngen's own, or
 # the V6 spacing rule and the GDS via check fail.
@@ -39,7 +43,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 stripes across the whole macro. M5 straps over
-# each macro pick them up and join the core mesh at M6.
+# each macro pick them up and join the core mesh at M6. They are as dense as
+# the core's M5, so that a macro keeps as many M5 to M6 vias under the
+# sparse M6 straps as it had under dense ones.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -49,7 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -macro -name memories -cells $macro_masters -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.000
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.000
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
