@@ -13,12 +13,16 @@ PNR_WORK        ?= build/pnr
 PNR_NETLIST     ?= build/synth/imb_synth.v
 PNR_SDC         ?= constraints/func.sdc
 PNR_RESULTS      = $(PNR_WORK)/results/asap7/imb/base
+PNR_ECO_RESULTS  = $(PNR_WORK)/results/asap7/imb/eco
 PNR_FLOW_ARGS   ?=
 
 # The platform assigns DONT_USE_CELLS itself, so only the command line can
 # change it: DFFHQx4 has no scan twin, and the SDFH scan flops must stay
-# free for sizing.
-PNR_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# free for sizing. The platform's *xp* bars the weak cells; its families are
+# named here one by one, which leaves the HB delay cells to hold repair.
+PNR_WEAK_CELLS   = A HA INV MAJ NAND NOR O X
+PNR_DONT_USE     = *x1p*_ASAP7* $(foreach family,$(PNR_WEAK_CELLS),$(family)*xp*_ASAP7*) \
+                   SDFL* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -34,14 +38,21 @@ CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/floorplan.py flow/scan_swap.tcl flow/macros.tcl \
                     flow/lane_bands.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/band_cells.tcl flow/place_repair.tcl
-CTS_SOURCES       = flow/post_cts.tcl
+CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
+GRT_SOURCES       = flow/pre_grt.tcl
+ECO_SOURCES       = flow/eco.tcl
+FINAL_SOURCES     = flow/supply_rc.tcl
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-picture pnr-check pnr-check-test
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-picture \
+        pnr-check pnr-check-test
 
 pnr-floorplan: $(PNR_WORK)/2_floorplan.def
 pnr-place: $(PNR_WORK)/3_place.def $(PNR_WORK)/3_place_timing.rpt
-pnr-cts: $(PNR_WORK)/4_cts.def
-pnr-route: $(PNR_WORK)/5_route.def
+pnr-cts: $(PNR_WORK)/4_cts.def $(PNR_WORK)/4_cts_timing.rpt
+pnr-grt: $(PNR_WORK)/5_1_grt.def
+pnr-route: $(PNR_WORK)/5_route.def $(PNR_WORK)/5_route_timing.rpt
+pnr-eco: $(PNR_ECO_RESULTS)/5_route.odb
+pnr-final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -61,8 +72,26 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PLACE_SOURCES)
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(CTS_SOURCES)
 	$(ORFS) do-cts
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb
-	$(ORFS) do-route
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(GRT_SOURCES)
+	$(ORFS) do-5_1_grt
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The ECO stage repairs the routed database, and the final stage (report,
+# DEF and GDS) runs as its own flow variant on the result.
+$(PNR_ECO_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_route.odb $(ECO_SOURCES)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_RESULTS_DIR=$(abspath $(PNR_ECO_RESULTS))
+
+$(PNR_ECO_RESULTS)/6_final.gds: $(PNR_ECO_RESULTS)/5_route.odb $(FINAL_SOURCES)
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+$(PNR_WORK)/final.def: $(PNR_ECO_RESULTS)/6_final.gds
+	cp $(PNR_ECO_RESULTS)/6_final.def $@
+
+$(PNR_WORK)/final.gds: $(PNR_ECO_RESULTS)/6_final.gds
+	cp $< $@
 
 # DEF copies for the checks and for tools that cannot read the database
 $(PNR_WORK)/%.def: $(PNR_RESULTS)/%.odb
@@ -73,9 +102,13 @@ $(PNR_WORK)/%.def: $(PNR_RESULTS)/%.odb
 # Reports and checks
 # ----------------------------------------------------------------------------
 
-$(PNR_WORK)/3_place_timing.rpt: $(PNR_RESULTS)/3_place.odb flow/report_timing.tcl
+$(PNR_WORK)/%_timing.rpt: $(PNR_RESULTS)/%.odb flow/report_timing.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
-	  RUN_LOG_NAME_STEM=3_place_timing ODB_FILE=$(abspath $<) > $@
+	  RUN_LOG_NAME_STEM=$*_timing ODB_FILE=$(abspath $<) > $@
+
+$(PNR_WORK)/final_timing.rpt: $(PNR_ECO_RESULTS)/6_final.gds flow/report_timing.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
+	  RUN_LOG_NAME_STEM=6_final_timing ODB_FILE=$(abspath $(PNR_ECO_RESULTS))/6_final.odb > $@
 
 # The picture is drawn by OpenROAD from the DEF, since the placer draws none.
 pnr-picture: $(PNR_WORK)/3_place.def
