@@ -74,7 +74,7 @@ test:
 	[ $$fail -eq 0 ]
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 .PHONY: help
 help:

@@ -1311,9 +1311,14 @@ def generate(folder):
     return summary
 
 
+# Bad inputs of the own checks live beside the runs and are written by hand.
+HAND_WRITTEN = "checks"
+
+
 def compare(reference, candidate):
     differences = []
-    names = {p.relative_to(reference) for p in reference.rglob("*") if p.is_file()}
+    names = {p.relative_to(reference) for p in reference.rglob("*")
+             if p.is_file() and p.relative_to(reference).parts[0] != HAND_WRITTEN}
     names |= {p.relative_to(candidate) for p in candidate.rglob("*") if p.is_file()}
     for name in sorted(names):
         left, right = reference / name, candidate / name

@@ -7,3 +7,10 @@ synth-lags2,synthesis,2,74673,29135.9,-166.7,-186420.4,,,,synth-lags4.rst
 synth-lags3,synthesis,3,98319,32093.1,-132.2,-185873.7,,,,synth-lags4.rst
 synth-lags5,synthesis,5,134720,36771.5,-263.2,-310115.8,,,,synth-lags4.rst
 synth-lags4-rerun,synthesis,4,112633,34057.8,-167.5,-255245.8,,,,synth-lags4.rst
+pnr-place-free,place,4,,36365,8.1,0,,206,,pnr-lane-bands.rst
+pnr-place-bands,place,4,,36365,0.7,0,,1702,,pnr-lane-bands.rst
+pnr-place,place,4,,36365,5.4,0,-6.6,3414,,pnr-place-repair.rst
+synth-lags2-rtl1,synthesis,2,74384,29860.9,-347.9,-605536.2,,,,synth-lags4.rst
+synth-lags2-rtl2,synthesis,2,74066,29907.9,-84.2,-22862.4,,,,synth-lags4.rst
+flow-rtl2-place,place,2,,,15.8,0,-3.4,,,flow-rtl2.rst
+flow-rtl2-final,route,2,,,26.6,0,7.0,75,0,flow-rtl2.rst
