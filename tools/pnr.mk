@@ -125,3 +125,11 @@ pnr-check-test: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan_test.py --def $< --config flow/config.mk
 
 .DEFAULT_GOAL := $(pnr_default_goal)
+
+# Picture of the routed block for the README
+.PHONY: pnr-picture-final
+pnr-picture-final: $(PNR_WORK)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) \
+	  IMAGE_FILE=$(abspath $(PNR_WORK))/final.png \
+	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=6_final_picture
