@@ -29,7 +29,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      field start are then overwritten,
      and all updates go to the wrong
      (tx, rx) entry.
-2    The last field of a slot needs up   High      The slot stays open through beat        tail
+2    The last field of a slot needs up   High      The slot stays open through beat        fields
      to 10 beats after its last sample             CLOSE_BEAT of its last field, and the
      before its latest window closes               front end streams at least 10 beats
      (offset 15, last lag). Idle gating            after a slot.
@@ -55,7 +55,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      k and noise floors while the lanes            the slot are ignored.
      stayed enabled, which wrote 672
      wrong updates.
-6    A neighbor's scheduled beam         Medium    Scheduled beams are latched per slot.   schedule
+6    A neighbor's scheduled beam         Medium    Scheduled beams are latched per slot.   slots
      changes from 5 to 9. Its share                On a change all 32 share words are
      entry keeps the power of beam 5               rebuilt from the power banks before
      until beam 9 is measured, so the              the slot's first update.
@@ -69,7 +69,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      LAGS = 4, 21% at LAGS = 5 and 26%
      at LAGS = 2, beyond the 10%
      balance.
-8    The share word was forwarded        Low       The word is forwarded only when the     random
+8    The share word was forwarded        Low       The word is forwarded only when the     fields
      whenever its read came before the             next group's beam equals that of the
      pending write, so a group on beam             pending write.
      4 took the word of beam 0.
@@ -78,7 +78,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      2) and write (s + 9) replaced the             own register and path in the wrapper.
      held word, and the write then
      stored three wrong entries.
-10   The 16-entry energy queue peaks at  Low       Same-cycle bypass.                      workload
+10   The 16-entry energy queue peaks at  Low       Same-cycle bypass.                      workload, fields
      17 entries without a same-cycle
      hand-over to the update engine.
 11   Quarter load is at least 0.25 of    Low       Idle is budgeted below its limit, now   idle, quarter, workload
@@ -97,7 +97,7 @@ and has been settled.
 ===  ==================================  ========  ======================================  =======================
 No.  Failing case                        Severity  Fix or reason for none                  Covered by
 ===  ==================================  ========  ======================================  =======================
-1    Slot A's last field has closed its  High      Fixed. After a slot's last window       slotgap
+1    Slot A's last field has closed its  High      Fixed. After a slot's last window       slots
      windows while some of its updates             closes, ``s_axis_tready`` stays low
      are pending. Slot B's first                   until the slot's last update has left
      field_start, 42 beats after A's               the update engine, so the next
@@ -107,7 +107,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      runs with A's configuration and
      wrong powers enter the map without
      an error.
-2    The schedule row was read from the  Medium    Fixed. The whole schedule table is      schedule
+2    The schedule row was read from the  Medium    Fixed. The whole schedule table is      random, slots
      registers at each field start                 latched with the slot configuration,
      while the rest of the                         which is stronger than two schedule
      configuration was latched. A row              pages.
@@ -116,7 +116,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      beam's entry, and a field_start
      between the two writes of a 40-bit
      row took a mixed row.
-3    After a pause in slot issue, the    Medium    Fixed. The share write has priority,    backpressure, spacing
+3    After a pause in slot issue, the    Medium    Fixed. The share write has priority,    backpressure, slots
      share read of the next group can              and the read and its slot wait one
      fall in the cycle of the previous             cycle.
      group's share write, for example
@@ -155,8 +155,9 @@ checks every update message it receives against the reference model.
 Run           Content
 ============  ======================================================================
 workload      At least 64 back-to-back fields at full load with the same pairs,
-              reporting field_cycles, field_updates and update_latency_cycles, with
-              the energy queue occupancy asserted. Its activity gives the full-load
+              reporting field_cycles, field_updates and update_latency_cycles. The
+              energy queue occupancy is not observable at the ports and is covered
+              only through the latency limit and the message checks. Its activity gives the full-load
               power.
 idle          Clocks running with no silent slot, for the idle power.
 quarter       Two codes on all chains (eight lanes), for the quarter-load power.
@@ -164,8 +165,9 @@ random        Random configurations with field_index and receive beams changing
               every field, chains on equal beams and on different beams of one group
               of four, and k and noise floors written during a slot.
 backpressure  Random ``upd_ready`` gaps and long low bursts, slot issue pauses of
-              every length from 1 to 8 cycles before a group, and an assertion that
-              no snapshot is overwritten unread.
+              every length from 1 to 8 cycles before a group. An overwritten snapshot
+              shows only as a wrong message, since the bench does not look inside
+              the block.
 resets        Each reset alone and both together at their minimum length, in
               mid-traffic, from a random start state, in each step of a read-back,
               with an access in the first cycle after each reset.
@@ -173,12 +175,15 @@ clear         CLEAR during traffic with updates queued and ``upd_ready`` low, CL
               during a clear and during a core reset.
 readback      Window reads of random entries during full load, each value checked to
               be the old or the new one, and window reads during a reset or clear.
-tail          A slot whose last field has offset 15 on every lane, with
-              ``s_axis_tvalid`` dropped right after the tail.
-schedule      Scheduled beams changed between slots with traffic, and the schedule
-              table rewritten during a slot.
-slotgap       A new slot starting right after the previous slot's tail with a new
-              configuration, with ``upd_ready`` high and low.
-spacing       Fields of a slot 32 to CLOSE_BEAT beats apart, field_starts closer
-              than 32 beats, and gaps in ``s_axis_tvalid``.
+fields        Field_index sweeping and receive beams changing every field, a
+              slot whose last field has offset 15 on every lane with
+              ``s_axis_tvalid`` dropped right after the tail, chains on equal
+              beams and on beams of one group of four, and the latency limit
+              checked on every field.
+slots         Scheduled beams changed between slots with traffic, the schedule
+              table rewritten during a slot, a new slot starting 42 beats after
+              the previous slot's last field_start with a new configuration, field
+              spacings from 32 to CLOSE_BEAT beats and pauses that make the share
+              read meet the share write, framing errors, EMA corners and SINR
+              saturation.
 ============  ======================================================================

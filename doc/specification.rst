@@ -37,7 +37,9 @@ specified in the interface document (Interference Map Builder: Interface).
 
 The size parameter LAGS sets the number of lags per lane. It is planned at 4
 and may be set from 2 to 5. Throughput does not depend on it. Figures in this
-document are for LAGS = 4 unless stated otherwise.
+document are for LAGS = 4 unless stated otherwise. The block is built with
+LAGS = 2, the value whose synthesized cell count (74,066) comes nearest the
+planned 82,000, since LAGS = 4 gave 115,036 cells at first synthesis.
 
 Units and pipeline
 ==================
@@ -158,7 +160,10 @@ Per-field schedule
 The following table gives the events of one field, counted in accepted beats d
 after its field_start beat (d = 0). It holds for back-to-back fields at
 LAGS = 4, with the stream running without gaps and ``upd_ready`` high. The
-cycles from d = 41 on are planned figures, which the testbench measures.
+cycles from d = 41 on are planned figures. The RTL adds the port and feed
+registers of the ingress and an energy pipeline stage that the plan left out,
+so the last message leaves CLOSE_BEAT + 20 cycles after beat 31: 59 cycles at
+LAGS = 2, the size that was built, and 60 at LAGS = 4 (testbench run workload).
 
 ========  ============================================================
 d         Event
