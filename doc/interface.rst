@@ -236,10 +236,9 @@ A window read is served in a cycle in which the target macro is free
 (section 9). It returns the value of the entry at that cycle, and an entry that an
 update is writing then returns its old or its new value. While STATUS shows
 CORE_RESET or CLEAR_BUSY, a window read returns SLVERR with ``s_axil_rdata``
-at 0. A window read waits while a share rebuild runs. Without a rebuild it
-completes within 16 ``cfg_clk`` cycles of its address being accepted.
-
-.. TODO confirm cycle count
+at 0. A window read waits while a share rebuild runs. With the macro free,
+``s_axil_rvalid`` is high 4 ``cfg_clk`` cycles after the address is accepted.
+Under traffic the read waits for a free macro cycle, so no bound is given.
 
 Backpressure
 ============
@@ -362,17 +361,16 @@ cycles later, and the clear of 256 cycles follows at once. ``s_axis_tready``
 rises in the cycle after the last write of the clear, and a beat presented in that
 cycle is accepted. If it carries field_start it starts a slot. ``upd_valid``
 stays low until the first message of that slot. Window reads are served from
-the cycle in which STATUS shows CORE_RESET and CLEAR_BUSY clear.
-
-.. TODO confirm cycle count
+the cycle in which STATUS shows CORE_RESET and CLEAR_BUSY clear. The
+testbench run resets holds ``s_axis_tready`` low for the 256 cycles of the
+clear.
 
 After ``cfg_rst_n`` rises, the synchronized reset falls 2 or 3 ``cfg_clk``
-cycles later. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
-high from the next ``cfg_clk`` cycle, and a transfer presented then is
-accepted. Reads return the reset values. ``s_axil_bvalid`` and
+cycles later. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
+rise one ``cfg_clk`` edge after the synchronized reset is first sampled low,
+so a transfer presented in the first cycle after the reset is accepted one
+cycle later. Reads return the reset values. ``s_axil_bvalid`` and
 ``s_axil_rvalid`` stay low until a transfer completes.
-
-.. TODO confirm cycle count
 
 Read-back across the clock domains
 ==================================
