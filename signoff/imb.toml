@@ -47,11 +47,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers are scan flops on the chains and the reset pins are held inactive by the tester"
 
 # Structure
 [[allow]]
