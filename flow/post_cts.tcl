@@ -104,11 +104,14 @@ utl::info FLW 943 [format "Mean arrival %.1f ps on core_clk, %.1f ps on cfg_clk 
 # Each macro is clocked by a buffer of its own, hung on the input net of the
 # nearest ungated leaf buffer or on one of the nets above it. The buffer has
 # the smallest input of the strong ones (0.5 fF), because every tap slows the
-# registers under the net that it joins. The level is chosen by the macro's own paths: the least
-# hold shortfall at its inputs while the setup slack of its inputs and of
-# its read data stays over the floor.
+# registers under the net that it joins. The level is chosen by the macro's
+# own paths: the least hold shortfall at its inputs while the setup slack of
+# its inputs and of its read data stays over the floor. A macro is clocked
+# no earlier than 30 ps before the registers' mean, so that it stays within
+# the tree's skew bound too.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_floor 10.0
+set earliest [expr {$core_arrival - 30.0}]
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 set leaves [lindex [clock_tree [[$block findBTerm core_clk] getNet] 0] 1]
@@ -160,6 +163,7 @@ foreach entry $::sram_clock_pins {
   set sta_macro [get_cells -quiet [string map {\[ \\[ \] \\]} $macro_name]]
   set inputs [get_pins -of_objects $sta_macro -filter "direction == input"]
   set outputs [get_pins -of_objects $sta_macro -filter "direction == output"]
+  set macro_clock [get_pins -of_objects $sta_macro -filter "name == clk"]
   set choice 0
   set choice_short 1e18
   set choice_setup -1e18
@@ -183,7 +187,9 @@ foreach entry $::sram_clock_pins {
       set slack [get_property $output slack_max]
       if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
     }
-    lappend tried [format "%d: %.0f/%.0f" $level $short $setup]
+    set arrival [get_property $macro_clock arrival_max_rise]
+    lappend tried [format "%d: %.0f/%.0f/%.0f" $level $short $setup [expr {$arrival - $core_arrival}]]
+    if {$level > 0 && $arrival < $earliest} break
     set better [expr {$setup >= $setup_floor
       ? ($choice_setup < $setup_floor || $short < $choice_short)
       : ($choice_setup < $setup_floor && $setup > $choice_setup)}]
@@ -197,7 +203,7 @@ foreach entry $::sram_clock_pins {
   $buffer_input connect [lindex $levels $choice]
   $buffer setLocation {*}[[lindex $path $choice] getLocation]
   utl::info FLW 941 "$macro_name clocked $choice levels above its leaf (level: hold\
-    shortfall/worst setup in ps, [join $tried {, }])."
+    shortfall/worst setup/clock against the mean in ps, [join $tried {, }])."
   incr hung
 }
 global_connect
@@ -208,6 +214,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

@@ -45,6 +45,26 @@ proc scan_source {net} {
   }
 }
 
+# Pin through which a scan load hangs on its source's own net: the load
+# itself, or the input of the repeater next to the source. Moving that pin
+# keeps the buffers of the scan ports.
+proc scan_entry {load} {
+  set entry $load
+  set net [$load getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+      return $entry
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set entry $iterm
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
 proc output_net {inst} {
   foreach term {QN Q} {
     set iterm [$inst findITerm $term]
@@ -78,7 +98,6 @@ set moved 0
 set leaf_steps 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source "scan_in\[$chain\]"
-  set head [[$block findBTerm $source] getNet]
   set segment {}
   while 1 {
     set load [dict get $next_of $source]
@@ -89,7 +108,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
 
-    # The segment ends at a latch or at the chain output.
+    # The segment ends at a latch or at the chain output. Its first flop
+    # takes the net that fed the old first one, with the port's buffer.
     if {[llength $segment] >= 2} {
       set leaves {}
       foreach inst $segment {
@@ -99,21 +119,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$element eq "" && [[lindex $order end] getName] in $first_stages} {
         set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
       }
-      set previous $head
-      foreach inst [concat $order [list $load]] {
-        set pin [expr {$inst eq $load ? $load : [$inst findITerm SI]}]
+      set tail [scan_entry $load]
+      set previous [[[lindex $segment 0] findITerm SI] getNet]
+      foreach pin [concat [lmap inst $order { $inst findITerm SI }] [list $tail]] {
         if {[$pin getNet] ne $previous} {
           $pin disconnect
           $pin connect $previous
           incr moved
         }
-        if {$inst ne $load} { set previous [output_net $inst] }
+        if {$pin ne $tail} { set previous [output_net [$pin getInst]] }
       }
       incr leaf_steps [expr {[dict size $leaves] - 1}]
     }
     if {$element eq ""} break
     set segment {}
-    set head [output_net $element]
     set source $element
   }
 }

@@ -14,3 +14,11 @@ synth-lags2-rtl1,synthesis,2,74384,29860.9,-347.9,-605536.2,,,,synth-lags4.rst
 synth-lags2-rtl2,synthesis,2,74066,29907.9,-84.2,-22862.4,,,,synth-lags4.rst
 flow-rtl2-place,place,2,,,15.8,0,-3.4,,,flow-rtl2.rst
 flow-rtl2-final,route,2,,,26.6,0,7.0,75,0,flow-rtl2.rst
+route-first-tree,cts,2,,,-77.3,-2157.3,1.2,,,route-clock-tree.rst
+route-wall-pairs12,grt,2,,,,,,117,,route-memory-wall.rst
+route-signoff1,signoff,2,83284,,3.5,,-20.6,,0,route-signoff.rst
+route-rtl2-place,place,2,80843,32528,25.6,0,-3.2,574,,route-memory-wall.rst
+route-rtl2-cts,cts,2,83242,32620,-1.9,-1.9,9.0,42,,route-clock-tree.rst
+route-rtl2-grt,grt,2,84503,32697,-1.9,-2.6,6.8,36,,route-memory-wall.rst
+route-rtl2-route,route,2,84503,32697,12.7,0,7.1,36,0,route-clock-tree.rst
+route-rtl2-signoff,signoff,2,84503,32697,18.4,0,10.0,,0,route-signoff.rst
