@@ -38,7 +38,8 @@ CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/floorplan.py flow/scan_swap.tcl flow/macros.tcl \
                     flow/lane_bands.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/band_cells.tcl flow/place_repair.tcl
-CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
+CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+                    flow/port_buffers.tcl
 GRT_SOURCES       = flow/pre_grt.tcl
 ECO_SOURCES       = flow/eco.tcl
 FINAL_SOURCES     = flow/supply_rc.tcl
@@ -52,7 +53,8 @@ pnr-cts: $(PNR_WORK)/4_cts.def $(PNR_WORK)/4_cts_timing.rpt
 pnr-grt: $(PNR_WORK)/5_1_grt.def
 pnr-route: $(PNR_WORK)/5_route.def $(PNR_WORK)/5_route_timing.rpt
 pnr-eco: $(PNR_ECO_RESULTS)/5_route.odb
-pnr-final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final_timing.rpt
+pnr-final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final_timing.rpt \
+           $(PNR_WORK)/final.png
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -118,6 +120,15 @@ pnr-picture: $(PNR_WORK)/3_place.def
 	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=3_place_picture
 
+# The routed block, for the README
+.PHONY: pnr-picture-final
+pnr-picture-final: $(PNR_WORK)/final.png
+
+$(PNR_WORK)/final.png: $(PNR_WORK)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PICTURE_ROUTED=1 \
+	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=6_final_picture
+
 pnr-check: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk
 
@@ -125,11 +136,3 @@ pnr-check-test: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan_test.py --def $< --config flow/config.mk
 
 .DEFAULT_GOAL := $(pnr_default_goal)
-
-# Picture of the routed block for the README
-.PHONY: pnr-picture-final
-pnr-picture-final: $(PNR_WORK)/final.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) \
-	  IMAGE_FILE=$(abspath $(PNR_WORK))/final.png \
-	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
-	  RUN_LOG_NAME_STEM=6_final_picture
