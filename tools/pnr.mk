@@ -53,8 +53,8 @@ pnr-cts: $(PNR_WORK)/4_cts.def $(PNR_WORK)/4_cts_timing.rpt
 pnr-grt: $(PNR_WORK)/5_1_grt.def
 pnr-route: $(PNR_WORK)/5_route.def $(PNR_WORK)/5_route_timing.rpt
 pnr-eco: $(PNR_ECO_RESULTS)/5_route.odb
-pnr-final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final_timing.rpt \
-           $(PNR_WORK)/final.png
+pnr-final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final.v $(PNR_WORK)/final.spef \
+           $(PNR_WORK)/final_timing.rpt $(PNR_WORK)/final.png
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -94,6 +94,10 @@ $(PNR_WORK)/final.def: $(PNR_ECO_RESULTS)/6_final.gds
 
 $(PNR_WORK)/final.gds: $(PNR_ECO_RESULTS)/6_final.gds
 	cp $< $@
+
+# Routed netlist and its parasitics, for the own checks and equivalence
+$(PNR_WORK)/final.v $(PNR_WORK)/final.spef: $(PNR_WORK)/final.%: $(PNR_ECO_RESULTS)/6_final.gds
+	cp $(PNR_ECO_RESULTS)/6_final.$* $@
 
 # DEF copies for the checks and for tools that cannot read the database
 $(PNR_WORK)/%.def: $(PNR_RESULTS)/%.odb
