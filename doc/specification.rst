@@ -90,9 +90,12 @@ Lanes and lags
 --------------
 
 Lane j = 8c + n serves chain c (0 to 3) and code n (0 to 7). Each lane has its
-own copy of its chain's 48 sample bits, loaded from the sample register and
-clock-gated by the enable of the lane. A disabled lane therefore sees no toggles,
-and each bit of the sample register drives only the eight lanes of its chain.
+own copy of its chain's 48 sample bits and the chain's pair sums and
+differences, loaded from the ingress feed register of its group and clock-gated
+by the enable of the lane. A group is four lanes of one chain (codes 0 to 3 or
+4 to 7), so the ingress has eight feed registers. A group's feed register
+loads on a slot's first beat and afterwards only while one of its lanes is
+enabled, so that a disabled group sees no toggles on its wires or inputs.
 A chip sequencer steps through the latched code of the lane two chips per beat.
 Each of the LAGS lags has a window counter and a pair of accumulators (I
 and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
@@ -104,7 +107,10 @@ Energy
 The energy unit starts on a field once beat CLOSE_BEAT of that field has been
 accepted (section 3.3). It reads the snapshots of two lanes per cycle in the
 order j = 0 to 31, for all lanes whether enabled or not, and forms their
-energies with 4 × LAGS squarers. Results go into a 16-entry queue. A result
+energies with 4 × LAGS squarers. A pair whose lanes are both disabled in the
+update engine's slot configuration takes its cycle but holds the select,
+square and lag-sum registers. Its two results repeat earlier values, which
+the update engine discards, since a disabled lane's slot is empty. Results go into a 16-entry queue. A result
 that finds the queue empty is handed to the update engine in the cycle in
 which it is produced (same-cycle bypass). The unit pauses when the queue,
 counting the results still in its pipeline, is full.
@@ -592,16 +598,20 @@ Power
 Each register bank has a clock gate, with the enables of the following table.
 At least 90% of the flip-flops sit behind a gate.
 
-============================  ================================
+============================  =====================================
 Registers                     Gate enable
-============================  ================================
+============================  =====================================
 Sample register               Accepted beat of an open slot
+Feed register of a group      Sample beat, on the slot's first beat
+                              or with a lane of the group enabled
 Lane copies and accumulators  Lane enable while a slot is open
+Energy select and squares     Pair read with a lane of the pair
+                              enabled
 Snapshots                     Window close of the lag
 Pipeline stages               Slot valid of the stage
 Configuration registers       Their write enables
 Latched slot configuration    Slot start
-============================  ================================
+============================  =====================================
 
 A clock gate is enabled while the reset of its domain is asserted, so that the
 synchronous reset reaches the flip-flops behind it. Outside a silent slot the

@@ -106,9 +106,11 @@ module imb
   // Ingress to lanes and update engine
   logic                            sample_valid;
   logic [5:0]                      sample_beat;
-  logic [TDATA_W-1:0]              sample_data;
-  logic [CHAINS*2*SNAP_W-1:0]      sample_sum;
-  logic [CHAINS*2*SNAP_W-1:0]      sample_diff;
+  logic [FEED_GROUPS*CHAIN_BITS-1:0]  sample_data;
+  logic [FEED_GROUPS*2*SNAP_W-1:0]    sample_sum;
+  logic [FEED_GROUPS*2*SNAP_W-1:0]    sample_diff;
+  logic [LANES-1:0]                   lane_enabled;
+  logic [FEED_GROUPS-1:0]             group_enable;
   logic                            slot_start;
   logic                            field_start;
   logic [FIELD_W-1:0]              field_index;
@@ -122,6 +124,7 @@ module imb
   logic [LANE_W-1:0]               energy_lane;
   logic [ENERGY_W-1:0]             energy_value;
   logic                            energy_pop;
+  logic [LANES-1:0]                slot_lane_enable;
 
   // --------------------------------------------------------------------------
   // Ingress
@@ -141,6 +144,7 @@ module imb
     .clear_active   (clear_active),
     .slot_drained   (slot_drained),
     .snapshot_hold  (snapshot_hold),
+    .group_enable   (group_enable),
     .sample_valid   (sample_valid),
     .sample_beat    (sample_beat),
     .sample_data    (sample_data),
@@ -159,8 +163,12 @@ module imb
   // Correlator lanes, lane j = 8c + n
   // --------------------------------------------------------------------------
 
+  for (genvar group = 0; group < FEED_GROUPS; group++) begin : g_group
+    assign group_enable[group] = |lane_enabled[GROUP_LANES*group +: GROUP_LANES];
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    localparam int CHAIN = j / CODES;
+    localparam int GROUP = j / GROUP_LANES;
     localparam int CODE  = j % CODES;
 
     imb_lane #(
@@ -172,13 +180,14 @@ module imb
       .scan_en      (scan_en),
       .sample_valid (sample_valid),
       .sample_beat  (sample_beat),
-      .sample_data  (sample_data[CHAIN_BITS*CHAIN +: CHAIN_BITS]),
-      .sample_sum   (sample_sum[2*SNAP_W*CHAIN +: 2*SNAP_W]),
-      .sample_diff  (sample_diff[2*SNAP_W*CHAIN +: 2*SNAP_W]),
+      .sample_data  (sample_data[CHAIN_BITS*GROUP +: CHAIN_BITS]),
+      .sample_sum   (sample_sum[2*SNAP_W*GROUP +: 2*SNAP_W]),
+      .sample_diff  (sample_diff[2*SNAP_W*GROUP +: 2*SNAP_W]),
       .slot_start   (slot_start),
       .cfg_enable   (cfg_lane_enable[j]),
       .cfg_code     (cfg_code[CHIPS*CODE +: CHIPS]),
       .cfg_offset   (cfg_offset[OFFSET_W*j +: OFFSET_W]),
+      .enabled      (lane_enabled[j]),
       .snapshot     (snapshot[SNAPSHOT_W*j +: SNAPSHOT_W])
     );
   end
@@ -197,6 +206,7 @@ module imb
     .field_close   (field_close),
     .snapshot_hold (snapshot_hold),
     .snapshot      (snapshot),
+    .lane_enable   (slot_lane_enable),
     .energy_valid  (energy_valid),
     .energy_lane   (energy_lane),
     .energy_value  (energy_value),
@@ -224,6 +234,7 @@ module imb
     .energy_lane     (energy_lane),
     .energy_value    (energy_value),
     .energy_pop      (energy_pop),
+    .lane_enable     (slot_lane_enable),
     .clear_request   (clear_request),
     .rb_req          (rb_req),
     .rb_addr         (rb_addr),

@@ -19,6 +19,9 @@ module imb_energy
   // Snapshots of all lanes, lane j at [LAGS*2*SNAP_W*j +: LAGS*2*SNAP_W]
   input  logic [LANES*LAGS*2*SNAP_W-1:0]  snapshot,
 
+  // Lanes enabled in the update engine's slot configuration
+  input  logic [LANES-1:0]                lane_enable,
+
   // Energies in lane order
   output logic                            energy_valid,
   output logic [LANE_W-1:0]               energy_lane,
@@ -152,9 +155,29 @@ module imb_energy
     assign odd_snapshot[index]  = snapshot[LANE_SNAP_W*(2*index+1) +: LANE_SNAP_W];
   end
 
+  // A pair with both lanes disabled keeps the select and square registers,
+  // so that the squarers do not toggle. The update engine discards the
+  // energies of disabled lanes, which then repeat an earlier pair's.
+  logic [PAIRS-1:0] pair_on;
+  logic             select_on;
+  logic             square_on;
+
+  for (genvar index = 0; index < PAIRS; index++) begin : g_pair_on
+    assign pair_on[index] = lane_enable[2*index] | lane_enable[2*index+1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      select_on <= 1'b0;
+    end
+    else if (read) begin
+      select_on <= pair_on[pair];
+    end
+  end
+
   imb_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (read),
+    .enable      (read & pair_on[pair]),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
@@ -176,9 +199,18 @@ module imb_energy
   logic [LOW_SQUARE_W-1:0]  low_square [2][2*LAGS];
   logic                     square_clk;
 
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      square_on <= 1'b0;
+    end
+    else if (select_move) begin
+      square_on <= select_on;
+    end
+  end
+
   imb_clock_gate u_square_gate (
     .clk         (clk),
-    .enable      (select_move),
+    .enable      (select_move & select_on),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
@@ -222,7 +254,7 @@ module imb_energy
 
   imb_clock_gate u_lag_gate (
     .clk         (clk),
-    .enable      (square_move),
+    .enable      (square_move & square_on),
     .test_enable (scan_en),
     .gated_clk   (lag_clk)
   );

@@ -23,12 +23,15 @@ module imb_ingress
   input  logic                        slot_drained,
   input  logic                        snapshot_hold,
 
-  // Beats to the lanes, one cycle after slot_start
+  // Lane groups with an enabled lane, four lanes of one chain each
+  input  logic [FEED_GROUPS-1:0]      group_enable,
+
+  // Beats to the lanes, one cycle after slot_start, one copy per group
   output logic                        sample_valid,
   output logic [5:0]                  sample_beat,
-  output logic [TDATA_W-1:0]          sample_data,
-  output logic [CHAINS*2*SNAP_W-1:0]  sample_sum,
-  output logic [CHAINS*2*SNAP_W-1:0]  sample_diff,
+  output logic [FEED_GROUPS*4*SAMPLE_W-1:0]  sample_data,
+  output logic [FEED_GROUPS*2*SNAP_W-1:0]    sample_sum,
+  output logic [FEED_GROUPS*2*SNAP_W-1:0]    sample_diff,
 
   // Slot and field events
   output logic                        slot_start,
@@ -238,9 +241,12 @@ module imb_ingress
   // --------------------------------------------------------------------------
 
   // The port register takes the beat straight from the pins. The feed
-  // register behind it adds the sums and differences of sample pairs and
-  // drives the long wires to the lanes, which by then hold the slot's
-  // configuration.
+  // registers behind it add the sums and differences of sample pairs and
+  // drive the long wires to the lanes. Each group of four lanes has its own
+  // feed register, which loads only while one of its lanes is enabled, so
+  // that disabled lanes see no toggles on their wires or inputs. On a slot's
+  // first beat the lanes are still taking the new configuration, so every
+  // group loads.
   logic feed_clk;
 
   imb_clock_gate u_feed_gate (
@@ -256,13 +262,9 @@ module imb_ingress
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
     logic                  port_clk;
-    logic                  chain_clk;
     logic [CHAIN_BITS-1:0] port_data;
-    logic [CHAIN_BITS-1:0] feed_data;
     logic [2*SNAP_W-1:0]   pair_sum;
     logic [2*SNAP_W-1:0]   pair_diff;
-    logic [2*SNAP_W-1:0]   feed_sum;
-    logic [2*SNAP_W-1:0]   feed_diff;
 
     imb_clock_gate u_port_gate (
       .clk         (clk),
@@ -286,22 +288,31 @@ module imb_ingress
       assign pair_diff[SNAP_W*part +: SNAP_W]  = SNAP_W'(lo) - SNAP_W'(hi);
     end
 
-    imb_clock_gate u_chain_gate (
-      .clk         (clk),
-      .enable      (port_valid),
-      .test_enable (scan_en),
-      .gated_clk   (chain_clk)
-    );
+    for (genvar half = 0; half < GROUPS_PER_CHAIN; half++) begin : g_group
+      localparam int GROUP = GROUPS_PER_CHAIN * chain + half;
 
-    always_ff @(posedge chain_clk) begin
-      feed_data <= port_data;
-      feed_sum  <= pair_sum;
-      feed_diff <= pair_diff;
+      logic                  group_clk;
+      logic [CHAIN_BITS-1:0] feed_data;
+      logic [2*SNAP_W-1:0]   feed_sum;
+      logic [2*SNAP_W-1:0]   feed_diff;
+
+      imb_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (port_valid & (slot_start | group_enable[GROUP])),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        feed_data <= port_data;
+        feed_sum  <= pair_sum;
+        feed_diff <= pair_diff;
+      end
+
+      assign sample_data[CHAIN_BITS*GROUP +: CHAIN_BITS] = feed_data;
+      assign sample_sum[2*SNAP_W*GROUP +: 2*SNAP_W]      = feed_sum;
+      assign sample_diff[2*SNAP_W*GROUP +: 2*SNAP_W]     = feed_diff;
     end
-
-    assign sample_data[CHAIN_BITS*chain +: CHAIN_BITS] = feed_data;
-    assign sample_sum[2*SNAP_W*chain +: 2*SNAP_W]      = feed_sum;
-    assign sample_diff[2*SNAP_W*chain +: 2*SNAP_W]     = feed_diff;
   end
 
   // --------------------------------------------------------------------------

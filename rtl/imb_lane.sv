@@ -12,7 +12,7 @@ module imb_lane
   input  logic                      clear_active,
   input  logic                      scan_en,
 
-  // Ingress feed register, chain slice
+  // Ingress feed register of the lane's group
   input  logic                      sample_valid,
   input  logic [5:0]                sample_beat,
   input  logic [4*SAMPLE_W-1:0]     sample_data,
@@ -24,6 +24,7 @@ module imb_lane
   input  logic                      cfg_enable,
   input  logic [CHIPS-1:0]          cfg_code,
   input  logic [OFFSET_W-1:0]       cfg_offset,
+  output logic                      enabled,
 
   // Closed-window sums, lag l at [2*SNAP_W*l +: 2*SNAP_W]
   output logic [LAGS*2*SNAP_W-1:0]  snapshot
@@ -57,7 +58,8 @@ module imb_lane
 
   logic beat;
 
-  assign beat = sample_valid & lane_enable;
+  assign beat    = sample_valid & lane_enable;
+  assign enabled = lane_enable;
 
   // --------------------------------------------------------------------------
   // Sample copy

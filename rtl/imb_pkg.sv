@@ -12,6 +12,11 @@ package imb_pkg;
   localparam int FIELDS      = 32;
   localparam int CHIPS       = 64;
 
+  // Feed register groups, four lanes of one chain each
+  localparam int GROUPS_PER_CHAIN = 2;
+  localparam int FEED_GROUPS      = CHAINS * GROUPS_PER_CHAIN;
+  localparam int GROUP_LANES      = CODES / GROUPS_PER_CHAIN;
+
   // Field widths
   localparam int BEAM_W      = 5;
   localparam int FIELD_W     = 5;

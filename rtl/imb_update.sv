@@ -27,6 +27,7 @@ module imb_update
   input  logic [LANE_W-1:0]                energy_lane,
   input  logic [ENERGY_W-1:0]              energy_value,
   output logic                             energy_pop,
+  output logic [LANES-1:0]                 lane_enable,
 
   // Control
   input  logic                             clear_request,
@@ -334,6 +335,8 @@ module imb_update
       end
     end
   end
+
+  assign lane_enable = lane_enable_q;
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_group
     assign group_active[chain] = |lane_enable_q[CODES*chain +: CODES];
