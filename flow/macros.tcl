@@ -167,5 +167,13 @@ foreach box $boxes {
   }
 }
 
+# The channel of pair 2 runs beside the share macro, and the nets that
+# cross the wall on M6 drop into it at its north mouth. Logic there is
+# thinned to half, so that the mouth keeps its M3 and M6 tracks.
+set mouth_west [expr {[lindex $bank_x 4] + $bank_width}]
+set mouth_east [lindex $bank_x 5]
+create_blockage -region [list $mouth_west [expr {$power_y - 15.0}] $mouth_east [expr {$power_y + 10.0}]] \
+  -max_density 50
+
 puts [format "Memory region from x = %.3f um, pair channels %.3f um" $memory_west \
   [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]]

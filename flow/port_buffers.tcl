@@ -33,9 +33,13 @@ foreach bterm [$block getBTerms] {
   }
   if {!$bare} continue
 
-  # The buffer takes the port's side of the net; the net keeps the logic.
+  # The buffer takes the port's side of the net, and the net keeps the logic.
+  # The port's side keeps the port's name: readers of the DEF take a net of
+  # that name for the port, and would see the buffer loop on itself.
   set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
-  set outer [odb::dbNet_create $block "port_buffer_net_$added"]
+  set port_name [$net getName]
+  $net rename "port_buffer_net_$added"
+  set outer [odb::dbNet_create $block $port_name]
   $bterm disconnect
   $bterm connect $outer
   if {[$bterm getIoType] eq "INPUT"} {

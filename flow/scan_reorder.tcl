@@ -47,13 +47,18 @@ proc scan_source {net} {
 
 # Pin through which a scan load hangs on its source's own net: the load
 # itself, or the input of the repeater next to the source. Moving that pin
-# keeps the buffers of the scan ports.
+# keeps the buffers of the scan ports. A repeater whose output has other
+# loads also serves the logic, so the walk stops below it: moving its input
+# would move those loads to another flop.
 proc scan_entry {load} {
   set entry $load
   set net [$load getNet]
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+      return $entry
+    }
+    if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] != 1} {
       return $entry
     }
     foreach iterm [[$driver getInst] getITerms] {
