@@ -184,6 +184,7 @@ module imb
       .sample_sum   (sample_sum[2*SNAP_W*GROUP +: 2*SNAP_W]),
       .sample_diff  (sample_diff[2*SNAP_W*GROUP +: 2*SNAP_W]),
       .slot_start   (slot_start),
+      .slot_active  (slot_active),
       .cfg_enable   (cfg_lane_enable[j]),
       .cfg_code     (cfg_code[CHIPS*CODE +: CHIPS]),
       .cfg_offset   (cfg_offset[OFFSET_W*j +: OFFSET_W]),

@@ -240,13 +240,11 @@ module imb_ingress
   // Sample registers
   // --------------------------------------------------------------------------
 
-  // The port register takes the beat straight from the pins. The feed
-  // registers behind it add the sums and differences of sample pairs and
-  // drive the long wires to the lanes. Each group of four lanes has its own
-  // feed register, which loads only while one of its lanes is enabled, so
-  // that disabled lanes see no toggles on their wires or inputs. On a slot's
-  // first beat the lanes are still taking the new configuration, so every
-  // group loads.
+  // Each group of four lanes has its own port register, which takes the beat
+  // straight from the pins, and a feed register behind it, which adds the
+  // sums and differences of sample pairs and drives the long wires to the
+  // lanes. Both load only while one of the group's lanes is enabled, so that
+  // a disabled group sees no toggles on its wires or inputs.
   logic feed_clk;
 
   imb_clock_gate u_feed_gate (
@@ -260,21 +258,29 @@ module imb_ingress
     sample_beat <= beat;
   end
 
-  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
+  for (genvar group = 0; group < FEED_GROUPS; group++) begin : g_group
+    localparam int CHAIN = group / GROUPS_PER_CHAIN;
+
     logic                  port_clk;
+    logic                  group_clk;
     logic [CHAIN_BITS-1:0] port_data;
     logic [2*SNAP_W-1:0]   pair_sum;
     logic [2*SNAP_W-1:0]   pair_diff;
+    logic [CHAIN_BITS-1:0] feed_data;
+    logic [2*SNAP_W-1:0]   feed_sum;
+    logic [2*SNAP_W-1:0]   feed_diff;
 
+    // The lanes take the new enables with slot_start, so a slot's first two
+    // beats load every group's port register.
     imb_clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load & (~slot_open | slot_start | group_enable[group])),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-      port_data <= s_axis_tdata[CHAIN_BITS*chain +: CHAIN_BITS];
+      port_data <= s_axis_tdata[CHAIN_BITS*CHAIN +: CHAIN_BITS];
     end
 
     // Sum and difference of the low and high sample, I then Q
@@ -288,31 +294,22 @@ module imb_ingress
       assign pair_diff[SNAP_W*part +: SNAP_W]  = SNAP_W'(lo) - SNAP_W'(hi);
     end
 
-    for (genvar half = 0; half < GROUPS_PER_CHAIN; half++) begin : g_group
-      localparam int GROUP = GROUPS_PER_CHAIN * chain + half;
+    imb_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (port_valid & (slot_start | group_enable[group])),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
 
-      logic                  group_clk;
-      logic [CHAIN_BITS-1:0] feed_data;
-      logic [2*SNAP_W-1:0]   feed_sum;
-      logic [2*SNAP_W-1:0]   feed_diff;
-
-      imb_clock_gate u_group_gate (
-        .clk         (clk),
-        .enable      (port_valid & (slot_start | group_enable[GROUP])),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-      );
-
-      always_ff @(posedge group_clk) begin
-        feed_data <= port_data;
-        feed_sum  <= pair_sum;
-        feed_diff <= pair_diff;
-      end
-
-      assign sample_data[CHAIN_BITS*GROUP +: CHAIN_BITS] = feed_data;
-      assign sample_sum[2*SNAP_W*GROUP +: 2*SNAP_W]      = feed_sum;
-      assign sample_diff[2*SNAP_W*GROUP +: 2*SNAP_W]     = feed_diff;
+    always_ff @(posedge group_clk) begin
+      feed_data <= port_data;
+      feed_sum  <= pair_sum;
+      feed_diff <= pair_diff;
     end
+
+    assign sample_data[CHAIN_BITS*group +: CHAIN_BITS] = feed_data;
+    assign sample_sum[2*SNAP_W*group +: 2*SNAP_W]      = feed_sum;
+    assign sample_diff[2*SNAP_W*group +: 2*SNAP_W]     = feed_diff;
   end
 
   // --------------------------------------------------------------------------

@@ -19,6 +19,7 @@ module imb_lane
   input  logic [2*SNAP_W-1:0]       sample_sum,
   input  logic [2*SNAP_W-1:0]       sample_diff,
   input  logic                      slot_start,
+  input  logic                      slot_active,
 
   // Configuration of this lane, latched at slot start
   input  logic                      cfg_enable,
@@ -36,16 +37,29 @@ module imb_lane
 
   assign flush = rst | clear_active;
 
+  // Lane clock
+  // Every gate and flop of the lane hangs on this gate, which runs for a
+  // flush, a slot start and an enabled lane's open slot. A disabled lane then
+  // keeps the tree below it still, down to its ten gates.
+  logic lane_enable;
+  logic lane_clk;
+
+  imb_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (flush | slot_start | (lane_enable & slot_active)),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Slot configuration
   // --------------------------------------------------------------------------
 
-  logic                lane_enable;
   logic [OFFSET_W-1:0] offset;
   logic                config_clk;
 
   imb_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (slot_start),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
@@ -71,7 +85,7 @@ module imb_lane
   logic [2*SNAP_W-1:0]   samples_diff;
 
   imb_clock_gate u_copy_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (beat),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
@@ -88,7 +102,7 @@ module imb_lane
   logic rotate_pending;
   logic window_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (flush) begin
       copy_valid     <= 1'b0;
       rotate_pending <= 1'b0;
@@ -114,7 +128,7 @@ module imb_lane
   assign code_enable = slot_start | rotate_pending;
 
   imb_clock_gate u_code_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (code_enable),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
@@ -201,7 +215,7 @@ module imb_lane
   assign sequence_enable = flush | beat;
 
   imb_clock_gate u_sequence_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (sequence_enable),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
@@ -236,7 +250,7 @@ module imb_lane
 
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
     imb_lag u_lag (
-      .clk          (clk),
+      .clk          (lane_clk),
       .flush        (flush),
       .scan_en      (scan_en),
       .beat         (beat),

@@ -209,6 +209,18 @@ module imb_regs
   assign offset_write   = write_now & (write_region == REGION_OFFSET);
   assign schedule_write = write_now & (write_region == REGION_SCHEDULE);
 
+  // The bank gates hang on a gate of their own, which runs only for a write
+  // or a reset. Otherwise the tree up to some 380 bank gates would toggle in
+  // every cycle.
+  logic file_clk;
+
+  imb_clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (rst | write_now),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
   // Lane enables
   for (genvar b = 0; b < STRB_W; b++) begin : g_lane_enable
     logic       enable;
@@ -218,7 +230,7 @@ module imb_regs
     assign enable = rst | (lane_write & w_strb[b]);
 
     imb_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -235,7 +247,7 @@ module imb_regs
   assign ema_enable = rst | (ema_write & w_strb[0]);
 
   imb_clock_gate u_ema_gate (
-    .clk         (clk),
+    .clk         (file_clk),
     .enable      (ema_enable),
     .test_enable (scan_en),
     .gated_clk   (ema_clk)
@@ -255,7 +267,7 @@ module imb_regs
       assign enable = rst | (noise_write & (aw_addr[3:2] == 2'(c)) & w_strb[b]);
 
       imb_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (file_clk),
         .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
@@ -278,7 +290,7 @@ module imb_regs
     assign enable = rst | (beam_write & (aw_addr[4:2] == 3'(n)) & w_strb[0]);
 
     imb_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -301,7 +313,7 @@ module imb_regs
       assign enable = rst | (code_write & (aw_addr[5:2] == 4'(w)) & w_strb[b]);
 
       imb_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (file_clk),
         .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
@@ -324,7 +336,7 @@ module imb_regs
     assign enable = rst | (offset_write & (aw_addr[6:2] == 5'(j)) & w_strb[0]);
 
     imb_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -346,7 +358,7 @@ module imb_regs
     assign enable = rst | (schedule_write & (aw_addr[9:2] == 8'(i)) & w_strb[0]);
 
     imb_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
