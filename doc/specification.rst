@@ -38,7 +38,7 @@ specified in the interface document (Interference Map Builder: Interface).
 The size parameter LAGS sets the number of lags per lane. It is planned at 4
 and may be set from 2 to 5. Throughput does not depend on it. Figures in this
 document are for LAGS = 4 unless stated otherwise. The block is built with
-LAGS = 2, the value whose synthesized cell count (74,066) comes nearest the
+LAGS = 2, the value whose synthesized cell count (75,826) comes nearest the
 planned 82,000, since LAGS = 4 gave 115,036 cells at first synthesis.
 
 Units and pipeline
@@ -81,9 +81,11 @@ Ingress
 -------
 
 The ingress unit is the slave of the sample stream. It counts accepted beats,
-applies the field and slot rules, and loads the 192-bit sample register on
-each accepted beat of an open slot. Outside a slot the sample register does
-not load, and only the field_start detection keeps running. The unit drives
+applies the field and slot rules, and loads the sample register on each
+accepted beat of an open slot. The sample register is split into eight port
+registers, one for each lane group (below), each holding its chain's 48 bits.
+Outside a slot the sample register does not load, and only the field_start
+detection keeps running. The unit drives
 ``s_axis_tready`` from a flip-flop and keeps the framing error count.
 
 Lanes and lags
@@ -93,9 +95,13 @@ Lane j = 8c + n serves chain c (0 to 3) and code n (0 to 7). Each lane has its
 own copy of its chain's 48 sample bits and the chain's pair sums and
 differences, loaded from the ingress feed register of its group and clock-gated
 by the enable of the lane. A group is four lanes of one chain (codes 0 to 3 or
-4 to 7), so the ingress has eight feed registers. A group's feed register
-loads on a slot's first beat and afterwards only while one of its lanes is
-enabled, so that a disabled group sees no toggles on its wires or inputs.
+4 to 7), so the ingress has eight port and eight feed registers. A group's
+registers load on a slot's first beats, while the lanes take the new
+configuration, and afterwards only while one of its lanes is enabled, so that
+a disabled group sees no toggles on its wires or inputs. Every clock gate and
+flip-flop of a lane sits behind one lane gate, which runs during a flush, at
+slot start and while an enabled lane's slot is active, so the clock tree of a
+disabled lane stands still below that gate.
 A chip sequencer steps through the latched code of the lane two chips per beat.
 Each of the LAGS lags has a window counter and a pair of accumulators (I
 and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
@@ -598,20 +604,24 @@ Power
 Each register bank has a clock gate, with the enables of the following table.
 At least 90% of the flip-flops sit behind a gate.
 
-============================  =====================================
+============================  ==========================================
 Registers                     Gate enable
-============================  =====================================
-Sample register               Accepted beat of an open slot
+============================  ==========================================
+Port register of a group      Accepted beat, on the slot's first beats
+                              or with a lane of the group enabled
 Feed register of a group      Sample beat, on the slot's first beat
                               or with a lane of the group enabled
+Whole lane (outer gate)       Flush, slot start, or lane enable while
+                              the slot is active
 Lane copies and accumulators  Lane enable while a slot is open
 Energy select and squares     Pair read with a lane of the pair
                               enabled
 Snapshots                     Window close of the lag
 Pipeline stages               Slot valid of the stage
+Register file (outer gate)    A write or the reset
 Configuration registers       Their write enables
 Latched slot configuration    Slot start
-============================  =====================================
+============================  ==========================================
 
 A clock gate is enabled while the reset of its domain is asserted, so that the
 synchronous reset reaches the flip-flops behind it. Outside a silent slot the
@@ -642,6 +652,9 @@ Lane region width   290 − 195                                 about 95 um     
 Centre band height  180 − 84 − 42, room for the 46.8 um       54 um               LEF
                     shares macro
 ==================  ========================================  ==================  ========
+
+The built block at LAGS 2 is smaller than this estimate. Its frozen outline is
+given under RTL freeze.
 
 Latency and timing
 ------------------
@@ -702,11 +715,42 @@ runs whatever lanes are enabled (the sample register and its broadcast, the
 field and window control), all as fractions of full load. Quarter load runs
 eight of the 32 lanes, so quarter load = I + N + 0.25 (1 − I − N), which is
 0.25 + 0.75 (I + N). The quarter-load limit of 35% therefore requires
-I + N ≤ 13.3%. The budget is 10% for idle and 3% for N, which gives 34.75% at
-quarter load and keeps idle below its limit of 15%. Both parts will be
-checked against the power of the first synthesized netlist.
+I + N ≤ 13.3%. The plan budgeted 10% for idle and 3% for N, which gives 34.75%
+at quarter load and keeps idle below its limit of 15%.
+
+The following table gives the parts as the own power check measures them on
+the synthesized netlist of the frozen RTL (typical corner, pin loads, SRAM
+macros left out). Idle takes far less than its share, so N may exceed its
+planned 3% while the sum holds its limit.
+
+=================  ========  ========  ==========
+Part               Measured  Budget    Limit
+=================  ========  ========  ==========
+Idle (I)           1.98%     10%       15%
+Slot power (N)     7.30%     3%        none alone
+I + N              9.28%     13%       13.3%
+Quarter load       31.96%    34.75%    35%
+=================  ========  ========  ==========
 
 RTL freeze
 ==========
 
-The outline is not frozen yet. It joins the sign-off limits at RTL freeze.
+The RTL is frozen at commit d9d3ed6, in which each lane group got its own
+feed register and the energy unit holds its registers on disabled pairs. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and is recorded with it.
+
+At 62% utilization the frozen RTL gives the outline in the following table.
+The flow derives it from the synthesized netlist (74,974 cells, 12,020 um² of
+cells and 18,410 um² of macros), and sign-off holds the die and core areas as
+goals.
+
+==========  ===========  ===========  ============
+Outline     Width (um)   Height (um)  Area (um²)
+==========  ===========  ===========  ============
+Die         283.122      180.360      51,063.9
+Core        278.802      176.040      49,080.3
+==========  ===========  ===========  ============
+
+The core keeps a margin of 2.16 um to the die edge on every side. The block is
+one flat level, so its timing in the sign-off run is already the flat timing.
