@@ -30,7 +30,14 @@ IDLE_SHARE_BUDGET = 0.10
 LANE_FREE_BUDGET = 0.03
 
 ANNOTATED_LEAST = 0.95
+PARASITICS_LEAST = 0.99
+
+# A net counts no toggles while it is unknown. A run that is unknown for a
+# quarter of its net-time has lost its reset or its inputs, and measures
+# nothing.
+UNKNOWN_TIME_MOST = 0.25
 REPORT_SCRIPT = Path(__file__).resolve().parent / "power_report.tcl"
+CORNER = re.compile(r"_(TT|SS|FF)_")
 GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 
 
@@ -65,7 +72,26 @@ def read_window(log_path, problems):
         "cycles": int(closed.group(2)),
         "field_starts": int(closed.group(3)),
         "updates": int(closed.group(4)),
+        "lines": (opened.group(0), closed.group(0)),
     }
+
+
+# The activity comes from a second run, which must meet the same window.
+def check_activity_run(log_path, window):
+    if not log_path.exists():
+        raise Failure(f"{log_path}: missing")
+    text = log_path.read_text()
+    for line in window["lines"]:
+        if not re.search(rf"^{re.escape(line)}\s*$", text, re.M):
+            raise Failure(f"{log_path}: the activity run did not meet the window '{line}'")
+
+
+def unknown_share(nets, duration):
+    if not nets:
+        return 0.0, 0.0
+    partly = sum(1 for value in nets.values() if value[3] > 0)
+    time = sum(value[3] for value in nets.values())
+    return partly / len(nets), time / (len(nets) * duration)
 
 
 # ============================================================================
@@ -85,6 +111,7 @@ def start_report(name, arguments, work):
         "POWER_SDC": arguments.sdc,
         "POWER_SAIF": str(pins_saif),
         "POWER_SCOPE": "design",
+        "POWER_CLOCKS": "propagated" if arguments.spef else "ideal",
     })
     report = open(work / f"{name}.power.rpt", "w")
     command = [arguments.openroad, "-exit", "-no_init", "-threads", "1", str(REPORT_SCRIPT)]
@@ -104,6 +131,13 @@ def read_report(path):
     annotated, unannotated = int(annotated.group(1)), int(unannotated.group(1))
     groups["annotated"] = annotated / max(annotated + unannotated, 1)
     groups["parasitics"] = re.search(r"^parasitics (.*)$", text, re.M).group(1)
+    groups["clocks"] = re.search(r"^clocks (.*)$", text, re.M).group(1)
+    nets = re.search(r"^nets (\d+) unannotated_drivers (\d+)", text, re.M)
+    if groups["parasitics"].startswith("extracted"):
+        if nets is None:
+            raise Failure(f"{path}: no count of the nets with parasitics")
+        groups["nets"] = int(nets.group(1))
+        groups["nets_annotated"] = int(nets.group(1)) - int(nets.group(2))
     return groups
 
 
@@ -128,6 +162,7 @@ def main():
 
     problems = []
     windows = {}
+    activity = {}
     powers = {}
     try:
         for path in [arguments.netlist, arguments.sdc, arguments.design_def, arguments.spef, arguments.rc] + arguments.lib + arguments.lef:
@@ -138,6 +173,7 @@ def main():
         design = verilog.read(arguments.netlist, "imb")
         for name in RUNS:
             windows[name] = read_window(work / f"{name}.log", problems)
+            check_activity_run(work / f"{name}.activity.log", windows[name])
             saif = work / f"{name}.saif"
             if not saif.exists():
                 raise Failure(f"{saif}: missing")
@@ -151,6 +187,10 @@ def main():
                 raise Failure(f"{saif}: no activity under {arguments.scope}")
             if matched < ANNOTATED_LEAST * pins:
                 raise Failure(f"{saif}: activity for {matched} of {pins} pins")
+            partly, unknown_time = unknown_share(nets, duration)
+            if unknown_time > UNKNOWN_TIME_MOST:
+                raise Failure(f"{saif}: unknown for {unknown_time:.1%} of its net-time")
+            activity[name] = {"pins": matched / pins, "partly": partly, "time": unknown_time}
         if windows[FULL]["updates"] == 0 or windows["quarter"]["updates"] == 0:
             raise Failure("a loaded run sent no update in its window")
         if windows["idle"]["field_starts"] != 0:
@@ -167,6 +207,8 @@ def main():
             powers[name] = read_report(work / f"{name}.power.rpt")
             if powers[name]["annotated"] < ANNOTATED_LEAST:
                 raise Failure(f"{name}: {powers[name]['annotated']:.1%} of pins annotated")
+            if "nets" in powers[name] and powers[name]["nets_annotated"] < PARASITICS_LEAST * powers[name]["nets"]:
+                raise Failure(f"{name}: parasitics on {powers[name]['nets_annotated']} of {powers[name]['nets']} nets")
     except (Failure, OSError, ValueError, KeyError) as problem:
         print(f"error: {problem}")
         print("POWER FAIL")
@@ -179,16 +221,29 @@ def main():
         print("POWER FAIL")
         return 1
 
+    full = powers[FULL]
+    corners = sorted({found.group(1) for found in map(CORNER.search, arguments.lib) if found})
+    parasitics = full["parasitics"]
+    if "nets" in full:
+        parasitics += f", {full['nets_annotated']} of {full['nets']} nets annotated"
     print(f"netlist      {arguments.netlist}")
-    print(f"parasitics   {powers[FULL]['parasitics']}")
+    print(f"layout       {arguments.design_def or 'none, the netlist is read alone'}")
+    print(f"parasitics   {parasitics}")
+    print(f"clocks       {full['clocks']}")
+    print(f"libraries    {len(arguments.lib)} files, standard cells at {', '.join(corners) or 'unknown corner'}")
+    print(f"activity     {arguments.scope}, one window a run")
     print()
-    print(f"{'run':<10} {'window ns':>20} {'fields':>7} {'updates':>8} {'cells mW':>9} {'seq mW':>8} {'comb mW':>8} {'clock mW':>9} {'annotated':>10}")
+    print(f"{'run':<10} {'window ns':>15} {'fields':>7} {'updates':>8} {'cells mW':>9} {'seq mW':>8} "
+          f"{'comb mW':>8} {'clock mW':>9} {'pins':>7} {'annotated':>10} {'X nets':>7} {'X time':>7}")
     for name in RUNS:
-        window, power = windows[name], powers[name]
+        window, power, seen = windows[name], powers[name], activity[name]
         span = f"{window['open_ns']:.1f}-{window['close_ns']:.1f}"
-        print(f"{name:<10} {span:>20} {window['field_starts']:>7} {window['updates']:>8} {cells[name]:>9.3f} "
+        print(f"{name:<10} {span:>15} {window['field_starts']:>7} {window['updates']:>8} {cells[name]:>9.3f} "
               f"{power['Sequential'] * 1e3:>8.3f} {power['Combinational'] * 1e3:>8.3f} {power['Clock'] * 1e3:>9.3f} "
-              f"{power['annotated']:>10.1%}")
+              f"{seen['pins']:>7.1%} {power['annotated']:>10.1%} {seen['partly']:>7.1%} {seen['time']:>7.1%}")
+    print("pins is the share of cell pins given activity, and annotated the share that the power session took.")
+    print("X nets are the nets unknown for part of the window, and X time is the unknown share of net-time,")
+    print("in which no toggles are counted.")
 
     idle = cells["idle"] / cells[FULL]
     quarter = cells["quarter"] / cells[FULL]

@@ -28,7 +28,7 @@ def parse(tokens):
     return root[0]
 
 
-# Nets of one instance path as {net: (T0, T1, TC)}
+# Nets of one instance path as {net: (T0, T1, TC, TX)}
 def read_saif(path, scope):
     with open(path) as source:
         tree = parse(SAIF_TOKEN.findall(source.read()))
@@ -42,7 +42,8 @@ def read_saif(path, scope):
         elif node[0] == "NET" and path == scope:
             for name, *fields in node[1:]:
                 values = {field[0]: int(field[1]) for field in fields}
-                nets[unescape(name)] = (values.get("T0", 0), values.get("T1", 0), values.get("TC", 0))
+                nets[unescape(name)] = (values.get("T0", 0), values.get("T1", 0), values.get("TC", 0),
+                                        values.get("TX", 0))
 
     for node in tree[1:]:
         if isinstance(node, list) and node[0] == "INSTANCE":
@@ -69,7 +70,7 @@ def entry(name, value):
 
 # Writes one INSTANCE per cell and returns (matched pins, pins, toggles).
 def write_pin_saif(design, timescale, duration, nets, path):
-    constant = {"'0": (duration, 0, 0), "'1": (0, duration, 0)}
+    constant = {"'0": (duration, 0, 0, 0), "'1": (0, duration, 0, 0)}
     pins_total = 0
     matched = 0
     toggles = 0
