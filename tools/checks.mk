@@ -54,12 +54,17 @@ $(CHECK_CELLS_DIR)/stamp: $(CHECK_KIT_MODELS) tools/checks.mk
 	done
 	touch $@
 
-.PHONY: checks check-power check-shares check-xcheck check-clocks
-checks: check-shares check-xcheck check-power
+.PHONY: checks check-power check-shares check-xcheck check-clocks check-scan
+checks: check-shares check-xcheck check-power check-scan
 
 # ----------------------------------------------------------------------------
 # Power ratios
 # ----------------------------------------------------------------------------
+
+# A check takes the netlist and layout as they stand and never rebuilds
+# them, because synthesis or the layout flow may be running beside it.
+# Named by absolute path, these files match none of the build rules.
+check_built  = $(abspath $(1))
 
 POWER_RUNS   = idle quarter workload
 POWER_DIR    = $(CHECKS_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
@@ -67,7 +72,7 @@ POWER_SCOPE  = power_window/bench/dut
 POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) \
                checks/power_window.sv tb/imb_tb.sv $(CHECK_NETLIST) \
                $(CHECK_KIT_MODELS) $(CHECK_CELLS_DIR)/*.v $(CHECK_MACRO_MODELS)
-POWER_INPUTS = $(CHECK_NETLIST) checks/power_window.sv tb/imb_tb.sv $(CHECK_MACRO_MODELS) \
+POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv tb/imb_tb.sv $(CHECK_MACRO_MODELS) \
                $(CHECK_CELLS_DIR)/stamp $(wildcard tests/cases/*/*.hex)
 
 # The first run finds the window and the testbench verdict. The second
@@ -86,6 +91,9 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.log
 	        > $(@D)/$*.activity.log 2>&1 || { tail -5 $(@D)/$*.activity.log; rm -f $@; }; \
 	fi
 
+# A routed netlist is judged with its extracted parasitics (CHECK_SPEF) and,
+# where given, its layout (CHECK_DEF), whose net names are exactly those of
+# the parasitics file.
 POWER_JUDGE = python3 checks/power_ratios.py --netlist $(CHECK_NETLIST) \
     --sdc constraints/func.sdc --scope $(POWER_SCOPE) \
     $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
@@ -103,22 +111,28 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log $(POWER_DIR)/$(
 CLOCK_DEF       ?= $(firstword $(wildcard build/pnr/final.def build/pnr/5_route.def \
                                           build/pnr/4_cts.def build/pnr/3_place.def))
 CLOCK_SDC       ?= constraints/func.sdc
-CLOCK_DIR        = $(CHECKS_DIR)/clocks/$(subst /,_,$(basename $(CLOCK_DEF)))
+CLOCK_DIR        = $(CHECKS_DIR)/clocks/$(subst /,_,$(basename $(CLOCK_DEF)))$(if $(CHECK_SPEF),_extracted)
 CLOCK_CORNERS    = slow typical fast
 CLOCK_LIBS_slow    = $(call check_corner_libs,SS)
 CLOCK_LIBS_typical = $(call check_corner_libs,TT)
 CLOCK_LIBS_fast    = $(call check_corner_libs,FF)
 
-$(CLOCK_DIR)/%.log: $(CLOCK_DEF) $(CHECK_SPEF) checks/clock_tree.tcl $(CLOCK_SDC) $(wildcard constraints/*.sdc)
+# Resets and scan ports are bounded without the clock's latency, so their
+# registers may sit anywhere on the tree.
+CLOCK_FREE_PORTS ?= core_rst_n cfg_rst_n scan_*
+
+$(CLOCK_DIR)/%.log: $(call check_built,$(CLOCK_DEF) $(CHECK_SPEF)) checks/clock_tree.tcl $(CLOCK_SDC) $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
 	CLOCK_CORNER=$* CLOCK_LIBS="$(CLOCK_LIBS_$*)" CLOCK_LEFS="$(CHECK_LEFS)" \
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_RC=$(CHECK_RC) CLOCK_SDC=$(CLOCK_SDC) \
+	CLOCK_FREE_PORTS="$(CLOCK_FREE_PORTS)" \
 	    openroad -exit -no_init checks/clock_tree.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
 check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log)
 	@test -n "$(CLOCK_DEF)" || { echo "error: no layout under build/pnr"; echo "CLOCKS FAIL"; exit 1; }
 	@echo "layout        $(CLOCK_DEF)"
-	@grep "^utilization\|^parasitics\|^tree " $(CLOCK_DIR)/typical.log
+	@grep -h "^utilization\|^parasitics\|^tree \|^bounds\|^ports" $(CLOCK_DIR)/typical.log
+	@grep -h "^libraries" $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log)
 	@for corner in $(CLOCK_CORNERS); do \
 	    grep -h "^clock \|^core_clk \|^cfg_clk \|^error\|^no clock tree\|^Error" $(CLOCK_DIR)/$$corner.log \
 	        | sed "s/^error/error ($$corner)/"; \
@@ -131,8 +145,10 @@ check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log)
 # Gated flops and SLVT share
 # ----------------------------------------------------------------------------
 
+# A layout (CHECK_DEF) adds its fill, tap and decap cells to the count,
+# which the routed netlist is written without.
 check-shares:
-	python3 checks/netlist_shares.py --netlist $(CHECK_NETLIST)
+	python3 checks/netlist_shares.py --netlist $(CHECK_NETLIST) $(if $(CHECK_DEF),--def $(CHECK_DEF))
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -149,13 +165,74 @@ check-xcheck:
 	    test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
 # ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The trace gives each chain's length and polarity, and the simulation
+# shifts a pattern through the netlist and must see exactly those. The
+# simulation runs even where the trace fails, to show the broken chain at
+# its pins.
+SCAN_NETLIST   ?= build/pnr/final.v
+SCAN_DIR        = $(CHECKS_DIR)/scan/$(subst /,_,$(basename $(SCAN_NETLIST)))
+SCAN_CELLS      = $(foreach model,$(CHECK_KIT_MODELS), \
+                      $(foreach vt,L SL,$(CHECK_CELLS_DIR)/$(basename $(notdir $(model)))_$(vt).v))
+scan_sim        = poppy sim --top scan_shift_tb -nospecify --threads 2 --seed $(CHECK_SEED) \
+                  +seed=$(CHECK_SEED) checks/scan_shift_tb.sv $(1) \
+                  $(CHECK_KIT_MODELS) $(SCAN_CELLS) $(CHECK_MACRO_MODELS)
+
+check-scan: $(CHECK_CELLS_DIR)/stamp
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.f
+	@python3 checks/scan_chains.py --netlist $(SCAN_NETLIST) --bench-arguments $(SCAN_DIR)/chains.f \
+	    > $(SCAN_DIR)/trace.rpt 2>&1; trace=$$?; cat $(SCAN_DIR)/trace.rpt; \
+	test -f $(SCAN_DIR)/chains.f && lengths="-f $(SCAN_DIR)/chains.f"; \
+	$(call scan_sim,$(SCAN_NETLIST)) $$lengths > $(SCAN_DIR)/shift.log 2>&1; shift=$$?; \
+	grep -v "warning" $(SCAN_DIR)/shift.log | grep -v "^ "; \
+	if [ $$trace -eq 0 ] && [ $$shift -eq 0 ] && grep -q "^SCAN TRACE PASS" $(SCAN_DIR)/trace.rpt \
+	        && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log; then \
+	    echo "SCAN PASS"; \
+	else echo "SCAN FAIL"; exit 1; fi
+
+# One flop of one chain is bypassed in a copy of the routed netlist. The
+# check must fail on that chain and no other, in the trace and in the
+# simulation. The copy is then simulated once more against the intact
+# netlist's chains, so that the simulation is seen to fail on its own.
+SCAN_TEST_DIR   = $(CHECKS_DIR)/tests/scan_skip
+SCAN_SKIPPED    = $(SCAN_TEST_DIR)/scan_skip.v
+
+$(SCAN_SKIPPED): $(call check_built,$(SCAN_NETLIST)) tests/cases/checks/scan_skip.py checks/scan_chains.py
+	mkdir -p $(@D)
+	python3 tests/cases/checks/scan_skip.py --netlist $(SCAN_NETLIST) --output $@
+
+# Failure lines of a log (prefix, chain number, suffix) name the bypassed
+# chain alone
+scan_failures   = chain=$$(sed -n "2s/^.* chain \([0-9]*\) bypasses .*/\1/p" $(SCAN_SKIPPED)); \
+                  grep -q "$(2)$$chain $(3)" $(1) \
+                      || { echo "error: no failure of chain $$chain in $(1)"; exit 1; }; \
+                  grep "$(2)[0-9][0-9]* $(3)" $(1) | grep -v "$(2)$$chain " | grep . \
+                      && { echo "error: another chain fails in $(1)"; exit 1; }; \
+                  echo "chain $$chain alone fails in $(1)"
+
+check-scan-test: $(SCAN_SKIPPED) $(CHECK_CELLS_DIR)/stamp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(SCAN_SKIPPED) \
+	    > $(SCAN_TEST_DIR)/check.log 2>&1; \
+	    $(call expect_failure,$(SCAN_TEST_DIR)/check.log,"^SCAN FAIL$$")
+	@$(call scan_failures,$(SCAN_TEST_DIR)/check.log,^error: chain ,)
+	@$(call scan_failures,$(SCAN_TEST_DIR)/check.log,^chain *,.*FAIL$$)
+	python3 checks/scan_chains.py --netlist $(SCAN_NETLIST) --bench-arguments $(SCAN_TEST_DIR)/intact.f \
+	    > $(SCAN_TEST_DIR)/intact.rpt
+	$(call scan_sim,$(SCAN_SKIPPED)) -f $(SCAN_TEST_DIR)/intact.f > $(SCAN_TEST_DIR)/intact.log 2>&1; \
+	    $(call expect_failure,$(SCAN_TEST_DIR)/intact.log,"^SCAN SHIFT FAIL$$")
+	@$(call scan_failures,$(SCAN_TEST_DIR)/intact.log,^chain *,.*FAIL$$)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
 # Each check runs once on an input that must fail it, and the target fails
 # unless the check fails for that reason.
-.PHONY: check-tests check-power-test check-shares-test check-xcheck-test check-clocks-test
-check-tests: check-shares-test check-xcheck-test check-clocks-test check-power-test
+.PHONY: check-tests check-power-test check-shares-test check-xcheck-test check-clocks-test check-scan-test
+check-tests: check-shares-test check-xcheck-test check-clocks-test check-power-test check-scan-test
 
 expect_failure = status=$$?; cat $(1); \
     if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "failed as expected"; \
@@ -185,7 +262,7 @@ $(SKEWED_DEF): tests/cases/checks/clock_skewed.v tests/cases/checks/clock_skewed
 
 check-clocks-test: $(SKEWED_DEF)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clocks \
-	    CLOCK_DEF=$(SKEWED_DEF) CLOCK_SDC=tests/cases/checks/clock_skewed.sdc \
+	    CLOCK_DEF=$(SKEWED_DEF) CLOCK_SDC=tests/cases/checks/clock_skewed.sdc CHECK_SPEF= \
 	    > $(CHECKS_DIR)/tests/clock_skewed.log 2>&1; \
 	    $(call expect_failure,$(CHECKS_DIR)/tests/clock_skewed.log,"^core_clk .*FAIL$$")
 
@@ -196,10 +273,27 @@ POWER_TEST_DIR = $(CHECKS_DIR)/tests/power_open_slot
 check-power-test: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log $(POWER_DIR)/$(run).saif)
 	mkdir -p $(POWER_TEST_DIR)
 	cp $(POWER_DIR)/quarter.log $(POWER_TEST_DIR)/idle.log
+	cp $(POWER_DIR)/quarter.activity.log $(POWER_TEST_DIR)/idle.activity.log
 	cp $(POWER_DIR)/quarter.saif $(POWER_TEST_DIR)/idle.saif
 	cp $(POWER_DIR)/quarter.log $(POWER_DIR)/quarter.saif $(POWER_DIR)/workload.log $(POWER_DIR)/workload.saif \
+	    $(POWER_DIR)/quarter.activity.log $(POWER_DIR)/workload.activity.log \
 	    $(POWER_TEST_DIR)
 	$(POWER_JUDGE) --work $(POWER_TEST_DIR) > $(POWER_TEST_DIR)/power.rpt; \
 	    $(call expect_failure,$(POWER_TEST_DIR)/power.rpt,"^idle / full .*FAIL$$")
+
+# A quarter-load run whose window never closed, and a full-load run without
+# its activity file
+	rm -rf $(POWER_TEST_DIR)/no_window $(POWER_TEST_DIR)/no_activity
+	mkdir -p $(POWER_TEST_DIR)/no_window $(POWER_TEST_DIR)/no_activity
+	for run in $(POWER_RUNS); do \
+	    cp $(POWER_DIR)/$$run.log $(POWER_DIR)/$$run.activity.log $(POWER_DIR)/$$run.saif $(POWER_TEST_DIR)/no_window; \
+	    cp $(POWER_DIR)/$$run.log $(POWER_DIR)/$$run.activity.log $(POWER_DIR)/$$run.saif $(POWER_TEST_DIR)/no_activity; \
+	done
+	grep -v "^WINDOW close_ns" $(POWER_DIR)/quarter.log > $(POWER_TEST_DIR)/no_window/quarter.log
+	rm $(POWER_TEST_DIR)/no_activity/workload.saif
+	$(POWER_JUDGE) --work $(POWER_TEST_DIR)/no_window > $(POWER_TEST_DIR)/no_window/power.rpt; \
+	    $(call expect_failure,$(POWER_TEST_DIR)/no_window/power.rpt,"^error: .*quarter.log: the measurement window")
+	$(POWER_JUDGE) --work $(POWER_TEST_DIR)/no_activity > $(POWER_TEST_DIR)/no_activity/power.rpt; \
+	    $(call expect_failure,$(POWER_TEST_DIR)/no_activity/power.rpt,"^error: .*workload.saif: missing")
 
 .DEFAULT_GOAL := $(checks_default_goal)

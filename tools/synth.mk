@@ -76,15 +76,20 @@ $(SYNTH_DIR)/imb_synth.sdc: $(FUNC_SDC_PARTS)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQ_NETLIST ?= $(SYNTH_DIR)/imb_synth.v
-EQ_STAGES  ?= $(SYNTH_DIR)/stages
-EQ_DIR     ?= build/eqcheck
-EQ_WALL_S  ?= 3600
+EQ_NETLIST        ?= $(SYNTH_DIR)/imb_synth.v
+EQ_STAGES         ?= $(SYNTH_DIR)/stages
+EQ_DIR            ?= build/eqcheck
+EQ_ROUTED_NETLIST ?= $(PNR_WORK)/final.v
+EQ_ROUTED_DIR     ?= build/eqcheck-routed
+EQ_WALL_S         ?= 3600
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the resolved folder with every input one level down. The scan
 # outputs are taken off both sides because the chains read functional flops.
-.PHONY: eqcheck
+# Cells whose LEF pins are all supply pins (fill, tap, decap) have no
+# function and no Liberty view, so they are dropped from the netlist copy
+# and counted in netlist.log. Any other cell stays, for the checker to read.
+.PHONY: eqcheck eqcheck-routed
 eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -93,9 +98,21 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.found \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	perl -0pe 's/(module\s+imb\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s; \
-	           s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
-	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	awk '$$1 == "MACRO" { macro = $$2; signal = 0 } \
+	     $$1 == "PIN" { pin = $$2; use = "SIGNAL" } \
+	     $$1 == "USE" && pin != "" { use = $$2 } \
+	     $$1 == "END" && pin != "" && $$2 == pin { if (use !~ /^(POWER|GROUND)/) signal = 1; pin = "" } \
+	     $$1 == "END" && macro != "" && $$2 == macro { if (!signal) print macro; macro = "" }' \
+	    $(SYNTH_LEFS) > $(EQ_DIR)/physical_cells.txt
+	perl -0777 -e 'open my $$list, "<", shift; my @cells = split " ", <$$list>;' \
+	    -e 'my $$name = $$ARGV[0]; my $$pattern = join "|", map quotemeta, @cells; $$_ = <>;' \
+	    -e 'my $$dropped = @cells ? s/^[ \t]*(?:$$pattern)[ \t]+\S+[ \t]*\([^;]*\)[ \t]*;[ \t]*\n//mg : 0;' \
+	    -e 's/(module\s+imb\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s;' \
+	    -e 's/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/;' \
+	    -e 'print; printf STDERR "%s: %d physical-only instances removed\n", $$name, $$dropped;' \
+	    $(EQ_DIR)/physical_cells.txt $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v 2> $(EQ_DIR)/netlist.log \
+	    || { cat $(EQ_DIR)/netlist.log; exit 1; }
+	@cat $(EQ_DIR)/netlist.log
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found; then \
 	    grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found; \
 	    golden_x=dont_care; \
@@ -111,6 +128,12 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 	fi
 	cd $$(readlink -f $(EQ_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep -h Verdict eqcheck.out || tail -5 eqcheck.out; exit $$status; }
+
+# The routed netlist of the layout flow, with its scan flops, lockup latch,
+# clock tree and hold buffers, against the same reference. PNR_WORK is set
+# only after this file is read, so the netlist is named in the recipe.
+eqcheck-routed:
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_ROUTED_NETLIST) EQ_DIR=$(EQ_ROUTED_DIR)
 
 .PHONY: FORCE
 FORCE:
