@@ -59,28 +59,67 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so that one run shows
-# every failure; the placement steps need synthesis and stop with it.
-CI_STEPS ?= model-test cases-check signoff-ci synth pnr-place signoff-early pnr-check eqcheck
+# every failure. The layout steps need synthesis and stop with it.
+CI_STEPS ?= model-test cases-check signoff-ci synth pnr-place signoff-early pnr-check \
+            pnr-final signoff-ci-layout eqcheck eqcheck-routed checks-final
+CI_SIGNOFF_DIR  ?= build/signoff
+CI_SIGNOFF_JOBS ?= 4
 
-.PHONY: test signoff-ci
+# Either netlist is proved in under a minute. A search that runs far longer
+# ends without an answer, which fails anyway, so CI cuts it short.
+CI_EQ_WALL_S    ?= 900
+
+# Unconstrained endpoints, SDC names that match nothing, macros, supply
+# connections, routing and slack of the routed block
+CI_LAYOUT_CHECKS = constrained,sdc,macros,grid,routing,slack
+
+.PHONY: test signoff-ci signoff-ci-layout
 test:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
-	    else fail=$$((fail + 1)); echo "=== $$step FAILED"; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step EQ_WALL_S=$(CI_EQ_WALL_S); then \
+	        pass=$$((pass + 1)); result=passed; \
+	    else \
+	        fail=$$((fail + 1)); result=FAILED; \
+	    fi; \
+	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	    --out $(CI_SIGNOFF_DIR)/ci
+
+# The configuration names the layout and netlist that this judges (those of
+# build/pnr and build/synth), whatever PNR_WORK and SYNTH_DIR say.
+signoff-ci-layout:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	    --out $(CI_SIGNOFF_DIR)/ci-layout
+
+# Own checks on the routed block: power ratios, gated flops and SLVT share,
+# clock trees at three corners, scan shift, the four-state reset run, and
+# each check once on its bad input
+FINAL_CHECKS = CHECK_NETLIST=$(PNR_WORK)/final.v CHECK_SPEF=$(PNR_WORK)/final.spef \
+               CHECK_DEF=$(PNR_WORK)/final.def CLOCK_DEF=$(PNR_WORK)/final.def \
+               SCAN_NETLIST=$(PNR_WORK)/final.v
+
+.PHONY: checks-final
+checks-final:
+	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-tests $(FINAL_CHECKS)
 
 .PHONY: help
 help:
-	@echo "make test              CI: model, cases, bench, synthesis, placement, early sign-off, floorplan check, equivalence"
+	@echo "make test              CI: model, cases, bench, synthesis, layout through routing, sign-off of"
+	@echo "                       the placed and routed block, floorplan check, equivalence of both netlists"
 	@echo "make sim               every bench run in Verilator"
 	@echo "make synth             synthesis at the slow corner (LAGS=$(LAGS))"
 	@echo "make pnr-place         floorplan and placement"
-	@echo "make eqcheck           equivalence of the last netlist with the RTL"
+	@echo "make pnr-final         layout through detailed routing, ECO and the final views"
+	@echo "make signoff-ci-layout sign-off checks of the routed block that CI runs"
+	@echo "make eqcheck           equivalence of the synthesized netlist with the RTL"
+	@echo "make eqcheck-routed    equivalence of the routed netlist with the RTL"
+	@echo "make checks-final      own checks on the routed block and on their bad inputs"
 	@echo "make signoff           the whole sign-off run"
