@@ -718,38 +718,39 @@ eight of the 32 lanes, so quarter load = I + N + 0.25 (1 − I − N), which is
 I + N ≤ 13.3%. The plan budgeted 10% for idle and 3% for N, which gives 34.75%
 at quarter load and keeps idle below its limit of 15%.
 
-The following table gives the parts as the own power check measures them on
-the synthesized netlist of the frozen RTL (typical corner, pin loads, SRAM
-macros left out). Idle takes far less than its share, so N may exceed its
-planned 3% while the sum holds its limit.
+The following table gives the parts as the own power check measures them at
+the typical corner, with the SRAM macros left out. The synthesized netlist is
+read with pin loads and ideal clocks, and the routed block with its extracted
+parasitics and built clock tree (run route-rtl5). Idle takes far less than its
+share, so N may exceed its planned 3% while the sum holds its limit.
 
-=================  ========  ========  ==========
-Part               Measured  Budget    Limit
-=================  ========  ========  ==========
-Idle (I)           1.98%     10%       15%
-Slot power (N)     7.30%     3%        none alone
-I + N              9.28%     13%       13.3%
-Quarter load       31.96%    34.75%    35%
-=================  ========  ========  ==========
+=================  ===========  ========  ========  ==========
+Part               Synthesized  Routed    Budget    Limit
+=================  ===========  ========  ========  ==========
+Idle (I)           1.30%        4.65%     10%       15%
+Slot power (N)     6.24%        7.31%     3%        none alone
+I + N              7.54%        11.96%    13%       13.3%
+Quarter load       30.66%       33.97%    34.75%    35%
+=================  ===========  ========  ========  ==========
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit d9d3ed6, in which each lane group got its own
-feed register and the energy unit holds its registers on disabled pairs. A
-later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, and is recorded with it.
+The RTL is frozen at commit 060ccd8, which put each lane, each lane group's
+port register and the register file behind gates of their own. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and is recorded with it.
 
 At 62% utilization the frozen RTL gives the outline in the following table.
-The flow derives it from the synthesized netlist (74,974 cells, 12,020 um² of
+The flow derives it from the synthesized netlist (75,826 cells, 12,165 um² of
 cells and 18,410 um² of macros), and sign-off holds the die and core areas as
 goals.
 
 ==========  ===========  ===========  ============
 Outline     Width (um)   Height (um)  Area (um²)
 ==========  ===========  ===========  ============
-Die         283.122      180.360      51,063.9
-Core        278.802      176.040      49,080.3
+Die         284.472      180.360      51,307.4
+Core        280.152      176.040      49,318.0
 ==========  ===========  ===========  ============
 
 The core keeps a margin of 2.16 um to the die edge on every side. The block is

@@ -22,3 +22,15 @@ route-rtl2-cts,cts,2,83242,32620,-1.9,-1.9,9.0,42,,route-clock-tree.rst
 route-rtl2-grt,grt,2,84503,32697,-1.9,-2.6,6.8,36,,route-memory-wall.rst
 route-rtl2-route,route,2,84503,32697,12.7,0,7.1,36,0,route-clock-tree.rst
 route-rtl2-signoff,signoff,2,84503,32697,18.4,0,10.0,,0,route-signoff.rst
+synth-lags2-rtl3,synthesis,2,74974,30048.9,-201.4,-243306.2,,,,route-rtl3.rst
+route-rtl3-grt13,grt,2,,,,,,13,,route-rtl3.rst
+route-rtl3-grt-m6,grt,2,,,,,,4,,route-rtl3.rst
+route-rtl3-final,route,2,84406,32607.8,10.4,0,10.6,0,0,route-rtl3.rst
+route-rtl3-signoff,signoff,2,84406,32607.8,17.3,0,10.2,,0,route-rtl3.rst
+synth-lags2-rtl4,synthesis,2,74617,,-114.1,,,,,route-rtl5.rst
+route-rtl4-final,route,2,,,3.5,0,10.6,0,0,route-rtl5.rst
+synth-lags2-rtl5,synthesis,2,75826,30575.1,-62.6,,,,,route-rtl5.rst
+route-rtl5-mouths,grt,2,,,,,,46,0,route-rtl5.rst
+route-rtl5-edges,grt,2,,,,,,5966,0,route-rtl5.rst
+route-rtl5-final,route,2,,,7.1,0,10.2,8,0,route-rtl5.rst
+route-rtl5-signoff,signoff,2,,,12.2,0,8.5,,0,route-rtl5.rst
