@@ -44,7 +44,7 @@ lint:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff results
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
@@ -53,6 +53,14 @@ signoff-early: $(PNR_WORK)/3_place.def
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/imb
+
+# Every result from the committed files. The sign-off run follows even
+# when an own check fails, and the target then fails.
+results:
+	$(MAKE) --no-print-directory pnr-final
+	$(MAKE) --no-print-directory checks-final; checks=$$?; \
+	    $(MAKE) --no-print-directory signoff; signoff=$$?; \
+	    [ $$checks -eq 0 ] && [ $$signoff -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -123,3 +131,4 @@ help:
 	@echo "make eqcheck-routed    equivalence of the routed netlist with the RTL"
 	@echo "make checks-final      own checks on the routed block and on their bad inputs"
 	@echo "make signoff           the whole sign-off run"
+	@echo "make results           synthesis, layout, own checks and the whole sign-off run"
