@@ -135,14 +135,15 @@ No.  Failing case                        Severity  Fix or reason for none       
      The RTL, the model and the
      scheduler could each choose
      differently.
-5    Quarter load is 0.25 + 0.75 (I +    Medium    Budget settled in the specification at  idle, quarter, workload
-     N), with N the slot power that                10% idle and 3% lane-independent
-     does not scale with lanes, so the             power. The check against the power of
-     limit of 35% needs I + N ≤ 13.3%.             the first synthesized netlist is still
-     An idle budget of 13% left 0.3%               open.
-     for N, while the sample register
-     and its broadcast alone are about
-     3%.
+5    Quarter load is 0.25 + 0.75 (I +    Medium    Fixed. Each lane group has its own      idle, quarter, workload
+     N), with N the slot power that                port and feed registers, each lane and
+     does not scale with lanes, so the             the register file sit behind gates of
+     limit of 35% needs I + N ≤ 13.3%.             their own, and the energy unit holds
+     An idle budget of 13% left 0.3%               on disabled pairs. The routed block
+     for N, while the sample register              reads 33.97% at quarter load and
+     and its broadcast alone are about             4.65% at idle (run route-rtl5), with
+     3%.                                           N at 7.31%, over the planned 3% but
+                                                   within the sum.
 ===  ==================================  ========  ======================================  =======================
 
 Runs
