@@ -12,7 +12,7 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latch;
 
   // Latch open while CLK is low
-  always @(CLK or ENA or SE)
+  always_latch
     if (!CLK)
       enable_latch = ENA | SE;
 
