@@ -63,7 +63,18 @@ route-rtl5-mouths, half density also   46          0
 at the pair-2 channel's south mouth
 route-rtl5-edges, 5% reserve in        5,966       0
 gcells cut by macro edges
+route-rtl5-pins, half density in a     18          0
+3 um strip before the west pins of
+pair 2's banks and the share macro
 =====================================  ==========  ============
+
+In the last run the overflow sat at both ends of the 3.17 um gap between the
+SINR row and the share macro (x = 217.7 and 250.8 um, y = 45 to 47 um), which
+the global route uses as a channel through the wall on M2 and M4, and in a
+column of the chain-2 lane band (x = 78.7 um, y = 74 to 86 um), whose nets are
+lane offsets, snapshots and the energy unit's select inputs. Each change of
+placement moved the cells over by one track somewhere else, so no further
+setting was tried without a closer study of those two places.
 
 The region reserve cut the resources of whole columns rather than raising
 them, which shows that the command's figure is not the one the layer reserve

@@ -34,3 +34,4 @@ route-rtl5-mouths,grt,2,,,,,,46,0,route-rtl5.rst
 route-rtl5-edges,grt,2,,,,,,5966,0,route-rtl5.rst
 route-rtl5-final,route,2,,,7.1,0,10.2,8,0,route-rtl5.rst
 route-rtl5-signoff,signoff,2,,,12.2,0,8.5,,0,route-rtl5.rst
+route-rtl5-pins,grt,2,,,9.3,0,10.1,18,0,route-rtl5.rst
