@@ -54,6 +54,10 @@ signoff-early: $(PNR_WORK)/3_place.def
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/imb
 
+# The README's picture: the routed block's picture, cut to 128 colours
+doc/imb_layout.png: $(PNR_WORK)/final.png
+	convert $< -colors 128 PNG8:$@
+
 # Every result from the committed files. The sign-off run follows even
 # when an own check fails, and the target then fails.
 results:
