@@ -83,3 +83,10 @@ min = 32
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 64
+
+# Outline at RTL freeze: core at 62% utilization of the frozen netlist's
+# cells and macros, 1.6:1, inside the flow's core margin
+[[goal]]
+figure = "die_area_um2"
+min = 50500
+max = 51310

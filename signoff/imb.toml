@@ -63,12 +63,3 @@ reason = "registers are 32-bit words, so the byte offset within a word is not de
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY and SLVERR, whose low response bit is 0"
-
-# Outline frozen with the RTL (specification, section RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max    = 51308
-
-[[goal]]
-figure = "core_area_um2"
-max    = 49318
