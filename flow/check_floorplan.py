@@ -15,8 +15,10 @@ from collections import defaultdict
 UTILIZATION      = 0.62
 UTILIZATION_BAND = (0.60, 0.70)
 ASPECT           = 1.6
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.003
 CHANNEL          = 14.0
+SPINE            = 12.0
+M4_PITCH         = 0.048
 MAX_LAYER        = "M7"
 SCAN_CHAINS      = 16
 CHAIN_SPREAD     = 0.10
@@ -32,7 +34,7 @@ SHARE            = "fakeram7_64x256"
 # Orientations as designed, in DEF names (FS is MX, FN is MY)
 POWER_ORIENT     = ("S", "FS")
 SINR_ORIENT      = ("FN", "N")
-SHARE_ORIENT     = "N"
+SHARE_ORIENT     = "FN"
 
 PHYSICAL         = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER           = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -208,9 +210,13 @@ def narrow_gaps(boxes, core):
     return gaps
 
 
-def check_outline(report, design, sizes, core):
+def check_outline(report, design, sizes, core, settings):
     dbu = design["dbu"]
     width, height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    fixed = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    report.item("die area", len(fixed) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(die, fixed)),
+                f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, DIE_AREA {' '.join(map(str, fixed))}")
     area = 0.0
     for component in design["components"].values():
         if not PHYSICAL.match(component["master"]):
@@ -218,9 +224,9 @@ def check_outline(report, design, sizes, core):
     utilization = area / (width * height)
     report.item("utilization", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
                 f"{utilization:.1%} of {width:.2f} x {height:.2f} um (outline at {UTILIZATION:.0%})")
-    aspect = width / height
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.item("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                f"{aspect:.3f}, long side east-west" if width > height else f"{aspect:.3f}, upright")
+                f"die {aspect:.4f}, long side east-west" if aspect > 1 else f"die {aspect:.4f}, upright")
     return dbu
 
 
@@ -246,9 +252,10 @@ def check_macros(report, design, sizes, core):
                  b[2] <= core[2] + 1e-3 and b[3] <= core[3] + 1e-3 for b in boxes.values())
     report.item("macros inside core", inside, f"{len(boxes)} macros")
 
-    loose = [n for n in power.values() if abs(boxes[n][3] - core[3]) > 1e-3]
+    # A power bank stands up to one M4 pitch low, which puts its pins on tracks.
+    loose = [n for n in power.values() if not -1e-3 <= core[3] - boxes[n][3] < M4_PITCH - 1e-3]
     loose += [n for n in sinr.values() if abs(boxes[n][1] - core[1]) > 1e-3]
-    report.item("bank rows flush", not loose, ", ".join(loose) + " off the edge" if loose
+    report.item("bank rows at the edges", not loose, ", ".join(loose) + " off the edge" if loose
                 else "power north, SINR south")
 
     order = [boxes[power[i]][0] for i in sorted(power)]
@@ -267,9 +274,11 @@ def check_macros(report, design, sizes, core):
 
     if share and power and sinr:
         box = boxes[share[0]]
-        between = box[1] >= max(boxes[n][3] for n in sinr.values()) - 1e-3 and \
-            box[3] <= min(boxes[n][1] for n in power.values()) + 1e-3
-        report.item("share macro", between, f"at ({box[0]:.2f}, {box[1]:.2f}) between the bank rows")
+        memory_west = min(boxes[n][0] for n in list(power.values()) + list(sinr.values()))
+        middle = (core[1] + core[3]) / 2
+        west = memory_west - box[2] >= CHANNEL - 1e-3 and box[0] >= core[0] and box[1] < middle < box[3]
+        report.item("share macro", west, f"at ({box[0]:.2f}, {box[1]:.2f}), "
+                    f"{memory_west - box[2]:.2f} um west of the bank rows, across mid height")
 
     # Pair channels, between the facing pin edges of banks 2p and 2p+1
     widths = []
@@ -307,13 +316,46 @@ def check_keepouts(report, design, sizes, boxes, blockages, halo):
                 f"{len(hits)} cells in macro halos or blockages" + (f", first {hits[0]}" if hits else ""))
 
 
+def bank_west(boxes, power, sinr):
+    return min(boxes[n][0] for n in list(power.values()) + list(sinr.values()))
+
+
+def chain_bands(core, boxes, power, sinr):
+    """Bands of the lane region with equal free area, chain 0 north, as the flow draws them."""
+    west, south, north = core[0], core[1], core[3]
+    east = bank_west(boxes, power, sinr) - SPINE
+    blocked = [(min(east, b[2]) - max(west, b[0]), b[1], b[3]) for b in boxes.values()
+               if min(east, b[2]) > max(west, b[0])]
+
+    def free_above(y):
+        area = (east - west) * (north - y)
+        for width, low, high in blocked:
+            area -= width * max(0.0, min(north, high) - max(y, low))
+        return area
+
+    total = free_above(south)
+    row = 0.27
+    edges = [north]
+    for chain in range(1, 4):
+        low, high = south, north
+        for _ in range(60):
+            y = (low + high) / 2
+            if free_above(y) > total * chain / 4:
+                low = y
+            else:
+                high = y
+        edges.append(south + round((low - south) / row) * row)
+    edges.append(south)
+    return [(edges[c], edges[c + 1]) for c in range(4)]
+
+
 def check_pins(report, design, core, boxes, power, sinr):
     dbu = design["dbu"]
     die = design["die"]
-    memory_west = min(b[0] for b in boxes.values())
+    memory_west = bank_west(boxes, power, sinr)
     gap_low = max(boxes[n][3] for n in sinr.values())
     gap_high = min(boxes[n][1] for n in power.values())
-    band = (core[3] - core[1]) / 4
+    bands = chain_bands(core, boxes, power, sinr)
 
     def side(pin):
         x, y = pin["x"] / dbu, pin["y"] / dbu
@@ -336,9 +378,8 @@ def check_pins(report, design, core, boxes, power, sinr):
         x, y = pin["x"] / dbu, pin["y"] / dbu
         bit = INDEX.search(name)
         if name.startswith("s_axis_tdata"):
-            chain = int(bit.group(1)) // 48
-            top = core[3] - chain * band
-            expected = edge == "west" and top - band - 1 <= y <= top + 1
+            top, bottom = bands[int(bit.group(1)) // 48]
+            expected = edge == "west" and bottom - 1 <= y <= top + 1
         elif name.startswith("s_axis_"):
             expected = edge == "west"
         elif name.startswith("upd_"):
@@ -365,10 +406,10 @@ def layer_number(layer):
     return int(found.group(1)) if found else 0
 
 
-def check_lanes(report, design, sizes, core, boxes):
+def check_lanes(report, design, sizes, core, boxes, power, sinr):
     dbu = design["dbu"]
-    memory_west = min(b[0] for b in boxes.values())
-    band = (core[3] - core[1]) / 4
+    memory_west = bank_west(boxes, power, sinr)
+    bands = chain_bands(core, boxes, power, sinr)
     total = defaultdict(int)
     inside = defaultdict(int)
     for name, component in design["components"].items():
@@ -378,9 +419,9 @@ def check_lanes(report, design, sizes, core, boxes):
         lane = int(found.group(1))
         chain = lane // 8
         x, y = component["x"] / dbu, component["y"] / dbu
-        top = core[3] - chain * band
+        top, bottom = bands[chain]
         total[lane] += 1
-        if top - band <= y <= top and x < memory_west:
+        if bottom <= y <= top and x < memory_west:
             inside[lane] += 1
     if not total:
         report.item("lane bands", False, "no lane cells found")
@@ -497,11 +538,11 @@ def main():
             max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
     halo = (float(settings.get("MACRO_ROWS_HALO_X", 0)), float(settings.get("MACRO_ROWS_HALO_Y", 0)))
 
-    check_outline(report, design, sizes, core)
+    check_outline(report, design, sizes, core, settings)
     boxes, blockages, power, sinr = check_macros(report, design, sizes, core)
     check_keepouts(report, design, sizes, boxes, blockages, halo)
     check_pins(report, design, core, boxes, power, sinr)
-    check_lanes(report, design, sizes, core, boxes)
+    check_lanes(report, design, sizes, core, boxes, power, sinr)
     check_settings(report, settings, design)
     check_chains(report, design)
 

@@ -37,15 +37,11 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the synthesized cell area, rebuilt when the netlist changes
-OUTLINE_MK                    = $(or $(WORK_HOME),.)/outline.mk
-$(OUTLINE_MK): $(SYNTH_NETLIST_FILES) $(FLOW_DIR)/floorplan.py
-	mkdir -p $(dir $@)
-	$(PYTHON_EXE) $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST_FILES) \
-	  $(foreach lef,$(SC_LEF) $(filter %_1x_220121a.lef,$(ADDITIONAL_LEFS)),--lef $(lef)) \
-	  $(foreach macro,$(MACROS),--macro-lef $(PLATFORM_DIR)/lef/$(macro).lef) \
-	  --output $@
-include $(OUTLINE_MK)
+# Outline fixed at RTL freeze (specification, section Floorplan): 5224
+# sites by 647 rows, 62.0% of it taken by the frozen netlist's cells and
+# macros, and a die of 1.600:1 with the core margin on every side.
+export DIE_AREA               = 0 0 286.416 179.010
+export CORE_AREA              = 2.160 2.160 284.256 176.850
 
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl

@@ -12,15 +12,17 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set memory_west [$core xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[[$inst getMaster] getName] in {fakeram_256x128 fakeram_256x64}} {
     set memory_west [expr {min($memory_west, [[$inst getBBox] xMin])}]
   }
 }
-set band [expr {([$core yMax] - [$core yMin]) / 4}]
 
 # A strip between the bands and the memories stays free for the logic that
 # all chains share (energy select, sample and configuration distribution).
-set spine [expr {12 * [$block getDbUnitsPerMicron]}]
+source $::env(FLOW_DIR)/bands.tcl
+set dbu [$block getDbUnitsPerMicron]
+set spine 12.0
+set bands [chain_bands $spine]
 
 # Chain of each lane register, and of each cell that feeds or reads the
 # lanes of one chain alone
@@ -54,8 +56,9 @@ set groups {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set region [odb::dbRegion_create $block lanes_chain$chain]
   $region setRegionType INCLUSIVE
-  set top [expr {[$core yMax] - $chain * $band}]
-  odb::dbBox_create $region [$core xMin] [expr {$top - $band}] [expr {$memory_west - $spine}] $top
+  lassign [lindex $bands $chain] top bottom
+  odb::dbBox_create $region [$core xMin] [expr {round($bottom * $dbu)}] \
+    [expr {$memory_west - round($spine * $dbu)}] [expr {round($top * $dbu)}]
   lappend groups [odb::dbGroup_create $region lanes_chain$chain]
 }
 set members 0
@@ -64,4 +67,4 @@ dict for {name chain} $chain_of {
   [lindex $groups $chain] addInst [sta::sta_to_db_inst [get_cells $name]]
   incr members
 }
-utl::info FLW 930 "Placed $members lane cells in four chain bands of [format %.2f [expr {$band / 1000.0}]] um."
+utl::info FLW 930 "Placed $members lane cells in four chain bands, edges [lmap band $bands { format %.2f [lindex $band 0] }] um."

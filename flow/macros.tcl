@@ -78,9 +78,14 @@ for {set pair 3} {$pair >= 0} {incr pair -1} {
 }
 set memory_west [lindex $bank_x 0]
 
-# Power banks flush with the north edge, flipped so that address and control
-# pins face the update engine below; SINR banks flush with the south edge.
-set power_y [expr {$core_ury - $power_height}]
+# Power banks at the north edge, flipped so that address and control pins
+# face the update engine below; SINR banks flush with the south edge. The
+# pin centres of a flipped bank lie 0.060 um below its upper edge, and a
+# power bank stands just low enough to put them on the M4 tracks.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [expr {[lindex [$m4_grid getGridY] 0] / double($dbu)}]
+set m4_pitch [expr {([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / double($dbu)}]
+set power_y [expr {[snap_down [expr {$core_ury - 0.060}] $m4_origin $m4_pitch] + 0.060 - $power_height}]
 for {set n 0} {$n < 8} {incr n} {
   set x [lindex $bank_x $n]
   if {$n % 2 == 0} {
@@ -96,28 +101,20 @@ for {set n 0} {$n < 8} {incr n} {
 # Share macro
 # ----------------------------------------------------------------------------
 
-# Centred under the backs of pairs 2 and 3, pins west towards the channel of
-# pair 2, just under the power row. At LAGS 2 the gap between the bank rows
-# is only 1.1 um taller than the macro, so the macro and the banks above and
-# below it form a wall over M1 to M4 across the whole core, which signals
-# cross on M6 alone. Here only pair 3 and the egress lie beyond it. The
-# macro snaps to the M4 tracks rather than to an eight-row step; its pin
-# centres lie 0.060 um above a multiple of the M4 pitch from its lower edge.
+# West of the bank rows, at mid height, pins east towards the update
+# engine. Between the bank rows it would leave only a 1.9 um gap over M1
+# to M4, a wall across the core; here the lanes and the spine pass it on
+# both sides. Its pin centres lie 0.060 um above its lower edge, on an M4
+# track.
 set share [macros_by_index fakeram7_64x256]
 if {[llength $share] != 1} {
   utl::error FLW 903 "expected one share macro, found [llength $share]"
 }
 lassign [size_of $share] share_width share_height
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set m4_origin [expr {[lindex [$m4_grid getGridY] 0] / double($dbu)}]
-set m4_pitch [expr {([lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]) / double($dbu)}]
-set share_x [snap_down [expr {[lindex $bank_x 6] - $share_width / 2}] $core_llx $site_width]
-set share_y [expr {[snap_down [expr {$power_y - $macro_gap - $share_height + 0.060}] \
+set share_x [snap_down [expr {$memory_west - $channel - $share_width}] $core_llx $site_width]
+set share_y [expr {[snap_down [expr {($core_lly + $core_ury - $share_height) / 2 + 0.060}] \
   $m4_origin $m4_pitch] - 0.060}]
-if {$share_y < $core_lly + $sinr_height} {
-  utl::error FLW 904 "no room for the share macro between the bank rows"
-}
-place $share $share_x $share_y R0
+place $share $share_x $share_y MY
 
 # ----------------------------------------------------------------------------
 # Channel blockages
@@ -167,13 +164,12 @@ foreach box $boxes {
   }
 }
 
-# The channel of pair 2 runs beside the share macro, and the nets that
-# cross the wall on M6 drop into it at its north mouth. Logic there is
-# thinned to half, so that the mouth keeps its M3 and M6 tracks.
-set mouth_west [expr {[lindex $bank_x 4] + $bank_width}]
-set mouth_east [lindex $bank_x 5]
-create_blockage -region [list $mouth_west [expr {$power_y - 15.0}] $mouth_east [expr {$power_y + 10.0}]] \
-  -max_density 50
+# The shares macro's pins take every M4 track on its east face, and the
+# lanes of chain 2 pass under it towards the spine. Logic is thinned to half
+# there, so that the pin escapes keep their M2 and M4 tracks.
+set share_east [expr {$share_x + $share_width}]
+create_blockage -region [list [expr {$share_east - 4.0}] [expr {$share_y - 16.0}] \
+  [expr {$share_east + 6.0}] [expr {$share_y + $share_height}]] -max_density 50
 
 puts [format "Memory region from x = %.3f um, pair channels %.3f um" $memory_west \
   [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]]

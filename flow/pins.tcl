@@ -17,11 +17,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  set memory_west [expr {min($memory_west, [$box xMin] / double($dbu))}]
   switch [$master getName] {
     fakeram_256x128 { set gap_high [expr {min($gap_high, [$box yMin] / double($dbu))}] }
     fakeram_256x64 { set gap_low [expr {max($gap_low, [$box yMax] / double($dbu))}] }
+    default continue
   }
+  set memory_west [expr {min($memory_west, [$box xMin] / double($dbu))}]
 }
 
 proc region {edge from to} {
@@ -32,13 +33,15 @@ proc region {edge from to} {
 # West: samples, one band per chain, chain 0 north
 # ----------------------------------------------------------------------------
 
-set band [expr {($core_ury - $core_lly) / 4}]
-set middle [expr {($core_ury + $core_lly) / 2}]
+source $::env(FLOW_DIR)/bands.tcl
+set bands [chain_bands 12.0]
+set middle [lindex $bands 1 1]
 set control_half 6.0
 
 for {set chain 0} {$chain < 4} {incr chain} {
-  set high [expr {$core_ury - $chain * $band - 1}]
-  set low [expr {$core_ury - ($chain + 1) * $band + 1}]
+  lassign [lindex $bands $chain] high low
+  set high [expr {$high - 1}]
+  set low [expr {$low + 1}]
   if {$chain == 1} { set low [expr {$middle + $control_half}] }
   if {$chain == 2} { set high [expr {$middle - $control_half}] }
   set bits {}
