@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_FLOW_ARGS)
 
 CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
-FLOORPLAN_SOURCES = flow/config.mk flow/floorplan.py flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_SOURCES = flow/config.mk flow/scan_swap.tcl flow/macros.tcl \
                     flow/lane_bands.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/band_cells.tcl flow/place_repair.tcl
 CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
