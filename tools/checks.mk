@@ -104,6 +104,37 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log $(POWER_DIR)/$(
 	    status=$$?; cat $(POWER_DIR)/power.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Power report
+# ----------------------------------------------------------------------------
+
+# The hand-off report takes the routed netlist with its layout and extracted
+# parasitics, named as for checks-final, and the run name from the caller.
+# Old check results are removed first, so that a check that stops early
+# leaves nothing for the report to read. The share check's status also
+# counts the SLVT share, so it is not used here, and the report refuses a
+# share report without its gated line and verdict. A figure that misses its
+# limit is written into the report, and the target then fails.
+POWER_REPORT    ?= $(CHECKS_DIR)/power_report.rst
+POWER_RUN_NAME  ?=
+POWER_SHARES     = $(POWER_DIR)/shares.rpt
+POWER_LIMITS     = signoff/imb.limits.toml
+POWER_DOCUMENT   = python3 checks/power_doc.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+    $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) --limits $(POWER_LIMITS)
+power_routed     = test -n "$(CHECK_DEF)" && test -n "$(CHECK_SPEF)" \
+    || { echo "error: the power report needs the routed block (CHECK_NETLIST, CHECK_DEF, CHECK_SPEF)"; exit 1; }
+
+.PHONY: power-report
+power-report:
+	@test -n "$(strip $(POWER_RUN_NAME))" || { echo "error: POWER_RUN_NAME is not set"; exit 1; }
+	@$(power_routed)
+	rm -f $(POWER_DIR)/power.rpt $(POWER_SHARES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-power; power=$$?; \
+	    python3 checks/netlist_shares.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) > $(POWER_SHARES); \
+	    $(POWER_DOCUMENT) --work $(POWER_DIR) --shares $(POWER_SHARES) --run-name "$(POWER_RUN_NAME)" \
+	        --output $(POWER_REPORT); report=$$?; \
+	    [ $$power -eq 0 ] && [ $$report -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -231,8 +262,10 @@ check-scan-test: $(SCAN_SKIPPED) $(CHECK_CELLS_DIR)/stamp
 
 # Each check runs once on an input that must fail it, and the target fails
 # unless the check fails for that reason.
-.PHONY: check-tests check-power-test check-shares-test check-xcheck-test check-clocks-test check-scan-test
-check-tests: check-shares-test check-xcheck-test check-clocks-test check-power-test check-scan-test
+.PHONY: check-tests check-power-test check-shares-test check-xcheck-test check-clocks-test check-scan-test \
+        power-report-test
+check-tests: check-shares-test check-xcheck-test check-clocks-test check-power-test check-scan-test \
+             power-report-test
 
 expect_failure = status=$$?; cat $(1); \
     if [ $$status -ne 0 ] && grep -q $(2) $(1); then echo "failed as expected"; \
@@ -295,5 +328,32 @@ check-power-test: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log $(POWER_DI
 	    $(call expect_failure,$(POWER_TEST_DIR)/no_window/power.rpt,"^error: .*quarter.log: the measurement window")
 	$(POWER_JUDGE) --work $(POWER_TEST_DIR)/no_activity > $(POWER_TEST_DIR)/no_activity/power.rpt; \
 	    $(call expect_failure,$(POWER_TEST_DIR)/no_activity/power.rpt,"^error: .*workload.saif: missing")
+
+# The report is written from the share report of a netlist with ungated
+# flops, and must show the miss and fail. It must then refuse a full-load
+# session report without its counts of nets by activity origin.
+POWER_REPORT_TEST_DIR = $(CHECKS_DIR)/tests/power_report
+
+power-report-test: check-power
+	@$(power_routed)
+	rm -rf $(POWER_REPORT_TEST_DIR)
+	mkdir -p $(POWER_REPORT_TEST_DIR)/no_origins
+	python3 checks/netlist_shares.py --netlist tests/cases/checks/gating_ungated.v \
+	    > $(POWER_REPORT_TEST_DIR)/ungated_shares.rpt || true
+	$(POWER_DOCUMENT) --work $(POWER_DIR) --shares $(POWER_REPORT_TEST_DIR)/ungated_shares.rpt --run-name test \
+	    --output $(POWER_REPORT_TEST_DIR)/ungated.rst > $(POWER_REPORT_TEST_DIR)/ungated.log; \
+	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/ungated.log,"^gated flops .*FAIL$$")
+	grep "^Flip-flops behind clock gates .*NOT MET$$" $(POWER_REPORT_TEST_DIR)/ungated.rst
+	python3 checks/netlist_shares.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	    > $(POWER_REPORT_TEST_DIR)/shares.rpt || true
+	for run in $(POWER_RUNS); do \
+	    cp $(POWER_DIR)/$$run.log $(POWER_DIR)/$$run.power.rpt $(POWER_REPORT_TEST_DIR)/no_origins; \
+	done
+	cp $(POWER_DIR)/power.rpt $(POWER_REPORT_TEST_DIR)/no_origins
+	grep -v "^net_activity " $(POWER_DIR)/workload.power.rpt > $(POWER_REPORT_TEST_DIR)/no_origins/workload.power.rpt
+	$(POWER_DOCUMENT) --work $(POWER_REPORT_TEST_DIR)/no_origins --shares $(POWER_REPORT_TEST_DIR)/shares.rpt \
+	    --run-name test --output $(POWER_REPORT_TEST_DIR)/no_origins.rst > $(POWER_REPORT_TEST_DIR)/no_origins.log; \
+	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/no_origins.log,"^error: .*workload.power.rpt: .*no count of nets")
+	test ! -e $(POWER_REPORT_TEST_DIR)/no_origins.rst
 
 .DEFAULT_GOAL := $(checks_default_goal)

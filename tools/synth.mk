@@ -89,8 +89,8 @@ EQ_WALL_S         ?= 3600
 # Cells whose LEF pins are all supply pins (fill, tap, decap) have no
 # function and no Liberty view, so they are dropped from the netlist copy
 # and counted in netlist.log. Any other cell stays, for the checker to read.
-.PHONY: eqcheck eqcheck-routed
-eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
+.PHONY: equiv equiv-routed
+equiv: $(EQ_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top imb -G LAGS=$(LAGS) \
@@ -132,8 +132,8 @@ eqcheck: $(EQ_NETLIST) tools/eqcheck.yaml
 # The routed netlist of the layout flow, with its scan flops, lockup latch,
 # clock tree and hold buffers, against the same reference. PNR_WORK is set
 # only after this file is read, so the netlist is named in the recipe.
-eqcheck-routed:
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_ROUTED_NETLIST) EQ_DIR=$(EQ_ROUTED_DIR)
+equiv-routed:
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(EQ_ROUTED_NETLIST) EQ_DIR=$(EQ_ROUTED_DIR)
 
 .PHONY: FORCE
 FORCE:

@@ -5,4 +5,5 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
--include tools/checks.mk
+include tools/checks.mk
+include tools/views.mk
