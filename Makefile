@@ -44,27 +44,74 @@ lint:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-function signoff-early signoff results
+.PHONY: signoff-function signoff-early signoff signoff-run
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 signoff-early: $(PNR_WORK)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/imb
-
 # The README's picture: the routed block's picture, cut to 128 colours
 doc/imb_layout.png: $(PNR_WORK)/final.png
 	convert $< -colors 128 PNG8:$@
 
-# Every result from the committed files. The sign-off run follows even
+# Every level from the committed files to GDS, the ECO stage included, then
+# the own checks and the whole sign-off run. The sign-off run goes ahead
 # when an own check fails, and the target then fails.
-results:
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT  ?= build/signoff/imb
+
+signoff:
 	$(MAKE) --no-print-directory pnr-final
-	$(MAKE) --no-print-directory checks-final; checks=$$?; \
-	    $(MAKE) --no-print-directory signoff; signoff=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	    $(MAKE) --no-print-directory signoff-run; signoff=$$?; \
+	    echo "own checks exit $$checks, sign-off exit $$signoff"; \
 	    [ $$checks -eq 0 ] && [ $$signoff -eq 0 ]
+
+# The sign-off command alone, on the layout as it stands
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Worst paths of the signed-off layout
+# ----------------------------------------------------------------------------
+
+# One timing session for each mode and corner, with the parasitics that the
+# last whole sign-off run (SIGNOFF_OUT) extracted, then the record. Its worst
+# slacks must equal the sign-off run's within 1 ps.
+PATHS_DIR      ?= build/checks/paths
+PATHS_RECORD   ?= $(PATHS_DIR)/worst-paths.rst
+PATHS_TITLE    ?= Worst paths of the routed block
+PATHS_LAYOUT   ?= the routed layout
+PATHS_SESSIONS  = func-slow func-fast shift-slow shift-fast
+
+.PHONY: worst-paths worst-paths-test
+worst-paths:
+	mkdir -p $(PATHS_DIR)
+	test -f $(SIGNOFF_OUT)/report.json || { echo "error: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	for session in $(PATHS_SESSIONS); do \
+	    mode=$${session%-*}; corner=$${session#*-}; kit=$$([ $$corner = slow ] && echo SS || echo FF); \
+	    libs="$(call check_corner_libs,SS)"; [ $$kit = FF ] && libs="$(call check_corner_libs,FF)"; \
+	    WORST_MODE=$$mode WORST_CORNER=$$corner WORST_LIBS="$$libs" WORST_LEFS="$(CHECK_LEFS)" \
+	    WORST_NETLIST=$(PNR_WORK)/final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$$kit.spef \
+	    WORST_SDC=constraints/$$mode.sdc WORST_OUTPUT=$(PATHS_DIR)/$$session.tsv \
+	    WORST_WORK=$(PATHS_DIR)/liberty-$$session \
+	        openroad -no_splash -no_init -threads 1 -exit checks/worst_paths.tcl \
+	        > $(PATHS_DIR)/$$session.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for session in $(PATHS_SESSIONS); do tail -1 $(PATHS_DIR)/$$session.log; done; \
+	[ $$status -eq 0 ]
+	python3 checks/worst_paths.py $(foreach session,$(PATHS_SESSIONS),--session $(PATHS_DIR)/$(session).tsv) \
+	    --signoff-report $(SIGNOFF_OUT)/report.json --title "$(PATHS_TITLE)" --layout "$(PATHS_LAYOUT)" \
+	    --output $(PATHS_RECORD)
+
+# The record must fail on a cut-off session, an endpoint of no unit and a
+# sign-off figure that differs.
+worst-paths-test:
+	python3 checks/worst_paths_test.py $(foreach session,$(PATHS_SESSIONS),--session $(PATHS_DIR)/$(session).tsv) \
+	    --signoff-report $(SIGNOFF_OUT)/report.json
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -73,7 +120,7 @@ results:
 # Each step runs even when an earlier one failed, so that one run shows
 # every failure. The layout steps need synthesis and stop with it.
 CI_STEPS ?= model-test cases-check signoff-ci synth pnr-place signoff-early pnr-check \
-            pnr-final signoff-ci-layout eqcheck eqcheck-routed checks-final
+            pnr-final signoff-ci-layout equiv equiv-routed checks-final
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4
 
@@ -118,9 +165,14 @@ FINAL_CHECKS = CHECK_NETLIST=$(PNR_WORK)/final.v CHECK_SPEF=$(PNR_WORK)/final.sp
                CHECK_DEF=$(PNR_WORK)/final.def CLOCK_DEF=$(PNR_WORK)/final.def \
                SCAN_NETLIST=$(PNR_WORK)/final.v
 
-.PHONY: checks-final
+.PHONY: checks-final own-checks
 checks-final:
 	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-tests $(FINAL_CHECKS)
+
+# Utilization, keep-outs, pins and chains of the placed block, then the
+# checks on the routed block
+own-checks:
+	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final
 
 .PHONY: help
 help:
@@ -131,8 +183,10 @@ help:
 	@echo "make pnr-place         floorplan and placement"
 	@echo "make pnr-final         layout through detailed routing, ECO and the final views"
 	@echo "make signoff-ci-layout sign-off checks of the routed block that CI runs"
-	@echo "make eqcheck           equivalence of the synthesized netlist with the RTL"
-	@echo "make eqcheck-routed    equivalence of the routed netlist with the RTL"
+	@echo "make equiv             equivalence of the synthesized netlist with the RTL"
+	@echo "make equiv-routed      equivalence of the routed netlist with the RTL"
 	@echo "make checks-final      own checks on the routed block and on their bad inputs"
-	@echo "make signoff           the whole sign-off run"
-	@echo "make results           synthesis, layout, own checks and the whole sign-off run"
+	@echo "make signoff           synthesis, layout to GDS, own checks and the whole sign-off run"
+	@echo "make signoff-run       the whole sign-off run on the layout as it stands"
+	@echo "make worst-paths       record of the worst paths, with the last sign-off run's parasitics"
+	@echo "make views             hand-off views and power report in build/views; views-check checks them"
