@@ -125,9 +125,19 @@ def read_report(path):
         raise Failure(f"{path}: {error.strip()}")
     annotated = re.search(r"^saif\s+(\d+)", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
-    groups = {found.group(1): float(found.group(5)) for found in map(GROUP.match, text.splitlines()) if found}
+    rows = [found for found in map(GROUP.match, text.splitlines()) if found]
+    groups = {found.group(1): float(found.group(5)) for found in rows}
     if annotated is None or unannotated is None or "Total" not in groups:
         raise Failure(f"{path}: no power report")
+
+    # Internal, switching, leakage and total of each group, and the nets by
+    # the origin of their activity, for the hand-off report
+    groups["split"] = {found.group(1): tuple(float(found.group(column)) for column in range(2, 6))
+                       for found in rows}
+    groups["net_activity"] = {origin: int(count)
+                              for origin, count in re.findall(r"^net_activity (\S+) (\d+)\s*$", text, re.M)}
+    undriven = re.search(r"^net_undriven(.*)$", text, re.M)
+    groups["undriven"] = undriven.group(1).split() if undriven else None
     annotated, unannotated = int(annotated.group(1)), int(unannotated.group(1))
     groups["annotated"] = annotated / max(annotated + unannotated, 1)
     groups["parasitics"] = re.search(r"^parasitics (.*)$", text, re.M).group(1)

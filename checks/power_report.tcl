@@ -63,4 +63,33 @@ if {$spef ne ""} {
 # Activity
 read_saif -scope [setting POWER_SCOPE] [setting POWER_SAIF]
 report_activity_annotation -report_unannotated
+
+# Nets by the origin of their driver's activity
+# Input ports are looked up by the net's name, because get_ports
+# -of_objects returns NULL for some nets of a design read from DEF.
+set origins [dict create saif 0 clock 0 unknown 0 undriven 0]
+set undriven {}
+foreach net [get_nets *] {
+    set origin undriven
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set origin [lindex [get_property $pin activity] 2]
+        }
+    }
+    if {$origin eq "undriven"} {
+        set port [get_ports -quiet [get_full_name $net]]
+        if {$port ne "" && [get_property $port direction] eq "input"} {
+            set origin [lindex [get_property $port activity] 2]
+        }
+    }
+    dict incr origins $origin
+    if {$origin eq "undriven" && [llength $undriven] < 10} {
+        lappend undriven [get_full_name $net]
+    }
+}
+dict for {origin count} $origins {
+    puts "net_activity $origin $count"
+}
+puts "net_undriven [join $undriven]"
+
 report_power -digits 5
