@@ -35,3 +35,14 @@ route-rtl5-edges,grt,2,,,,,,5966,0,route-rtl5.rst
 route-rtl5-final,route,2,,,7.1,0,10.2,8,0,route-rtl5.rst
 route-rtl5-signoff,signoff,2,,,12.2,0,8.5,,0,route-rtl5.rst
 route-rtl5-pins,grt,2,,,9.3,0,10.1,18,0,route-rtl5.rst
+route-fp16-A,grt,2,,,1.5,0,,23,,route-fp16.rst
+route-fp16-B,grt,2,,,-14.4,-16.4,,8,,route-fp16.rst
+route-fp16-B2,grt,2,,,6.4,0,,15,,route-fp16.rst
+route-fp16-B3,grt,2,,,4.3,0,,56,,route-fp16.rst
+route-fp16-B4,grt,2,,,-21.3,-85.6,,20,,route-fp16.rst
+route-fp16-B5,grt,2,,,-26.3,-141.6,,32,,route-fp16.rst
+route-fp16-B6,grt,2,,,-3.8,-16.1,,14,,route-fp16.rst
+route-fp16-B7,grt,2,,,1.8,0,,4,,route-fp16.rst
+route-fp16-final,route,2,88209,14555.4,7.6,0,10.1,4,0,route-fp16.rst
+route-fp16-signoff,signoff,2,88209,14555.4,14.1,0,9.7,,0,route-fp16.rst
+drc-seeds,drc,2,,,,,,,0,drc-seeds.rst
