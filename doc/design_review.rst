@@ -140,9 +140,9 @@ No.  Failing case                        Severity  Fix or reason for none       
      does not scale with lanes, so the             the register file sit behind gates of
      limit of 35% needs I + N ≤ 13.3%.             their own, and the energy unit holds
      An idle budget of 13% left 0.3%               on disabled pairs. The routed block
-     for N, while the sample register              reads 33.97% at quarter load and
-     and its broadcast alone are about             4.65% at idle (run route-rtl5), with
-     3%.                                           N at 7.31%, over the planned 3% but
+     for N, while the sample register              reads 34.71% at quarter load and
+     and its broadcast alone are about             5.20% at idle (run route-fp16), with
+     3%.                                           N at 7.75%, over the planned 3% but
                                                    within the sum.
 ===  ==================================  ========  ======================================  =======================
 

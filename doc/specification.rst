@@ -505,28 +505,41 @@ Floorplan
 Outline and regions
 -------------------
 
-The core is a rectangle of 1.6:1 with its long side east-west, sized for 62%
-utilization of cells and macros. It is about 290 × 180 um (estimate, section
-11.1). The data flows from west to east, and the regions are placed as the
-following table gives.
+The die is a rectangle of 1.6:1 with its long side east-west, and its core is
+sized for 62% utilization of the frozen netlist's cells and macros. The die is
+286.416 × 179.010 um and the core 282.096 × 174.690 um (section 11.1). The
+data flows from west to east, and the regions are placed as the following
+table gives.
 
-============  ======================  ========================================  ==============
+============  ======================  ========================================  ===============
 Region        Place                   Contents                                  Size (um)
-============  ======================  ========================================  ==============
-Lanes         West                    The 32 lanes in four horizontal bands,    about 95 × 180
+============  ======================  ========================================  ===============
+Lanes         West                    The 32 lanes in four horizontal bands,    80.0 × 174.7
                                       one per chain with chain 0 north, eight
                                       lanes each
 Registers     North-west, above the   Register file, below the AXI4-Lite pins   part of the
               chain 0 band                                                      lane region
-Power banks   North-east, flush with  Eight ``fakeram_256x128`` in four         about 195 × 84
-              the north edge          mirrored pairs
-SINR banks    South-east, flush with  Eight ``fakeram_256x64``, paired and      about 195 × 42
+Shares macro  East end of the lane    ``fakeram7_64x256``, pins east towards    33.25 × 46.8
+              region, at mid height   the update engine
+Spine         Between the lane        Logic that all chains share: energy       12 wide
+              region and the banks    select, sample and configuration
+                                      distribution
+Power banks   North-east, at the      Eight ``fakeram_256x128`` in four         188.2 × 84
+              north edge              mirrored pairs
+SINR banks    South-east, flush with  Eight ``fakeram_256x64``, paired and      188.2 × 42
               the south edge          mirrored the same way
-Centre band   Centre-east, between    Shares macro, energy unit, update         about 195 × 54
-              the two rows            engine, egress FIFO
-Pin channels  Between the macros of   Bank wrappers and the hold buffers of     at least 14
-              each pair               the SRAM inputs                           wide
-============  ======================  ========================================  ==============
+Centre band   Centre-east, between    Energy unit, update engine, egress FIFO   188.2 × 48.6
+              the two rows
+Pin channels  Between the macros of   Bank wrappers and the hold buffers of     14.0 wide
+              each pair               the SRAM inputs
+============  ======================  ========================================  ===============
+
+The shares macro stands 14 um west of the bank rows, so that the spine and
+the mouth of the centre band stay open. Between the bank rows it would leave
+a gap of only 1.85 um under it, and its M1 to M4 obstructions would close the
+centre band across its whole height. The chain bands take equal shares of
+the lane region's free area, so the bands of chains 1 and 2, which the macro
+crosses, are taller (38.9, 48.3, 48.6 and 38.9 um from north to south).
 
 Banks n and n + 1 (n even) form a pair, with banks 0 and 1 farthest west. All
 signal pins of a macro lie on its west edge on M4, so the western macro of each
@@ -534,7 +547,9 @@ pair is mirrored about the vertical axis and the pin edges of the pair face one
 shared channel. The SINR pairs sit under the power pairs, so power bank n and
 SINR bank n share one channel column with their wrappers. A channel narrower
 than 14 um beside a macro gets a placement blockage, because rows there
-receive no taps, and the floorplan check holds this.
+receive no taps, and the floorplan check holds this. All signal pins of a
+macro are on M4 at 0.048 um from its edge, so a flipped power bank stands
+0.042 um below the core's north edge, where its pins meet the M4 tracks.
 
 Pins
 ----
@@ -548,7 +563,7 @@ Edge   Pins
 West   ``s_axis_tdata`` of chain c beside the band of chain c.
        ``s_axis_tuser``, ``s_axis_tvalid`` and ``s_axis_tready`` at
        mid height, between the bands of chains 1 and 2.
-East   ``upd_data``, ``upd_valid`` and ``upd_ready`` at mid height.
+East   ``upd_data``, ``upd_valid`` and ``upd_ready`` beside the centre band.
 North  ``s_axil_*``, resets and ``scan_*`` above the register file.
        ``core_clk`` and ``cfg_clk`` at the boundary between lanes
        and memories.
@@ -635,26 +650,27 @@ Derived sizes and margins
 Area and outline
 ----------------
 
-The outline follows from the macro sizes and the cell area, as the following
-table shows.
+The outline follows from the macro sizes and the frozen netlist's cell area,
+as the following table shows. The flow takes the die and core as fixed
+numbers, so a later netlist cannot move them.
 
-==================  ========================================  ==================  ========
-Quantity            Derivation                                Value               Basis
-==================  ========================================  ==================  ========
-Macro area          8 × 16.72 × 84 + 8 × 16.72 × 42 + 33.25   18,410 um²          LEF
-                    × 46.8
-Cell area           After repair                              14,000 um²          Estimate
-Core area           (14,000 + 18,410) / 0.62                  52,270 um²          Estimate
-Core outline        1.6:1 of 52,270 um², 289 × 181 um         about 290 × 180 um  Estimate
-Macro region width  8 × 16.72 + 4 × 14 = 189.8 um, plus       about 195 um        LEF
-                    about 5 um of halos (estimate)
-Lane region width   290 − 195                                 about 95 um         Estimate
-Centre band height  180 − 84 − 42, room for the 46.8 um       54 um               LEF
-                    shares macro
-==================  ========================================  ==================  ========
-
-The built block at LAGS 2 is smaller than this estimate. Its frozen outline is
-given under RTL freeze.
+==================  ==============================================  ==================  ========
+Quantity            Derivation                                      Value               Basis
+==================  ==============================================  ==================  ========
+Macro area          8 × 16.72 × 84 + 8 × 16.72 × 42 + 33.25 × 46.8  18,409.9 um²        LEF
+Cell area           Frozen netlist, 75,826 cells                    12,165.2 um²        Synthesis
+Core area at 62%    (12,165.2 + 18,409.9) / 0.62                    49,314.7 um²
+Core height         Die (W + 4.32) / (H + 4.32) = 1.6 at W × H of   647 rows,           Rows of
+                    the core area gives H = 174.70 um, rounded to   174.690 um          0.27 um
+                    whole rows
+Die height          174.690 + 2 × 2.16                              179.010 um
+Die width           1.6 × 179.010                                   286.416 um
+Core width          286.416 − 2 × 2.16, 5,224 sites of 0.054 um     282.096 um
+Utilization         30,575.1 / (282.096 × 174.690)                  62.04%
+Die area            286.416 × 179.010, ratio 1.6000                 51,271.3 um²
+Centre band height  174.690 − 0.042 − 84 − 42                       48.648 um           LEF
+Lane region width   Bank rows' west edge 94.176 − 12 − 2.160         80.016 um           Floorplan
+==================  ==============================================  ==================  ========
 
 Latency and timing
 ------------------
@@ -721,16 +737,18 @@ at quarter load and keeps idle below its limit of 15%.
 The following table gives the parts as the own power check measures them at
 the typical corner, with the SRAM macros left out. The synthesized netlist is
 read with pin loads and ideal clocks, and the routed block with its extracted
-parasitics and built clock tree (run route-rtl5). Idle takes far less than its
-share, so N may exceed its planned 3% while the sum holds its limit.
+parasitics and built clock tree (run route-fp16). Idle takes far less than its
+share, so N may exceed its planned 3% while the sum holds its limit. On the
+routed block I + N is derived from the quarter-load ratio by the formula
+above.
 
 =================  ===========  ========  ========  ==========
 Part               Synthesized  Routed    Budget    Limit
 =================  ===========  ========  ========  ==========
-Idle (I)           1.30%        4.65%     10%       15%
-Slot power (N)     6.24%        7.31%     3%        none alone
-I + N              7.54%        11.96%    13%       13.3%
-Quarter load       30.66%       33.97%    34.75%    35%
+Idle (I)           1.30%        5.20%     10%       15%
+Slot power (N)     6.24%        7.75%     3%        none alone
+I + N              7.54%        12.95%    13%       13.3%
+Quarter load       30.66%       34.71%    34.75%    35%
 =================  ===========  ========  ========  ==========
 
 RTL freeze
@@ -741,17 +759,16 @@ port register and the register file behind gates of their own. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and is recorded with it.
 
-At 62% utilization the frozen RTL gives the outline in the following table.
-The flow derives it from the synthesized netlist (75,826 cells, 12,165 um² of
-cells and 18,410 um² of macros), and sign-off holds the die and core areas as
-goals.
+At 62% utilization the frozen RTL gives the outline in the following table
+(section 11.1). The flow settings hold these numbers, and sign-off holds the
+die area as a goal of the specification (50,500 to 51,310 um²).
 
-==========  ===========  ===========  ============
-Outline     Width (um)   Height (um)  Area (um²)
-==========  ===========  ===========  ============
-Die         284.472      180.360      51,307.4
-Core        280.152      176.040      49,318.0
-==========  ===========  ===========  ============
+==========  ===========  ===========  ============  =======
+Outline     Width (um)   Height (um)  Area (um²)    Ratio
+==========  ===========  ===========  ============  =======
+Die         286.416      179.010      51,271.3      1.600
+Core        282.096      174.690      49,279.4      1.615
+==========  ===========  ===========  ============  =======
 
 The core keeps a margin of 2.16 um to the die edge on every side. The block is
 one flat level, so its timing in the sign-off run is already the flat timing.
