@@ -45,4 +45,6 @@ route-fp16-B6,grt,2,,,-3.8,-16.1,,14,,route-fp16.rst
 route-fp16-B7,grt,2,,,1.8,0,,4,,route-fp16.rst
 route-fp16-final,route,2,88209,14555.4,7.6,0,10.1,4,0,route-fp16.rst
 route-fp16-signoff,signoff,2,88209,14555.4,14.1,0,9.7,,0,route-fp16.rst
+signoff-clean,signoff,2,88209,14555.4,14.1,0,9.7,4,0,signoff-clean.rst
+release-1.0,signoff,2,88209,14555.4,14.1,0,9.7,4,0,release-1.0.rst
 drc-seeds,drc,2,,,,,,,0,drc-seeds.rst
