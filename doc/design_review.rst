@@ -142,7 +142,7 @@ No.  Failing case                        Severity  Fix or reason for none       
      An idle budget of 13% left 0.3%               on disabled pairs. The routed block
      for N, while the sample register              reads 34.71% at quarter load and
      and its broadcast alone are about             5.20% at idle (run route-fp16), with
-     3%.                                           N at 7.75%, over the planned 3% but
+     3%.                                           N at 7.74%, over the planned 3% but
                                                    within the sum.
 ===  ==================================  ========  ======================================  =======================
 

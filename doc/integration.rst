@@ -15,11 +15,40 @@ Placement in the modem
 The modem carries one ``imb`` block, a flat ASAP7 hard macro that serves the
 node's four receive chains. The beamforming front end abuts its west edge,
 where the sample pins lie beside the lane bands of their chains. The update
-pins sit at mid height on the east edge and run across the modem to the link
-scheduler. The AXI4-Lite, clock, reset and scan pins are on the north edge.
-The block routes signals on M1 to M7 and its power mesh on M8 and M9, so no
-chip wiring may pass over it. Ports and their budgets are listed in the
-interface document (Interference Map Builder: Interface), section 1.
+pins sit on the east edge and run across the modem to the link scheduler.
+The AXI4-Lite, clock, reset and scan pins are on the north edge. The block
+routes signals on M1 to M7 and its power mesh on M8 and M9, so no chip wiring
+may pass over it. Ports and their budgets are listed in the interface
+document (Interference Map Builder: Interface), section 1.
+
+Outline and pins
+================
+
+The block's abstract (``imb.lef``, run route-fp16) gives an outline of
+286.416 × 179.010 um (1.6:1, long side east-west), with the origin at its
+south-west corner. The following table gives the pins by edge, with their
+layer and the span of their centres along the edge. The south edge has no
+pins. ``VDD`` and ``VSS`` are 26 straps each on M9, 1.6 um wide, running
+north-south over the whole core.
+
+======  =====  ================================  =====  ========================
+Edge    Layer  Pins                              Count  Span (um)
+======  =====  ================================  =====  ========================
+West    M4     ``s_axis_tdata[47:0]``            48     y 153.516 to 175.788
+West    M4     ``s_axis_tdata[95:48]``           48     y 107.052 to 136.908
+West    M4     ``s_axis_tvalid``,                28     y 84.204 to 86.796
+               ``s_axis_tuser``,
+               ``s_axis_tready``
+West    M4     ``s_axis_tdata[143:96]``          48     y 42.060 to 83.628
+West    M4     ``s_axis_tdata[191:144]``         48     y 3.180 to 25.164
+East    M4     ``upd_data``, ``upd_valid``,      66     y 53.484 to 66.828
+               ``upd_ready``
+North   M5     ``s_axil_*``                      119    x 4.236 to 57.324
+North   M5     ``scan_in``, ``scan_out``         32     x 59.244 to 80.364
+North   M5     ``scan_en``, ``cfg_rst_n``,       3      x 87.948 to 88.140
+               ``core_rst_n``
+North   M5     ``core_clk``, ``cfg_clk``         2      x 93.036 and 93.132
+======  =====  ================================  =====  ========================
 
 Clocks and insertion delay
 ==========================
@@ -32,12 +61,26 @@ synchronizer on data, so the two pins must keep that phase within the skew
 that the chip's clock tree allows. The AXI4-Lite ports are timed to the
 divided clock itself, which enters on its own pin.
 
-Both trees inside the block have an insertion delay of at most 380 ps, with a
-target of 340 ps and a skew of at most 60 ps, and the port registers lie within
-30 ps of the mean arrival. The port budgets count from that mean arrival, so
-the front end, the scheduler and the fabric must balance their registers to
-the insertion delay in the timing views of the block. No retiming stage
-is then needed at the ports.
+Both trees inside the block must keep an insertion delay of at most 380 ps
+and a skew of at most 60 ps, and the port registers lie within 30 ps of the
+mean arrival. The following table gives the trees of run route-fp16 as the
+own clock check measured them with extracted parasitics. Insertion is the
+latest arrival at a sink, and the mean is over the flip-flops.
+
+========  ======  =====  ==============  ==============  =========  ======================
+Clock     Corner  Sinks  Insertion (ps)  Mean (ps)       Skew (ps)  Port registers (ps)
+========  ======  =====  ==============  ==============  =========  ======================
+core_clk  slow    19834  337.3           314.7           44.8       within 15.3 of mean
+core_clk  fast    19834  211.4           191.5           32.1       within 11.5 of mean
+cfg_clk   slow    2236   320.7           312.2           19.5       within 7.8 of mean
+cfg_clk   fast    2236   192.2           181.8           17.8       within 10.4 of mean
+========  ======  =====  ==============  ==============  =========  ======================
+
+The port budgets count from that mean arrival, so the front end, the
+scheduler and the fabric must balance their registers to the mean arrival
+of the corner at which they are timed: 314.7 ps (``core_clk``) and 312.2 ps
+(``cfg_clk``) at the slow corner, 191.5 ps and 181.8 ps at the fast one. No retiming
+stage is then needed at the ports.
 
 Reset sequencing
 ================
@@ -92,26 +135,67 @@ a complete configuration between slots. A clear is started by writing 1 to
 CONTROL.CLEAR, and its end is seen when STATUS.CLEAR_BUSY falls. Window reads
 during a clear or a core reset return SLVERR.
 
+Port budgets
+============
+
+The block meets the following budgets at both corners in the functional
+mode, each counted from the mean clock arrival (run route-fp16). The
+interface document gives them port by port.
+
+=====================  ======  ==========  ============================================
+Interface              Edge    Budget      Worst slack, slow corner
+=====================  ======  ==========  ============================================
+Sample stream          West    270 ps in   +15.0 ps (``s_axis_tvalid`` to a clock gate)
+Update stream          East    340 ps      +15.8 ps (``upd_ready`` to the egress)
+AXI4-Lite              North   750 ps      not among the 20 worst paths
+=====================  ======  ==========  ============================================
+
+The worst paths of the block, grouped by unit, are in the record
+``runs/worst-paths-route-fp16.rst``.
+
+Power grid and IR drop
+======================
+
+The block's grid ends in its M9 straps, 26 on each rail, which the chip grid
+must feed. The specification allows a static drop of 2.5% on each
+rail at the cells. At the workload's power the block's own grid, fed at its
+M9 pins, drops 1.23% on VDD and 1.08% on VSS (run route-fp16, worst at SINR
+bank 7). Because the drops add, the chip grid up to those pins may take at
+most 1.27% on VDD and 1.42% on VSS. The SRAM macros' power in that figure is
+an estimate from their typical-only views.
+
 Hand-off views
 ==============
 
-The block is handed off with the views of the following table, built by the
-Makefile from the repository.
+``make views`` builds the views of the following table into
+``build/views`` from the routed database, and ``make views-check`` holds
+them to each other. They are built, not committed. The sizes are those of
+run route-fp16.
 
-============  ============================================================
-View          Content
-============  ============================================================
-GDS           Full layout with the 17 SRAM macros merged
-LEF           Abstract with pins by edge, power pins on M9 and
-              obstructions on M1 to M9
-Liberty       Timing views at the slow and fast corners
-Netlist       Routed netlist with scan chains
-SPEF          Parasitics at the slow and fast corners
-SDC           Constraints of the ``func`` and ``shift`` modes
-Power report  Idle, quarter-load and full-load runs of the testbench
-============  ============================================================
+=========================  ===============  ==============================================================
+File                       Size (bytes)     Content
+=========================  ===============  ==============================================================
+``imb.gds``                142,562,400      Full layout, the same file that sign-off reads. The 17 SRAM
+                                            macros are placed as cells without shapes, because the
+                                            platform has no layout of them
+``imb.lef``                73,068           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
+                                            obstructions over M1 to M9
+``imb_slow.lib``           1,169,869        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,166,576        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,738,183       Routed netlist with the scan chains
+``imb_lvs.v``              27,658,548       Routed netlist with the physical cells and supply pins, for
+                                            chip-level LVS
+``imb_slow.spef``          147,673,487      Parasitics for the slow corner
+``imb_fast.spef``          147,673,487      Parasitics for the fast corner
+``imb_func.sdc``           214,908          Constraints of the ``func`` mode, standing alone
+``imb_shift.sdc``          118,095          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``                        Power of the idle, quarter-load and full-load runs
+=========================  ===============  ==============================================================
 
-The SRAM macros have typical-only timing views, so figures that rest on them
-are estimates. The block is one level and owns the whole static IR drop limit
-of 2.5% on each rail, counted from its M9 power pins. The drop of the chip grid up
-to those pins belongs to the chip's budget.
+The platform has one extraction model, so both SPEF files hold the same
+nominal extraction, each to be read with its own corner's libraries. The
+timing models are written from constraints without port drivers, so that
+no driver is counted into their arcs, and they leave out the exceptions
+that end at ``scan_out``. The SRAM macros have typical-only timing views, so
+figures that rest on them are estimates. The committed copy of the power
+report is ``doc/power_report.rst``.

@@ -746,8 +746,8 @@ above.
 Part               Synthesized  Routed    Budget    Limit
 =================  ===========  ========  ========  ==========
 Idle (I)           1.30%        5.20%     10%       15%
-Slot power (N)     6.24%        7.75%     3%        none alone
-I + N              7.54%        12.95%    13%       13.3%
+Slot power (N)     6.24%        7.74%     3%        none alone
+I + N              7.54%        12.94%    13%       13.3%
 Quarter load       30.66%       34.71%    34.75%    35%
 =================  ===========  ========  ========  ==========
 
