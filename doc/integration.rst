@@ -169,8 +169,9 @@ Hand-off views
 
 ``make views`` builds the views of the following table into
 ``build/views`` from the routed database, and ``make views-check`` holds
-them to each other. They are built, not committed. The sizes are those of
-run route-fp16.
+them to each other. They are built, not committed. The sizes are those that
+``make views`` built in the clone of run signoff-clean, on the layout of run
+route-fp16.
 
 =========================  ===============  ==============================================================
 File                       Size (bytes)     Content
