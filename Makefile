@@ -13,6 +13,10 @@ export FLOW_HOME
 LAGS ?= 2
 export LAGS
 
+# Earlier builds that the power report sets its figures beside
+POWER_BASELINE_ARGS = --baseline "Release 1.0, published=runs/reports/power-1.0-published.txt" \
+                      --baseline "Release 1.0, corrected=runs/reports/power-1.0-corrected.txt"
+
 # Tool rules: synthesis, layout, simulation, equivalence and own checks
 include tools/tools.mk
 

@@ -14,6 +14,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist as verilog  # noqa: E402
+import power_units  # noqa: E402
 from power_ratios import FULL, RUNS, Failure, read_report, read_window  # noqa: E402
 
 SCRIPT = "checks/power_doc.py"
@@ -58,7 +59,40 @@ def read_check(path):
     missing = [name for name in RUNS if name not in runs] + [name for name in ("idle", "quarter") if name not in ratios]
     if corner is None or missing:
         raise Failure(f"{path}: no line for {', '.join(missing) or 'the corner'}")
-    return {"corner": corner.group(1), "runs": runs, "ratios": ratios}
+    return {"corner": corner.group(1), "runs": runs, "ratios": ratios, "units": read_units(path, text, runs)}
+
+
+# The check's split by unit: one line per unit with a figure for each run and
+# the cell count, adding up to each run's standard-cell total
+def read_units(path, text, runs):
+    units = {}
+    for unit in power_units.UNITS:
+        found = re.search(rf"^{re.escape(unit)}\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\d+)\s*$", text, re.M)
+        if found is None:
+            raise Failure(f"{path}: no split line for unit '{unit}'")
+        units[unit] = {"power": dict(zip(RUNS, map(float, found.group(1, 2, 3)))), "cells": int(found.group(4))}
+    for name in RUNS:
+        total = sum(row["power"][name] for row in units.values())
+        if abs(total - runs[name]["cells_mw"]) > 0.002 * runs[name]["cells_mw"] + 0.002:
+            raise Failure(f"{path}: the units add up to {total:.3f} mW in {name}, not {runs[name]['cells_mw']:.3f} mW")
+    return units
+
+
+# A baseline is the power check's report of an earlier build, kept as a run
+# report: its three totals and its unknown share of net-time
+def read_baseline(item):
+    if "=" not in item:
+        raise Failure(f"baseline '{item}': not TITLE=PATH")
+    title, path = item.split("=", 1)
+    path = Path(path)
+    if not path.exists():
+        raise Failure(f"{path}: missing")
+    runs = {found.group(1): {"cells_mw": float(found.group(4)), "unknown_time": float(found.group(6))}
+            for found in CHECK_RUN.finditer(path.read_text())}
+    missing = [name for name in RUNS if name not in runs]
+    if missing:
+        raise Failure(f"{path}: no line for {', '.join(missing)}")
+    return title, runs
 
 
 def read_shares(path):
@@ -262,6 +296,44 @@ def write_document(output, figures):
     lines += table(["Run", "Clock network (mW)", "Registers (mW)", "Logic (mW)", "Clock share"], rows,
                    right=range(1, 5))
 
+    # Units
+    units = check["units"]
+    lines += section("Power by unit")
+    lines += paragraph(
+        "The following table splits the standard-cell power of each run by unit. A register belongs to its "
+        "unit by name, a logic cell to the unit of the registers that it feeds, and a buffer or inverter to "
+        "the unit of the cell that drives it, so that the broadcast of the sample registers counts with the "
+        "ingress. The clock network is split into the ungated trunk ahead of the lane gates, the rest of the "
+        "ungated trunk, the clock gates and the gated subtrees below them. The last column is the part that "
+        "does not scale with the lanes, (quarter - full / 4) / 0.75, as the budget of the specification counts "
+        "I + N.")
+    rows = []
+    for unit in power_units.UNITS:
+        power = units[unit]["power"]
+        fixed = (power["quarter"] - power[FULL] / 4) / 0.75
+        rows.append([unit[0].upper() + unit[1:], f"{units[unit]['cells']:,}"]
+                    + [milliwatts(power[name]) for name in RUNS] + [milliwatts(fixed)])
+    totals = [sum(units[unit]["power"][name] for unit in power_units.UNITS) for name in RUNS]
+    rows.append(["Total", f"{sum(units[unit]['cells'] for unit in power_units.UNITS):,}"]
+                + [milliwatts(value) for value in totals] + [milliwatts((totals[1] - totals[2] / 4) / 0.75)])
+    lines += table(["Unit", "Cells", "Idle (mW)", "Quarter (mW)", "Full (mW)", "I + N (mW)"], rows,
+                   right=range(1, 6))
+
+    # Baselines
+    if figures["baselines"]:
+        lines += section("Baseline")
+        lines += paragraph(
+            "The following table sets these figures beside the earlier builds named in its first column, "
+            "each measured by the power check of its time.")
+        rows = []
+        for title, runs in figures["baselines"] + [(f"This build ({figures['run_name']})", check["runs"])]:
+            full = runs[FULL]["cells_mw"]
+            rows.append([title] + [milliwatts(runs[name]["cells_mw"]) for name in RUNS]
+                        + [f"{runs['idle']['cells_mw'] / full:.2%}", f"{runs['quarter']['cells_mw'] / full:.2%}",
+                           f"{max(runs[name]['unknown_time'] for name in RUNS):.1f}%"])
+        lines += table(["Build", "Idle (mW)", "Quarter (mW)", "Full (mW)", "Idle / full", "Quarter / full",
+                        "Unknown, most"], rows, right=range(1, 7))
+
     # Targets
     idle, quarter = check["ratios"]["idle"], check["ratios"]["quarter"]
     lines += section("Targets")
@@ -323,11 +395,22 @@ def write_document(output, figures):
     if undriven and len(undriven) == origins[FULL]["undriven"]:
         names = ", ".join(undriven[:-1]) + " and " + undriven[-1] if len(undriven) > 1 else undriven[0]
         none_text += f" The nets without a driver are {names}."
+    unknown = max(check["runs"][name]["unknown_time"] for name in RUNS)
+    if unknown == 0.0:
+        unknown_text = "No net was unknown at any time of a window."
+    else:
+        unknown_text = (f"Nets were unknown for up to {unknown:.1f}% of the net-time of a run, and no toggle is "
+                        "counted while a net is unknown, so their power is understated.")
     lines += paragraph(
         "The power session takes the activity of the clock trunks ahead of the clock gates from the clock "
         "definitions, since they toggle in every cycle (column Clock). "
-        f"{none_text} No toggle is counted while a net is unknown, so the power of the unknown nets is "
-        "understated. Glitches are not counted.")
+        f"{none_text} {unknown_text} Glitches are not counted.")
+    lines += paragraph(
+        "The power runs simulate the SRAM macros with models of their own, which hold the read data while a "
+        "macro is not enabled and start every word at zero. The testbench's models drive the read data "
+        "unknown instead. With them, in run signoff-clean, the read data, the bank wrappers' held words and "
+        "the logic behind them were unknown for 2.3% to 6.6% of the net-time, and their toggles went "
+        "uncounted.")
 
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("\n".join(lines).rstrip() + "\n")
@@ -348,6 +431,8 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with the macro budgets")
     parser.add_argument("--run-name", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--baseline", action="append", default=[],
+                        help="TITLE=PATH of an earlier build's power check report")
     arguments = parser.parse_args()
     work = Path(arguments.work)
     output = Path(arguments.output)
@@ -371,6 +456,7 @@ def main():
             "commit": describe_checkout(),
             "run_name": arguments.run_name.strip(),
             "layout": [arguments.netlist, arguments.design_def, arguments.spef],
+            "baselines": [read_baseline(item) for item in arguments.baseline],
         }
     except (Failure, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as problem:
         output.unlink(missing_ok=True)

@@ -13,6 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import netlist as verilog  # noqa: E402
+import power_units  # noqa: E402
 import saif_pins  # noqa: E402
 
 RUNS = ("idle", "quarter", "workload")
@@ -28,6 +29,11 @@ IDLE_BUDGET = 0.13
 SHARED_LIMIT = (QUARTER_LIMIT - 0.25) / 0.75
 IDLE_SHARE_BUDGET = 0.10
 LANE_FREE_BUDGET = 0.03
+
+# Release 1.1 takes quarter load down to 32% of full load. It is a goal of
+# the release and not a limit of the specification, so a miss is shown but
+# does not fail the check.
+QUARTER_TARGET = 0.32
 
 ANNOTATED_LEAST = 0.95
 PARASITICS_LEAST = 0.99
@@ -112,6 +118,7 @@ def start_report(name, arguments, work):
         "POWER_SAIF": str(pins_saif),
         "POWER_SCOPE": "design",
         "POWER_CLOCKS": "propagated" if arguments.spef else "ideal",
+        "POWER_INSTANCES": str(work / f"{name}.instances.tsv"),
     })
     report = open(work / f"{name}.power.rpt", "w")
     command = [arguments.openroad, "-exit", "-no_init", "-threads", "1", str(REPORT_SCRIPT)]
@@ -219,6 +226,20 @@ def main():
                 raise Failure(f"{name}: {powers[name]['annotated']:.1%} of pins annotated")
             if "nets" in powers[name] and powers[name]["nets_annotated"] < PARASITICS_LEAST * powers[name]["nets"]:
                 raise Failure(f"{name}: parasitics on {powers[name]['nets_annotated']} of {powers[name]['nets']} nets")
+
+        # Split by unit, which must add up to the session's total
+        units = power_units.run_deep(power_units.classify, arguments.netlist)
+        for name in RUNS:
+            instances = power_units.read_instance_power(work / f"{name}.instances.tsv")
+            cells_only = {cell: values for cell, values in instances.items() if cell not in units.macros}
+            table, missing = power_units.unit_power(units.units, cells_only)
+            if missing:
+                raise Failure(f"{name}: {missing} cells of the power session have no unit")
+            total = (powers[name]["Total"] - powers[name]["Macro"] - powers[name]["Pad"]) * 1e3
+            split = sum(row[3] for row in table.values())
+            if abs(split - total) > 0.001 * total + 1e-6:
+                raise Failure(f"{name}: the units add up to {split:.3f} mW, not {total:.3f} mW")
+            powers[name]["units"] = table
     except (Failure, OSError, ValueError, KeyError) as problem:
         print(f"error: {problem}")
         print("POWER FAIL")
@@ -255,12 +276,21 @@ def main():
     print("X nets are the nets unknown for part of the window, and X time is the unknown share of net-time,")
     print("in which no toggles are counted.")
 
+    print()
+    print("Standard-cell power by unit (mW)")
+    print(f"{'unit':<28}" + "".join(f"{name:>10}" for name in RUNS) + f"{'cells':>8}")
+    for unit in power_units.UNITS:
+        print(f"{unit:<28}" + "".join(f"{powers[name]['units'][unit][3]:>10.3f}" for name in RUNS)
+              + f"{units.counts[unit]:>8}")
+    print(f"{'total':<28}" + "".join(f"{cells[name]:>10.3f}" for name in RUNS))
+
     idle = cells["idle"] / cells[FULL]
     quarter = cells["quarter"] / cells[FULL]
     lane_free = (quarter - 0.25 - 0.75 * idle) / 0.75
     rows = [
         ("idle / full", idle, IDLE_LIMIT, "limit"),
         ("quarter / full", quarter, QUARTER_LIMIT, "limit"),
+        ("quarter, target", quarter, QUARTER_TARGET, "target"),
         ("idle + N", idle + lane_free, SHARED_LIMIT, "limit"),
         ("idle, plan", idle, IDLE_BUDGET, "budget"),
         ("idle, split", idle, IDLE_SHARE_BUDGET, "budget"),

@@ -93,3 +93,21 @@ dict for {origin count} $origins {
 puts "net_undriven [join $undriven]"
 
 report_power -digits 5
+
+# Power of every instance, for the split by unit
+set instances [setting POWER_INSTANCES]
+if {$instances ne ""} {
+    set scene [sta::cmd_scene]
+    set stream [open $instances w]
+    foreach inst [get_cells *] {
+        set power [sta::instance_power $inst $scene]
+        if {[llength $power] < 3} {
+            puts "Error: no power of instance [get_full_name $inst]"
+            exit 1
+        }
+        lassign $power internal switching leakage
+        puts $stream [join [list [get_full_name $inst] [get_property $inst ref_name] $internal $switching $leakage] "\t"]
+    }
+    close $stream
+    puts "instances [llength [get_cells *]] written to $instances"
+}

@@ -48,3 +48,4 @@ route-fp16-signoff,signoff,2,88209,14555.4,14.1,0,9.7,,0,route-fp16.rst
 signoff-clean,signoff,2,88209,14555.4,14.1,0,9.7,4,0,signoff-clean.rst
 release-1.0,signoff,2,88209,14555.4,14.1,0,9.7,4,0,release-1.0.rst
 drc-seeds,drc,2,,,,,,,0,drc-seeds.rst
+power-baseline,power,2,88209,14555.4,14.1,0,9.7,4,0,power-baseline.rst
