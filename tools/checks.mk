@@ -69,10 +69,12 @@ check_built  = $(abspath $(1))
 POWER_RUNS   = idle quarter workload
 POWER_DIR    = $(CHECKS_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_SCOPE  = power_window/bench/dut
+# The power runs take their own SRAM models, which hold the read data of an
+# idle macro as the silicon does (checks/power_sram.v).
 POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) \
                checks/power_window.sv tb/imb_tb.sv $(CHECK_NETLIST) \
-               $(CHECK_KIT_MODELS) $(CHECK_CELLS_DIR)/*.v $(CHECK_MACRO_MODELS)
-POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv tb/imb_tb.sv $(CHECK_MACRO_MODELS) \
+               $(CHECK_KIT_MODELS) $(CHECK_CELLS_DIR)/*.v checks/power_sram.v
+POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv tb/imb_tb.sv checks/power_sram.v \
                $(CHECK_CELLS_DIR)/stamp $(wildcard tests/cases/*/*.hex)
 
 # The first run finds the window and the testbench verdict. The second
@@ -119,7 +121,8 @@ POWER_RUN_NAME  ?=
 POWER_SHARES     = $(POWER_DIR)/shares.rpt
 POWER_LIMITS     = signoff/imb.limits.toml
 POWER_DOCUMENT   = python3 checks/power_doc.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
-    $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) --limits $(POWER_LIMITS)
+    $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) --limits $(POWER_LIMITS) \
+    $(POWER_BASELINE_ARGS)
 power_routed     = test -n "$(CHECK_DEF)" && test -n "$(CHECK_SPEF)" \
     || { echo "error: the power report needs the routed block (CHECK_NETLIST, CHECK_DEF, CHECK_SPEF)"; exit 1; }
 
@@ -355,5 +358,16 @@ power-report-test: check-power
 	    --run-name test --output $(POWER_REPORT_TEST_DIR)/no_origins.rst > $(POWER_REPORT_TEST_DIR)/no_origins.log; \
 	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/no_origins.log,"^error: .*workload.power.rpt: .*no count of nets")
 	test ! -e $(POWER_REPORT_TEST_DIR)/no_origins.rst
+
+# A check report that lost the split line of one unit
+	mkdir -p $(POWER_REPORT_TEST_DIR)/no_unit
+	for run in $(POWER_RUNS); do \
+	    cp $(POWER_DIR)/$$run.log $(POWER_DIR)/$$run.power.rpt $(POWER_REPORT_TEST_DIR)/no_unit; \
+	done
+	grep -v "^energy " $(POWER_DIR)/power.rpt > $(POWER_REPORT_TEST_DIR)/no_unit/power.rpt
+	$(POWER_DOCUMENT) --work $(POWER_REPORT_TEST_DIR)/no_unit --shares $(POWER_REPORT_TEST_DIR)/shares.rpt \
+	    --run-name test --output $(POWER_REPORT_TEST_DIR)/no_unit.rst > $(POWER_REPORT_TEST_DIR)/no_unit.log; \
+	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/no_unit.log,"^error: .*no split line for unit 'energy'")
+	test ! -e $(POWER_REPORT_TEST_DIR)/no_unit.rst
 
 .DEFAULT_GOAL := $(checks_default_goal)
