@@ -25,8 +25,9 @@ VIEWS_POWER_REPORT = $(VIEWS_DIR)/power_report.rst
 VIEWS_RUN_NAME    ?= views
 VIEWS_EXTRA       ?= $(VIEWS_POWER_REPORT)
 
-VIEWS_LAYOUT = $(VIEWS_DIR)/imb.lef $(VIEWS_DIR)/imb.v $(VIEWS_DIR)/imb_lvs.v \
-               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/imb_$(corner).spef)
+# The platform has one RC set, so one SPEF serves both corners.
+VIEWS_SPEF   = $(VIEWS_DIR)/imb_nominal.spef
+VIEWS_LAYOUT = $(VIEWS_DIR)/imb.lef $(VIEWS_DIR)/imb.v $(VIEWS_DIR)/imb_lvs.v $(VIEWS_SPEF)
 VIEWS_SDCS   = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/imb_$(mode).sdc)
 VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/imb_$(corner).lib)
 VIEWS_FILES  = $(VIEWS_DIR)/imb.gds $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_MODELS)
@@ -51,15 +52,14 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DEF) flow/views_layout.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RULES=$(VIEWS_RULES) \
 	    $(call views_session,flow/views_layout.tcl,$(VIEWS_WORK)/layout.log)
 
-$(VIEWS_DIR)/imb_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) flow/views_sdc.tcl \
-                        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/imb_$(corner).spef)
+$(VIEWS_DIR)/imb_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) flow/views_sdc.tcl $(VIEWS_SPEF)
 	VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_OUTPUT=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(VIEWS_ODB) \
 	VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast)" \
-	VIEWS_SPEF_SLOW=$(VIEWS_DIR)/imb_slow.spef VIEWS_SPEF_FAST=$(VIEWS_DIR)/imb_fast.spef \
+	VIEWS_SPEF=$(VIEWS_SPEF) \
 	    $(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
-$(VIEWS_DIR)/imb_%.lib: $(VIEWS_DIR)/imb_func.sdc $(VIEWS_DIR)/imb_%.spef flow/views_model.tcl
-	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/imb_$*.spef \
+$(VIEWS_DIR)/imb_%.lib: $(VIEWS_DIR)/imb_func.sdc $(VIEWS_SPEF) flow/views_model.tcl
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$< VIEWS_SPEF=$(VIEWS_SPEF) \
 	VIEWS_OUTPUT=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(VIEWS_ODB) \
 	    $(call views_session,flow/views_model.tcl,$(VIEWS_WORK)/model_$*.log)
 
