@@ -33,13 +33,11 @@ write_verilog -remove_cells $physical_masters $views_dir/imb.v
 write_verilog -include_pwr_gnd $views_dir/imb_lvs.v
 
 # Parasitics
-# The platform has one extraction model and no interconnect corners, so the
-# slow and the fast SPEF hold the same nominal extraction. Each is paired
-# with its own corner's Liberty. Resistance comes from the technology LEF,
-# as in the flow's final SPEF, because setRC.tcl's values serve only the
-# estimates before routing. Extraction runs last, since it drops the
-# router's patches from the database.
+# The platform has one extraction model and no interconnect corners, so one
+# nominal SPEF serves the slow and the fast corner. Resistance comes from the
+# technology LEF, as in the flow's final SPEF, because setRC.tcl's values
+# serve only the estimates before routing. Extraction runs last, since it
+# drops the router's patches from the database.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $views_dir/imb_slow.spef
-write_spef $views_dir/imb_fast.spef
+write_spef $views_dir/imb_nominal.spef

@@ -14,8 +14,8 @@ foreach corner {slow fast} {
     }
 }
 read_db $::env(VIEWS_ODB)
-read_spef -corner slow $::env(VIEWS_SPEF_SLOW)
-read_spef -corner fast $::env(VIEWS_SPEF_FAST)
+read_spef -corner slow $::env(VIEWS_SPEF)
+read_spef -corner fast $::env(VIEWS_SPEF)
 
 # Constraints of the mode
 # With the tree built, each port budget gets the register nearest the mean
