@@ -121,12 +121,18 @@ worst-paths-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step runs even when an earlier one failed, so that one run shows
-# every failure. The layout steps need synthesis and stop with it.
-CI_STEPS ?= model-test cases-check signoff-ci synth pnr-place signoff-early pnr-check \
-            pnr-final signoff-ci-layout equiv equiv-routed checks-final
+# The steps run in four lanes side by side: the function, the layout with
+# its sign-off, the early sign-off once the block is placed, and the checks
+# of the routed block once it is routed. Each step runs even when an earlier
+# one failed, so that one run shows every failure, and the layout steps need
+# synthesis and stop with it.
+CI_LANE_FUNCTION = model-test cases-check signoff-ci
+CI_LANE_LAYOUT   = synth pnr-place pnr-check pnr-final signoff-ci-layout
+CI_LANE_EARLY    = after:pnr-place signoff-early
+CI_LANE_ROUTED   = after:pnr-final equiv equiv-routed checks-final
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4
+CI_LAYOUT_JOBS  ?= 8
 
 # Either netlist is proved in under a minute. A search that runs far longer
 # ends without an answer, which fails anyway, so CI cuts it short.
@@ -138,19 +144,8 @@ CI_LAYOUT_CHECKS = constrained,sdc,macros,grid,routing,slack
 
 .PHONY: test signoff-ci signoff-ci-layout
 test:
-	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step EQ_WALL_S=$(CI_EQ_WALL_S); then \
-	        pass=$$((pass + 1)); result=passed; \
-	    else \
-	        fail=$$((fail + 1)); result=FAILED; \
-	    fi; \
-	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "ci: $$pass passed, $$fail failed"; \
-	[ $$fail -eq 0 ]
+	CI_MAKE_ARGS="EQ_WALL_S=$(CI_EQ_WALL_S)" .ci/steps "$(CI_LANE_FUNCTION)" "$(CI_LANE_LAYOUT)" \
+	    "$(CI_LANE_EARLY)" "$(CI_LANE_ROUTED)"
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
@@ -159,7 +154,7 @@ signoff-ci:
 # The configuration names the layout and netlist that this judges (those of
 # build/pnr and build/synth), whatever PNR_WORK and SYNTH_DIR say.
 signoff-ci-layout:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) \
 	    --out $(CI_SIGNOFF_DIR)/ci-layout
 
 # Own checks on the routed block: power ratios, gated flops and SLVT share,
