@@ -49,3 +49,5 @@ signoff-clean,signoff,2,88209,14555.4,14.1,0,9.7,4,0,signoff-clean.rst
 release-1.0,signoff,2,88209,14555.4,14.1,0,9.7,4,0,release-1.0.rst
 drc-seeds,drc,2,,,,,,,0,drc-seeds.rst
 power-baseline,power,2,88209,14555.4,14.1,0,9.7,4,0,power-baseline.rst
+power-feed-pairs,route,2,,,-9.4,-67.8,8.3,,,power-feed-pairs.rst
+power-clock-buffers,route,2,,,10.4,0,10.1,,,power-clock-buffers.rst
