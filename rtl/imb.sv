@@ -167,6 +167,24 @@ module imb
     assign group_enable[group] = |lane_enabled[GROUP_LANES*group +: GROUP_LANES];
   end
 
+  // Lane pairs
+  // Each pair of lanes 2i and 2i + 1 hangs on a gate of its own, which runs
+  // whenever either lane gate below it may run. The clock tree from this
+  // gate to the two lane gates then stands still for a disabled pair.
+  logic [LANES/2-1:0] pair_clk;
+  logic               lane_flush;
+
+  assign lane_flush = core_rst | clear_active;
+
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
+    imb_clock_gate u_pair_gate (
+      .clk         (core_clk),
+      .enable      (lane_flush | slot_start | ((lane_enabled[2*pair] | lane_enabled[2*pair+1]) & slot_active)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[pair])
+    );
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     localparam int GROUP = j / GROUP_LANES;
     localparam int CODE  = j % CODES;
@@ -174,7 +192,7 @@ module imb
     imb_lane #(
       .LAGS (LAGS)
     ) u_lane (
-      .clk          (core_clk),
+      .clk          (pair_clk[j/2]),
       .rst          (core_rst),
       .clear_active (clear_active),
       .scan_en      (scan_en),
