@@ -146,6 +146,41 @@ No.  Failing case                        Severity  Fix or reason for none       
                                                    within the sum.
 ===  ==================================  ========  ======================================  =======================
 
+Review of the power changes
+===========================
+
+Release 1.1 changed the plan to cut the slot power that does not scale with
+the lanes: pair gates over the lane gates, a held select on the energy
+unit's snapshot multiplexers, and a clock gate on each SRAM clock pin. The
+changed plan was reviewed against the requirements alone, apart from the
+design work on the changes, and the review found the four cases below.
+
+===  ==================================  ========  ======================================  =======================
+No.  Failing case                        Severity  Fix or reason for none                  Covered by
+===  ==================================  ========  ======================================  =======================
+1    A one-drive clock gate on each      High      The SRAM clock gates were dropped and   run power-select-pairs
+     SRAM clock pin drives 25 fF with a            the pins hang on the register tree as
+     357 ps transition, over the                   before. A trial build clocked the
+     library's 320 ps, and its enable              macros 128 to 176 ps after the
+     must settle about 200 ps before               registers' mean, beyond the skew
+     the macro's own chip enable did.              limit of 60 ps.
+2    The pair gate adds a gate level to  Medium    The tree is rebuilt around the pair     clock check, run
+     the lanes' clocks, 58 to 71 ps at             gates. The routed block measures 360.8  power-select-pairs
+     the slow corner, and the 40 ps                ps insertion and 42.5 ps skew on
+     left under the 380 ps insertion               core_clk at the slow corner.
+     limit does not hold it.
+3    The pair gate's enable named a      Medium    The enable holds the core reset         resets
+     flush but not the reset. With the             (``core_rst | clear_active``). The
+     clear after the reset, no lane                plan names it, and the reset rule
+     flop would see a reset edge from              now covers every gate on a
+     a random start.                               flip-flop's clock path.
+4    The pair gate saves power only      Low       The quarter-load run enables codes 0    quarter
+     where both lanes of a pair are                and 1 on every chain, so four of the
+     disabled. Codes 0 and 2 open half             sixteen pairs run. The plan names the
+     of the pairs with one lane each.              codes, and its power table is taken
+                                                   from the routed block.
+===  ==================================  ========  ======================================  =======================
+
 Runs
 ====
 

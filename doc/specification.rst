@@ -101,7 +101,11 @@ configuration, and afterwards only while one of its lanes is enabled, so that
 a disabled group sees no toggles on its wires or inputs. Every clock gate and
 flip-flop of a lane sits behind one lane gate, which runs during a flush, at
 slot start and while an enabled lane's slot is active, so the clock tree of a
-disabled lane stands still below that gate.
+disabled lane stands still below that gate. The lane gates of lanes 2i and
+2i + 1 sit behind one pair gate, which runs during a core reset or a clear,
+at slot start and while either lane is enabled in an active slot. It runs
+whenever either lane gate may run, so the tree from the pair gate down to the
+two lane gates also stands still for a pair with both lanes disabled.
 A chip sequencer steps through the latched code of the lane two chips per beat.
 Each of the LAGS lags has a window counter and a pair of accumulators (I
 and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
@@ -114,12 +118,14 @@ The energy unit starts on a field once beat CLOSE_BEAT of that field has been
 accepted (section 3.3). It reads the snapshots of two lanes per cycle in the
 order j = 0 to 31, for all lanes whether enabled or not, and forms their
 energies with 4 × LAGS squarers. A pair whose lanes are both disabled in the
-update engine's slot configuration takes its cycle but holds the select,
-square and lag-sum registers. Its two results repeat earlier values, which
-the update engine discards, since a disabled lane's slot is empty. Results go into a 16-entry queue. A result
-that finds the queue empty is handed to the update engine in the cycle in
-which it is produced (same-cycle bypass). The unit pauses when the queue,
-counting the results still in its pipeline, is full.
+update engine's slot configuration takes its cycle but holds the select, square
+and lag-sum registers, and the select of the snapshot multiplexers stays on the
+last enabled pair, so the multiplexers do not toggle either. Its two results
+repeat earlier values, which the update engine discards, since a disabled
+lane's slot is empty. Results go into a 16-entry queue. A result that finds the
+queue empty is handed to the update engine in the cycle in which it is produced
+(same-cycle bypass). The unit pauses when the queue, counting the results still
+in its pipeline, is full.
 
 Update engine
 -------------
@@ -626,7 +632,9 @@ Port register of a group      Accepted beat, on the slot's first beats
                               or with a lane of the group enabled
 Feed register of a group      Sample beat, on the slot's first beat
                               or with a lane of the group enabled
-Whole lane (outer gate)       Flush, slot start, or lane enable while
+Lane pair (outer gate)        Core reset, clear, slot start, or either
+                              lane enabled while the slot is active
+Whole lane                    Flush, slot start, or lane enable while
                               the slot is active
 Lane copies and accumulators  Lane enable while a slot is open
 Energy select and squares     Pair read with a lane of the pair
@@ -638,8 +646,9 @@ Configuration registers       Their write enables
 Latched slot configuration    Slot start
 ============================  ==========================================
 
-A clock gate is enabled while the reset of its domain is asserted, so that the
-synchronous reset reaches the flip-flops behind it. Outside a silent slot the
+Every clock gate on a flip-flop's clock path is enabled while the reset of
+its domain is asserted, so that the synchronous reset reaches the flip-flops
+behind it. Outside a silent slot the
 sample register does not load, so only field_start detection, the clock trunk
 and leakage remain. SLVT cells are used only where a path needs them, and at
 most 32% of the cells are SLVT.
@@ -735,29 +744,38 @@ I + N ≤ 13.3%. The plan budgeted 10% for idle and 3% for N, which gives 34.75%
 at quarter load and keeps idle below its limit of 15%.
 
 The following table gives the parts as the own power check measures them at
-the typical corner, with the SRAM macros left out. The synthesized netlist is
-read with pin loads and ideal clocks, and the routed block with its extracted
-parasitics and built clock tree (run route-fp16). Idle takes far less than its
-share, so N may exceed its planned 3% while the sum holds its limit. On the
-routed block I + N is derived from the quarter-load ratio by the formula
-above.
+the typical corner on the routed block, with extracted parasitics, the built
+clock tree and the SRAM macros left out. The quarter-load run enables codes 0
+and 1 on every chain (``LANE_ENABLE`` = 0x03030303). I + N is derived from the
+quarter-load ratio by the formula above. The first column is release 1.0's
+layout measured again with SRAM models that hold their read data (run
+power-baseline), and the second is release 1.1 (run power-select-pairs).
 
-=================  ===========  ========  ========  ==========
-Part               Synthesized  Routed    Budget    Limit
-=================  ===========  ========  ========  ==========
-Idle (I)           1.30%        5.20%     10%       15%
-Slot power (N)     6.24%        7.74%     3%        none alone
-I + N              7.54%        12.94%    13%       13.3%
-Quarter load       30.66%       34.71%    34.75%    35%
-=================  ===========  ========  ========  ==========
+=================  ===========  ===========  ========  ==========
+Part               Release 1.0  Release 1.1  Budget    Limit
+=================  ===========  ===========  ========  ==========
+Idle (I)           5.19%        5.26%        10%       15%
+Slot power (N)     7.80%        7.37%        3%        none alone
+I + N              12.99%       12.64%       13%       13.3%
+Quarter load       34.75%       34.48%       34.75%    35%
+=================  ===========  ===========  ========  ==========
+
+Idle takes far less than its share, so N may exceed its planned 3% while the
+sum holds its limit. The split by unit in the power report shows why N is
+far above its budget: the sample registers and their broadcast, which every
+chain with an enabled lane needs, take about 3.8 mW, and the ungated clock
+trunks about 2.4 mW, together about 8.4% of full load.
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 060ccd8, which put each lane, each lane group's
+The RTL was frozen at commit 060ccd8, which put each lane, each lane group's
 port register and the register file behind gates of their own. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
-and is recorded with it.
+and is recorded with it. Release 1.1 added the lane pair gates and the held
+select of the energy unit's snapshot multiplexers, for the slot power that
+the split by unit showed (runs power-baseline and power-select-pairs), after
+the review of section 3 of the design review.
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the

@@ -51,3 +51,6 @@ drc-seeds,drc,2,,,,,,,0,drc-seeds.rst
 power-baseline,power,2,88209,14555.4,14.1,0,9.7,4,0,power-baseline.rst
 power-feed-pairs,route,2,,,-9.4,-67.8,8.3,,,power-feed-pairs.rst
 power-clock-buffers,route,2,,,10.4,0,10.1,,,power-clock-buffers.rst
+power-select-hold,route,2,,,-13.6,,9.9,,,power-select-pairs.rst
+power-select-pairs,route,2,,,0.0,,10.0,,,power-select-pairs.rst
+power-sram-gates,route,2,,,-2.0,,10.7,,,power-select-pairs.rst
