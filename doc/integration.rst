@@ -24,7 +24,7 @@ document (Interference Map Builder: Interface), section 1.
 Outline and pins
 ================
 
-The block's abstract (``imb.lef``, run route-fp16) gives an outline of
+The block's abstract (``imb.lef``, run signoff-clean-1.1) gives an outline of
 286.416 × 179.010 um (1.6:1, long side east-west), with the origin at its
 south-west corner. The following table gives the pins by edge, with their
 layer and the span of their centres along the edge. The south edge has no
@@ -34,14 +34,14 @@ north-south over the whole core.
 ======  =====  ================================  =====  ========================
 Edge    Layer  Pins                              Count  Span (um)
 ======  =====  ================================  =====  ========================
-West    M4     ``s_axis_tdata[47:0]``            48     y 153.516 to 175.788
-West    M4     ``s_axis_tdata[95:48]``           48     y 107.052 to 136.908
+West    M4     ``s_axis_tdata[47:0]``            48     y 155.052 to 175.116
+West    M4     ``s_axis_tdata[95:48]``           48     y 126.924 to 136.908
 West    M4     ``s_axis_tvalid``,                28     y 84.204 to 86.796
                ``s_axis_tuser``,
                ``s_axis_tready``
-West    M4     ``s_axis_tdata[143:96]``          48     y 42.060 to 83.628
-West    M4     ``s_axis_tdata[191:144]``         48     y 3.180 to 25.164
-East    M4     ``upd_data``, ``upd_valid``,      66     y 53.484 to 66.828
+West    M4     ``s_axis_tdata[143:96]``          48     y 47.820 to 75.852
+West    M4     ``s_axis_tdata[191:144]``         48     y 3.180 to 23.820
+East    M4     ``upd_data``, ``upd_valid``,      66     y 53.484 to 68.652
                ``upd_ready``
 North   M5     ``s_axil_*``                      119    x 4.236 to 57.324
 North   M5     ``scan_in``, ``scan_out``         32     x 59.244 to 80.364
@@ -63,17 +63,17 @@ divided clock itself, which enters on its own pin.
 
 Both trees inside the block must keep an insertion delay of at most 380 ps
 and a skew of at most 60 ps, and the port registers lie within 30 ps of the
-mean arrival. The following table gives the trees of run route-fp16 as the
+mean arrival. The following table gives the trees of run signoff-clean-1.1 as the
 own clock check measured them with extracted parasitics. Insertion is the
 latest arrival at a sink, and the mean is over the flip-flops.
 
 ========  ======  =====  ==============  ==============  =========  ======================
 Clock     Corner  Sinks  Insertion (ps)  Mean (ps)       Skew (ps)  Port registers (ps)
 ========  ======  =====  ==============  ==============  =========  ======================
-core_clk  slow    19834  337.3           314.7           44.8       within 15.3 of mean
-core_clk  fast    19834  211.4           191.5           32.1       within 11.5 of mean
-cfg_clk   slow    2236   320.7           312.2           19.5       within 7.8 of mean
-cfg_clk   fast    2236   192.2           181.8           17.8       within 10.4 of mean
+core_clk  slow    19838  360.8           336.7           42.5       within 12.2 of mean
+core_clk  fast    19838  231.3           204.5           42.8       within 14.6 of mean
+cfg_clk   slow    2236   341.4           331.0           22.4       within 8.7 of mean
+cfg_clk   fast    2236   207.8           200.2           18.6       within 6.5 of mean
 ========  ======  =====  ==============  ==============  =========  ======================
 
 The port budgets count from that mean arrival, so the front end, the
@@ -139,19 +139,19 @@ Port budgets
 ============
 
 The block meets the following budgets at both corners in the functional
-mode, each counted from the mean clock arrival (run route-fp16). The
+mode, each counted from the mean clock arrival (run signoff-clean-1.1). The
 interface document gives them port by port.
 
 =====================  ======  ==========  ============================================
 Interface              Edge    Budget      Worst slack, slow corner
 =====================  ======  ==========  ============================================
-Sample stream          West    270 ps in   +15.0 ps (``s_axis_tvalid`` to a clock gate)
-Update stream          East    340 ps      +15.8 ps (``upd_ready`` to the egress)
+Sample stream          West    270 ps in   +10.3 ps (``s_axis_tvalid`` to a clock gate)
+Update stream          East    340 ps      not among the 20 worst paths
 AXI4-Lite              North   750 ps      not among the 20 worst paths
 =====================  ======  ==========  ============================================
 
 The worst paths of the block, grouped by unit, are in the record
-``runs/worst-paths-route-fp16.rst``.
+``runs/worst-paths-signoff-clean-1.1.rst``.
 
 Power grid and IR drop
 ======================
@@ -159,8 +159,8 @@ Power grid and IR drop
 The block's grid ends in its M9 straps, 26 on each rail, which the chip grid
 must feed. The specification allows a static drop of 2.5% on each
 rail at the cells. At the workload's power the block's own grid, fed at its
-M9 pins, drops 1.23% on VDD and 1.08% on VSS (run route-fp16, worst at SINR
-bank 7). Because the drops add, the chip grid up to those pins may take at
+M9 pins, drops 1.23% on VDD and 1.08% on VSS (run signoff-clean-1.1, worst at
+SINR bank 7). Because the drops add, the chip grid up to those pins may take at
 most 1.27% on VDD and 1.42% on VSS. The SRAM macros' power in that figure is
 an estimate from their typical-only views.
 
@@ -170,33 +170,32 @@ Hand-off views
 ``make views`` builds the views of the following table into
 ``build/views`` from the routed database, and ``make views-check`` holds
 them to each other. They are built, not committed. The sizes are those that
-``make views`` built in the clone of run signoff-clean, on the layout of run
-route-fp16.
+``make views`` built in the clone of run signoff-clean-1.1, on its own
+layout.
 
 =========================  ===============  ==============================================================
 File                       Size (bytes)     Content
 =========================  ===============  ==============================================================
-``imb.gds``                142,562,400      Full layout, the same file that sign-off reads. The 17 SRAM
+``imb.gds``                149,759,196      Full layout, the same file that sign-off reads. The 17 SRAM
                                             macros are placed as cells without shapes, because the
                                             platform has no layout of them
-``imb.lef``                73,068           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
+``imb.lef``                73,052           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
                                             obstructions over M1 to M9
-``imb_slow.lib``           1,169,869        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,166,576        Timing model at the fast corner, written in a session of its own
-``imb.v``                  11,738,183       Routed netlist with the scan chains
-``imb_lvs.v``              27,658,548       Routed netlist with the physical cells and supply pins, for
+``imb_slow.lib``           1,187,632        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,177,126        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,934,923       Routed netlist with the scan chains
+``imb_lvs.v``              28,216,359       Routed netlist with the physical cells and supply pins, for
                                             chip-level LVS
-``imb_slow.spef``          147,673,487      Parasitics for the slow corner
-``imb_fast.spef``          147,673,487      Parasitics for the fast corner
-``imb_func.sdc``           214,908          Constraints of the ``func`` mode, standing alone
-``imb_shift.sdc``          118,095          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``                        Power of the idle, quarter-load and full-load runs
+``imb_nominal.spef``       150,578,604      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           225,452          Constraints of the ``func`` mode, standing alone
+``imb_shift.sdc``          119,119          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``       9,751            Power of the idle, quarter-load and full-load runs
 =========================  ===============  ==============================================================
 
-The platform has one extraction model, so both SPEF files hold the same
-nominal extraction, each to be read with its own corner's libraries. The
-timing models are written from constraints without port drivers, so that
-no driver is counted into their arcs, and they leave out the exceptions
-that end at ``scan_out``. The SRAM macros have typical-only timing views, so
-figures that rest on them are estimates. The committed copy of the power
-report is ``doc/power_report.rst``.
+The ASAP7 kit gives one RC set and no interconnect corners, so the block has
+one nominal extraction, which is read with the slow and with the fast
+libraries alike. The timing models are written from constraints without port
+drivers, so that no driver is counted into their arcs, and they leave out
+the exceptions that end at ``scan_out``. The SRAM macros have typical-only
+timing views, so figures that rest on them are estimates. The committed copy
+of the power report is ``doc/power_report.rst``.
