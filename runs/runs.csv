@@ -54,4 +54,6 @@ power-clock-buffers,route,2,,,10.4,0,10.1,,,power-clock-buffers.rst
 power-select-hold,route,2,,,-13.6,,9.9,,,power-select-pairs.rst
 power-select-pairs,route,2,,,0.0,,10.0,,,power-select-pairs.rst
 power-sram-gates,route,2,,,-2.0,,10.7,,,power-select-pairs.rst
+ci-1.1,ci,2,,,,,,,,release-1.1.rst
 signoff-clean-1.1,signoff,2,90370,14674.6,10.3,0,9.7,6,0,signoff-clean-1.1.rst
+release-1.1,signoff,2,90370,14674.6,10.3,0,9.7,6,0,release-1.1.rst
