@@ -45,6 +45,40 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
+# Release 1.2: ECO of the average floor on the frozen release 1.1
+# ----------------------------------------------------------------------------
+
+# The frozen sources stay as they are. The patches of eco/ are applied to a
+# copy, whose RTL is synthesized with the same script; the fan-in cones of
+# the changed registers then go into the routed database of release 1.1.
+ECO_DIR         = build/eco
+ECO_SRC         = $(ECO_DIR)/src
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_FROZEN      = $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json
+ECO_SRC_INPUTS  = $(ECO_FROZEN) $(sort $(wildcard eco/*.patch)) eco/apply.py
+
+.PHONY: eco-src eco-synth eco-cones eco
+eco-src: $(ECO_SRC)/design.json
+eco-cones: $(ECO_DIR)/cones.tcl
+eco: eco-final
+
+$(ECO_DIR)/src.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_SRC_INPUTS) | cmp -s - $@ || md5sum $(ECO_SRC_INPUTS) > $@
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.md5
+	$(PYTHON) eco/apply.py --out $(ECO_SRC)
+
+# Synthesis decides for itself whether the copy's RTL is newer.
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')"
+
+$(ECO_DIR)/cones.tcl: eco-synth flow/eco_cones.py flow/eco_registers.txt
+	$(PYTHON) flow/eco_cones.py --netlist $(ECO_SYNTH_DIR)/imb_synth.v --registers flow/eco_registers.txt \
+	    --output $@
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
