@@ -151,6 +151,13 @@ $(ECO_PNR_WORK)/final_timing.rpt: $(ECO_PNR_RESULTS)/6_final.gds flow/report_tim
 	$(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_timing ODB_FILE=$(abspath $(ECO_PNR_RESULTS))/6_final.odb > $@
 
+# The area that the ECO changed, with the list of its cells in pixels
+$(ECO_PNR_WORK)/eco_area.png $(ECO_PNR_WORK)/eco_boxes.txt &: $(ECO_PNR_WORK)/final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(ECO_PNR_WORK))/eco_area.png \
+	  BOXES_FILE=$(abspath $(ECO_PNR_WORK))/eco_boxes.txt ECO_CELLS='eco_floor_*' \
+	  $(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run OPENROAD_EXE=$(LAYOUT_EXE) \
+	  RUN_SCRIPT=$(abspath flow/eco_picture.tcl) RUN_LOG_NAME_STEM=eco_picture
+
 $(ECO_PNR_WORK)/final.png: $(ECO_PNR_WORK)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PICTURE_ROUTED=1 \
 	  $(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run OPENROAD_EXE=$(LAYOUT_EXE) \

@@ -8,8 +8,11 @@ views_default_goal := $(.DEFAULT_GOAL)
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= $(VIEWS_DIR)-work
 VIEWS_TEST_DIR ?= $(VIEWS_WORK)/test
-VIEWS_ODB       = $(PNR_ECO_RESULTS)/6_final.odb
-VIEWS_DEF       = $(PNR_WORK)/final.def
+# The layout that the views are written from: release 1.1's by default, or
+# the ECO's (VIEWS_FROM=build/eco/pnr with its final database)
+VIEWS_FROM     ?= $(PNR_WORK)
+VIEWS_ODB      ?= $(PNR_ECO_RESULTS)/6_final.odb
+VIEWS_DEF       = $(VIEWS_FROM)/final.def
 VIEWS_RULES     = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS   = slow fast
 VIEWS_MODES     = func shift
@@ -43,7 +46,7 @@ views: $(VIEWS_FILES) $(VIEWS_EXTRA)
 # ----------------------------------------------------------------------------
 
 # The merged layout that sign-off reads, macros included
-$(VIEWS_DIR)/imb.gds: $(PNR_WORK)/final.gds
+$(VIEWS_DIR)/imb.gds: $(VIEWS_FROM)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -65,10 +68,10 @@ $(VIEWS_DIR)/imb_%.lib: $(VIEWS_DIR)/imb_func.sdc $(VIEWS_SPEF) flow/views_model
 
 # The own power check on the routed netlist, with its layout and extracted
 # parasitics, then the report
-$(VIEWS_POWER_REPORT): $(PNR_WORK)/final.v $(PNR_WORK)/final.spef $(PNR_WORK)/final.def checks/power_doc.py
+$(VIEWS_POWER_REPORT): $(VIEWS_FROM)/final.v $(VIEWS_FROM)/final.spef $(VIEWS_FROM)/final.def checks/power_doc.py
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory power-report CHECK_NETLIST=$(PNR_WORK)/final.v \
-	    CHECK_SPEF=$(PNR_WORK)/final.spef CHECK_DEF=$(PNR_WORK)/final.def \
+	$(MAKE) --no-print-directory power-report CHECK_NETLIST=$(VIEWS_FROM)/final.v \
+	    CHECK_SPEF=$(VIEWS_FROM)/final.spef CHECK_DEF=$(VIEWS_FROM)/final.def \
 	    POWER_RUN_NAME=$(VIEWS_RUN_NAME) POWER_REPORT=$@
 
 # ----------------------------------------------------------------------------
