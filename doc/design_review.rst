@@ -181,6 +181,79 @@ No.  Failing case                        Severity  Fix or reason for none       
                                                    from the routed block.
 ===  ==================================  ========  ======================================  =======================
 
+Review of the average floor
+===========================
+
+Release 1.2 writes an average of at least 1 (specification, section 4.5),
+as an ECO on the routed layout of release 1.1 (specification, section 2.5.1).
+The requirements, the changed specification with its ECO plan and the
+interface document were reviewed apart from the design work, in two rounds.
+The first round checked a plan with one floor flag and a 32-bit incrementer
+in stage 4, and the second the plan that replaced it, with the floor split
+between stages 3 and 4, after the incrementer missed setup on the routed block
+(run eco-floor-increment). Both rounds found the arithmetic right in every
+case they worked (P, x and k over their corners, and the aggregate change
+1 − share). The faults below are those of the documents and of behaviour that
+they left unstated.
+
+===  ==================================  ========  ======================================  =======================
+No.  Failing case                        Severity  Fix or reason for none                  Covered by
+===  ==================================  ========  ======================================  =======================
+1    An empty entry that takes x = 0,    Medium    Intended. The revision table of the     model tests, floor
+     and an entry with P = 300, x = 0              specification says that release 1.2
+     and k = 0, give 0 under the update            departs on purpose from the earlier
+     rule of the earlier releases and 1            rule, and section 4.5 gives the new
+     under release 1.2. The documents              one.
+     did not say that the departure is
+     intended.
+2    The stage table of the update       Medium    Fixed. The table gives stages 3 to 6    floor, eqcheck of the
+     engine still showed release 1.1's             with the energy x₄ of stage 4 and the   ECO netlist
+     data path. For P = 0, x = 0 and               entry P + F.
+     k = 4 it gave P' = 0, against 1 in
+     section 2.5.1.
+3    A share window read after a write   Medium    Fixed in the interface document. A      not covered: no run
+     of SCHEDULED_BEAM, before the next            share entry follows the scheduled beam  reads a share window
+     slot start, shows the pair of the             that the last slot latched, and a       between such a write
+     beam latched by the last slot, not            write shows after the next slot start   and the next slot
+     the one in the register.                      has rebuilt the shares.                 start
+4    A clear during a share rebuild had  Medium    Fixed in the specification. The RTL     not covered: no run
+     no stated outcome. A rebuild that             stops the rebuild when the clear        aims a clear into a
+     ran on would copy a power entry               begins (the clear holds the engine's    rebuild
+     into a share word that the clear              halt, which resets the rebuild), and
+     had already zeroed.                           section 7 now says so.
+5    Section 2.5.1 said that P' lies     Low       Fixed. u, the average before the        model tests
+     between P and x, which does not               floor, lies between P and x, and
+     hold for P = 0 and x = 0.                     P' = max(u, 1).
+6    The latency of 59 cycles was given  Low       Fixed. It names LAGS = 2, the size      workload
+     without its LAGS, and the                     built.
+     document's default is LAGS = 4
+     (60 cycles).
+7    The interface's revision section    Low       Fixed. It names the values of the       floor
+     said that release 1.2 differs only            table and every later value derived
+     in the floored values. The next               from them.
+     update of a floored pair differs
+     too (P = 0, x = 0, then x = 1000
+     with k = 4 gives 1000 in release
+     1.1 and 63 in release 1.2).
+8    The revised plan named k "from      Low       Fixed. Both places take k as latched    random (k written during
+     EMA_SHIFT" at stage 3. Read as the            at the slot start (section 3.1), as     a slot), floor
+     register, a write of EMA_SHIFT                the RTL does, and a slot starts only
+     during a slot would floor with one            with no update in flight.
+     k in stage 3 and shift with
+     another in stage 5.
+9    The revised plan used x for both    Low       Fixed. The stage-4 energy is x₄, and    none (wording)
+     E_j and the energy that stage 4               x stays E_j.
+     holds, which is 1 for E_j = 0 and
+     k = 0.
+10   The stage table left out that the   Low       Fixed. The table names the shift as a   none (wording)
+     shift is formed in stage 4 from               result of stage 4, tested before F is
+     the P before the floor.                       added.
+11   The width table said that E_j is    Low       Fixed. It says at most.                 none (wording)
+     below LAGS × 2^23, which it
+     reaches when every sample is
+     −2048 and every chip 0.
+===  ==================================  ========  ======================================  =======================
+
 Runs
 ====
 

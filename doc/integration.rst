@@ -199,3 +199,39 @@ drivers, so that no driver is counted into their arcs, and they leave out
 the exceptions that end at ``scan_out``. The SRAM macros have typical-only
 timing views, so figures that rest on them are estimates. The committed copy
 of the power report is ``doc/power_report.rst``.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 plus one ECO on its routed database. The ECO
+changes the average that an update writes where the rule of release 1.1 gives
+0 (an energy x = 0 with P ≤ 1 or k = 0). Such an update now writes 1, so an
+update never writes 0 (specification, sections 2.5.1 and 4.5). The values seen
+at the ports change as the following table gives (interface document,
+section 11).
+
+==========================  ===============================================
+Port or window              Change from release 1.1
+==========================  ===============================================
+``upd_data[47:16]`` (P')    At least 1 in every message. A silent pair
+                            reports 1.
+``upd_data[15:0]`` (SINR)   For an update floored to P' = 1, −log2(D)
+                            saturated, where release 1.1 gave −128.0, or 0
+                            for D = 0
+Power window                0 only for an entry not updated since the last
+                            clear or core reset
+Share window                1 instead of 0 for a floored scheduled pair, so
+                            D of the other pairs of its share word is 1
+                            larger
+==========================  ===============================================
+
+No change of ports, pins, outline or timing views is expected. The ECO
+changes the next-state logic of 32 registers inside the update engine, none
+of them a port register. It adds no register, keeps every cell of release
+1.1's layout in place and leaves the clock tree and the scan chains as they
+are. Throughput (one field every 32 cycles) and latency (59 cycles) stay the
+same. Software that read a power entry of 0 as a pair never measured can now
+rely on it, since 0 means exactly that the entry has not been updated since
+the last clear. The measured figures in these notes are those of release 1.1
+(run signoff-clean-1.1) and have not yet been taken again on the layout of
+release 1.2.

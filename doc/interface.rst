@@ -144,6 +144,12 @@ order j = 8c + n with disabled lanes skipped. Bit 63 is set on the message of
 the highest enabled lane, and a slot with no enabled lane sends nothing. The
 values follow the specification, section 4.
 
+P' is at least 1 in every message, because an update whose average would
+come out as 0 writes 1 instead (specification, section 4.5). That happens for
+an energy x = 0 with P ≤ 1 or with k = 0. P' never exceeds 2^28 − 1, so bits
+47:44 are always 0. A message with P' = 1 carries log2(P') = 0 in its SINR,
+which is then −log2(D), or 0x7FFF (127.996) after saturation when D = 0.
+
 With all lanes enabled, back-to-back fields and ``upd_ready`` high, the block
 takes one field every 32 beats and sends 32 messages per field. The last
 message of a field then leaves at most 64 cycles after the field's beat d = 31
@@ -231,6 +237,15 @@ SINR    0x10000 + 4 (1024 code + 32 tx + rx)  code 0 to 7, tx and rx 0 to 31  SI
 Share   0x18000 + 4 (8 rx + n)                rx 0 to 31, n 0 to 7            share[rx][n], 32-bit unsigned
 Unused  0x18400 to 0x1FFFF                                                    0 with OKAY, at any time
 ======  ====================================  ==============================  =============================
+
+A power entry reads 0 only if its pair has not been updated since the last
+clear or core reset, since every update writes an average of at least 1. A
+share entry holds the average of neighbor n's scheduled beam, as the last
+slot latched it, into rx (specification, section 3.4), so it reads 0 only
+while that pair has not been updated since the last clear. A write of
+SCHEDULED_BEAM shows in the share window only after the next slot start has
+rebuilt the shares. An SINR entry of 0 gives no such mark,
+because an update can write an SINR of 0.
 
 A window read is served in a cycle in which the target macro is free
 (section 9). It returns the value of the entry at that cycle, and an entry that an
@@ -463,3 +478,32 @@ No.  Case                                    Outcome
 17   Reset during a cross-domain read-back   Section 9, in each step.
 18   STATUS read while the core changes it   The old or the new value.
 ===  ======================================  ========================================================
+
+Revisions
+=========
+
+Release 1.2 keeps the ports, the formats, the register map and the timing of
+release 1.1. It differs at the ports in the values of the following table,
+and in every later value derived from them. All of them come from the updates
+for which the rule of release 1.1 gives P' = 0, that is x = 0 with P ≤ 1 or
+k = 0 (specification, section 4.5).
+
+==========================  ===================================  ===================================
+Value                       Release 1.1                          Release 1.2
+==========================  ===================================  ===================================
+P' in ``upd_data[47:16]``   0 for such an update                 1 for such an update, so never 0
+SINR in ``upd_data[15:0]``  For such an update −128.0 (0x8000)   For such an update −log2(D),
+                            for D ≥ 1, and 0 for D = 0           saturated, which is 0x7FFF for
+                                                                 D = 0
+Power window                0 for an entry not updated since     0 only for an entry not updated
+                            the last clear, or one whose         since the last clear
+                            average decayed to 0
+SINR window                 The SINR of release 1.1 above        The SINR of release 1.2 above
+Share window and D          0 for a floored scheduled pair       1 for a floored scheduled pair,
+                                                                 so D of the other pairs of its
+                                                                 share word is 1 larger
+==========================  ===================================  ===================================
+
+The next update of a floored pair averages its x with P = 1 instead of
+taking it whole, so the values of later updates differ from those of release
+1.1 as well.

@@ -137,6 +137,86 @@ slot. The engine also rebuilds the share words when the scheduled beams change
 (section 3.4), serves matrix read-back in free macro cycles (section 5.4) and
 runs the clear (section 7).
 
+The pipeline has 11 stages, and an issued slot moves on by one stage in each
+cycle. The average and the aggregate change of section 4 are formed in stages
+3 to 6, as the following table gives. k is the value latched at the slot
+start (section 3.1). x₄ is the lane energy as stage 4 holds it, which is 1
+where x = E_j is 0 and k = 0, and x otherwise. P + F is the entry with the
+floor of section 2.5.1.
+
+=====  ===========================================  ==========================================
+Stage  Registers at its start                       Result
+=====  ===========================================  ==========================================
+3      Lane energy x, k                             x₄ into stage 4
+4      x₄, entry P read from the power bank, k      Difference x₄ − P, 33 bits signed, the
+                                                    shift (k, or 0 when P = 0, tested
+                                                    before F is added), the floor flag F,
+                                                    and P + F
+5      P + F, x₄ − P, the shift, own share entry    Shifted difference (x₄ − P) >>> shift,
+                                                    and (P + F) − share
+6      P + F, shifted difference, (P + F) − share   P' = (P + F) + shifted difference, and the
+                                                    aggregate change ((P + F) − share) +
+                                                    shifted difference
+=====  ===========================================  ==========================================
+
+The aggregate change is applied only when the slot replaces its share entry.
+
+Average floor
+~~~~~~~~~~~~~
+
+From release 1.2 on, an update writes an average of at least 1 (section 4.5).
+The rule of release 1.1 gives an average u = 0 exactly when x = 0 and either
+k = 0 or P ≤ 1. The floor is applied at two places, one in stage 3 for k = 0
+and one in stage 4 for k > 0 with P ≤ 1, so that the arithmetic of stages 4
+to 6 gives P' = 1 by itself.
+
+With k = 0 the rule gives u = x, whatever P is. Stage 3 therefore carries a
+lane energy of 0 into stage 4 as x₄ = 1 when k = 0, and stages 4 to 6 then
+form P' = 1 and the aggregate change 1 − share. Nothing else reads the energy
+after stage 3. Both places take k as latched at the slot start, and a slot
+starts only when no update is in flight (section 3.1), so both see the same k
+for an update. A clear (section 7) and a control reset leave the latched k of
+the updates in flight as it is.
+
+With k > 0, x = 0 and P ≤ 1, stage 4 sets the floor flag F = (x₄ = 0) and
+(P[31:1] = 0), and the entry carried into stage 5 becomes P + F. This changes
+only bits 1 and 0 (0 becomes 1, and 1 becomes 2). The shifted difference is −P
+in both cases: for P = 0 the shift is 0 and x − P = 0, and for P = 1 it is
+−1 >>> k = −1. The sums of stage 6 then give P' = (P + 1) − P = 1 and an
+aggregate change of (P + 1 − share) − P = 1 − share. The difference x₄ − P,
+the shift and the zero test of P that selects the shift keep the unchanged P.
+With k = 0 and x = 0, x₄ is already 1, so F is 0 there.
+
+Only three registers change their next-state logic: bit 0 of the lane energy
+in stage 4 and bits 0 and 1 of the entry in stage 5. Their new fan-in cones
+have 33 cells in the resynthesized netlist. No register is added, so the clock
+tree and the scan chains are unchanged, and so are the throughput and the
+latency (32 cycles per field, and 59 cycles at LAGS = 2, the size built).
+
+Two other ways were tried and not taken. A zero sum detected in stage 6 from
+the operands of its adders, and added as a carry into the aggregate-change
+adder, gave resynthesized cones of 424 cells (the low bit of P' and the 33-bit
+aggregate change), above the ECO's goal of 300 cells, and the aggregate-change
+registers had only 32.7 ps of setup slack in release 1.1's sign-off. A single
+flag for both cases in stage 4, with P + F formed by a 32-bit incrementer,
+gave a cone of 121 cells with 16 gates between the stage-4 and stage-5
+registers, which missed setup by 188 ps on the routed block (run
+eco-floor-increment).
+
+Release 1.2 is built as an ECO on the routed database of release 1.1. The
+frozen RTL, model, testbench and cases stay as they are, and the change is
+held in patches in ``eco/`` that are applied to a copy. The copy's RTL is
+synthesized with the same script, and the fan-in cones of the changed
+registers are taken from that netlist into release 1.1's final database,
+where the register names match. Gates that drove only the old cones are
+removed. A register output that already drives a path with little setup slack
+feeds the new cone through a buffer placed beside the register. The new cells
+are placed on sites freed by removing fill and decap cells only, and every
+cell of the start layout keeps its place. The nets whose pins changed or moved
+are rerouted by incremental global routing and detailed routing, the gaps are
+filled again, and the final stage writes DEF and GDS. A sign-off configuration
+of its own (``imb_eco``) compares the result with the start layout.
+
 Bank wrappers
 -------------
 
@@ -324,12 +404,23 @@ v         p     log2(v)  Value
 Average
 -------
 
-P is the stored 32-bit unsigned average of a pair, and P = 0 marks an empty
-entry. With x = E_j and k from EMA_SHIFT (0 to 15), the new average is
-P' = x when P = 0, and P' = P + ((x − P) >>> k) otherwise. The difference
-x − P is formed as a 33-bit signed value and shifted arithmetically (floor),
-and the sum is taken modulo 2^32. P' then lies between P and x and cannot
-overflow. An average that reaches 0 marks its entry empty again.
+P is the stored 32-bit unsigned average of a pair. With x = E_j and k from
+EMA_SHIFT (0 to 15), an update first forms u = x when P = 0, and
+u = P + ((x − P) >>> k) otherwise. The difference x − P is formed as a 33-bit
+signed value and shifted arithmetically (floor), and the sum is taken modulo
+2^32. u then lies between P and x and cannot overflow. The new average is
+P' = u when u is at least 1, and P' = 1 when u = 0.
+
+u is 0 exactly when x = 0 and either P ≤ 1 or k = 0, for example a silent
+pair with P = 1, or an entry with P = 0 that takes x = 0. The floor keeps such
+a pair measured, so that its next update averages x instead of taking it
+whole. An update therefore never writes 0, and only a clear or a core reset
+(section 7) sets an average to 0. P = 0 marks an entry that has not been
+updated since the last clear. Every value derived from the average uses P'
+after the floor: the power matrix entry, the share entry and the aggregate,
+log2(P'), the SINR and the update message. The floor does not change the
+upper bound, so P' never exceeds 2^28 − 1. Section 2.5.1 gives how the floor
+is built.
 
 Share and denominator
 ---------------------
@@ -340,14 +431,17 @@ aggregate of beam r is the sum of the eight entries of that word after the
 replacement. The denominator is D = N0[c] + Σ share[r][m] − share[r][n],
 summed over m = 0 to 7. It is formed in 36 bits unsigned without wrapping
 (section 11.3). D cannot be negative, since share[r][n] is one of the summed
-entries.
+entries. Because P' is at least 1, a share entry is 0 only while the pair of
+its scheduled beam has not been updated since the last clear.
 
 SINR
 ----
 
 SINR = log2(P') − log2(D) in signed 8.8. The difference is formed in 17 bits
-and saturated to the range −32768 to 32767 (−128.0 to 127.996). With P' = 0
-and D = 0 the result is 0.
+and saturated to the range −32768 to 32767 (−128.0 to 127.996). Since P' is at
+least 1, log2(P') is at least 0 (0x0000 for P' = 1), and the logarithm of 0
+can arise only for D. An update whose average was floored to 1 thus gets
+SINR = −log2(D), which saturates to 127.996 (0x7FFF) when D = 0.
 
 Update order
 ------------
@@ -492,13 +586,18 @@ It takes the following steps.
 
 1. Slot issue and the ingress stop at once, and ``s_axis_tready`` falls.
 2. The fields in progress are abandoned with their windows, snapshots, energy
-   queue entries, contexts and slot state. The open slot ends.
+   queue entries, contexts and slot state. The open slot ends, and a share
+   rebuild that is running stops before its next write.
 3. Slots already issued finish, write their banks and push their messages. The
    messages leave the egress FIFO as ``upd_ready`` allows, and the clear does
    not wait for them.
 4. All words of the 17 macros are written with 0, word i of each macro in
    cycle i, in 256 cycles. The block is then idle and the next field_start
    starts a new slot.
+
+After the clear every average, SINR and share entry is 0. Because an update
+never writes an average of 0 (section 4.5), a power entry that still reads 0
+later has not been updated since the clear.
 
 Updates that had not issued are discarded, so the cleared field ends without a
 last-of-field message. A clear request that arrives while a clear is pending or
@@ -725,8 +824,8 @@ Accumulator     64 terms of magnitude at most 2048 (−2048 negated   19 bits
                 gives +2048) span ±2^17, which needs 12 + 6 + 1
                 bits signed
 Snapshot        ±2^17 shifted right by 6 spans −2048 to +2048       13 bits
-Energy          Each square is at most 2^22, so E_j is below LAGS   28 bits carried, 26 used
-                × 2^23, which is under 2^26 at LAGS = 5
+Energy          Each square is at most 2^22, so E_j is at most      28 bits carried, 26 used
+                LAGS × 2^23, which is under 2^26 at LAGS = 5
 Denominator     The noise floor and eight shares, each below 2^32,  36 bits
                 sum below 9 × 2^32
 Clear           One word per cycle in the 256-word macros           256 cycles
@@ -775,7 +874,9 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and is recorded with it. Release 1.1 added the lane pair gates and the held
 select of the energy unit's snapshot multiplexers, for the slot power that
 the split by unit showed (runs power-baseline and power-select-pairs), after
-the review of section 3 of the design review.
+the review of section 3 of the design review. Release 1.2 leaves the frozen
+RTL as it is. Its one change, the average floor, is a patch on a copy of the
+RTL and is built as an ECO on release 1.1's routed database (section 2.5.1).
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the
@@ -790,3 +891,39 @@ Core        282.096      174.690      49,279.4      1.615
 
 The core keeps a margin of 2.16 um to the die edge on every side. The block is
 one flat level, so its timing in the sign-off run is already the flat timing.
+
+Revisions
+=========
+
+The releases of the block differ as the following table gives. Release 1.2
+changes the average that an update writes where the rule of release 1.1 gives
+P' = 0, that is for x = 0 with P ≤ 1 or k = 0, and with it every value that
+is derived from that average. This departs on purpose from the update rule of
+the earlier releases, under which an entry whose average decays to 0 became
+empty again and took its next energy whole.
+
+=======  ========  ==========================================================
+Release  Section   Change
+=======  ========  ==========================================================
+1.0                First release.
+1.1      2.3, 2.4  A clock gate over each lane pair and a held select on the
+                   energy unit's snapshot multiplexers, to reduce slot power.
+1.2      4.5       An update writes P' = 1 where the rule of release 1.1
+                   gives P' = 0, also for an entry with P = 0 that takes
+                   x = 0. An average no longer decays back to 0, so the next
+                   update of that pair averages x instead of taking it
+                   whole. P = 0 now marks only an entry that has not been
+                   updated since the last clear.
+1.2      4.6       A floored update that replaces its share entry puts 1
+                   there instead of 0, so the aggregate and D of the other
+                   pairs of that share word are 1 larger than in release
+                   1.1.
+1.2      4.7       A floored update has log2(P') = 0 (0x0000) instead of
+                   −128.0 (0x8000), so its SINR is −log2(D), saturated.
+                   Release 1.1 gave −128.0 for D ≥ 1 and 0 for D = 0. The
+                   case P' = 0 with D = 0 no longer arises from an update.
+1.2      2.5.1     The floor is built as an ECO on release 1.1's routed
+                   database, in the next-state logic of the stage-4 lane
+                   energy and of the stage-5 entry P. No register, port or
+                   pin is added, and throughput and latency are unchanged.
+=======  ========  ==========================================================
