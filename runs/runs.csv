@@ -57,3 +57,7 @@ power-sram-gates,route,2,,,-2.0,,10.7,,,power-select-pairs.rst
 ci-1.1,ci,2,,,,,,,,release-1.1.rst
 signoff-clean-1.1,signoff,2,90370,14674.6,10.3,0,9.7,6,0,signoff-clean-1.1.rst
 release-1.1,signoff,2,90370,14674.6,10.3,0,9.7,6,0,release-1.1.rst
+eco-floor-stage6,synthesis,2,75607,,,,,,,eco-floor-stage6.rst
+eco-floor-increment,eco,2,,,-188.3,,10.0,,0,eco-floor-increment.rst
+eco-floor-unbuffered,eco,2,,,-2.8,,10.0,,0,eco-floor-unbuffered.rst
+eco-floor,eco,2,90412,14678.6,8.6,0,9.7,,0,eco-floor.rst
