@@ -57,8 +57,12 @@ ECO_SYNTH_DIR   = $(ECO_DIR)/synth
 ECO_FROZEN      = $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json
 ECO_SRC_INPUTS  = $(ECO_FROZEN) $(sort $(wildcard eco/*.patch)) eco/apply.py
 
-.PHONY: eco-src eco-synth eco-cones eco
+.PHONY: eco-src eco-synth eco-cones eco eco-model-test
 eco-src: $(ECO_SRC)/design.json
+
+# The patched model's own tests, in the copy
+eco-model-test: $(ECO_SRC)/design.json
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
 eco-cones: $(ECO_DIR)/cones.tcl
 eco: eco-final
 
@@ -195,7 +199,7 @@ CI_LANE_FUNCTION = model-test cases-check signoff-ci
 CI_LANE_LAYOUT   = synth pnr-place pnr-check pnr-final signoff-ci-layout
 CI_LANE_EARLY    = after:pnr-place signoff-early
 CI_LANE_ROUTED   = after:pnr-final equiv equiv-routed checks-final
-CI_LANE_ECO_FUNCTION = eco-src signoff-ci-eco
+CI_LANE_ECO_FUNCTION = eco-src eco-model-test signoff-ci-eco
 CI_LANE_ECO_LAYOUT   = after:eco-src eco-cones after:pnr-final eco-final eco-equiv signoff-ci-eco-layout
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4

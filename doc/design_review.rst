@@ -289,6 +289,14 @@ fields        Field_index sweeping and receive beams changing every field, a
               ``s_axis_tvalid`` dropped right after the tail, chains on equal
               beams and on beams of one group of four, and the latency limit
               checked on every field.
+floor         Release 1.2 only, in the run of clear with ``+then=floor``, after the
+              clear case has passed: empty entries that take x = 0 on two chains
+              of one beam, averages of 2^22 and 2^14 that decay under x = 0 with
+              k = 1 down to 1 and stay there, exact energies of single bits under
+              k = 0, silence under k = 8, 4, 2 and 1 that keeps averages above 1
+              and under k = 0 that floors them, a share rebuild from averages of
+              1, the message of every update, power, share and SINR window reads,
+              and a clear followed by one silent update.
 slots         Scheduled beams changed between slots with traffic, the schedule
               table rewritten during a slot, a new slot starting 42 beats after
               the previous slot's last field_start with a new configuration, field
