@@ -225,13 +225,21 @@ Share window                1 instead of 0 for a floored scheduled pair, so
                             larger
 ==========================  ===============================================
 
-No change of ports, pins, outline or timing views is expected. The ECO
-changes the next-state logic of 32 registers inside the update engine, none
-of them a port register. It adds no register, keeps every cell of release
-1.1's layout in place and leaves the clock tree and the scan chains as they
-are. Throughput (one field every 32 cycles) and latency (59 cycles) stay the
-same. Software that read a power entry of 0 as a pair never measured can now
-rely on it, since 0 means exactly that the entry has not been updated since
-the last clear. The measured figures in these notes are those of release 1.1
-(run signoff-clean-1.1) and have not yet been taken again on the layout of
-release 1.2.
+No port, pin, outline or timing view changes. The ECO changes the next-state
+logic of three registers inside the update engine, none of them a port
+register: bit 0 of the stage-4 lane energy and bits 0 and 1 of the stage-5
+entry. It adds no register, keeps every cell of release 1.1's layout in place
+(it adds 44 cells and removes 2) and leaves the clock tree and the scan chains
+as they are. Throughput (one field every 32 cycles) and latency (59 cycles)
+stay the same. Software that read a power entry of 0 as a pair never
+measured can now rely on it, since 0 means exactly that the entry has not
+been updated since the last clear.
+
+The hand-off views of release 1.2 are written from the ECO's layout by
+``make eco-views``. Their ports, pins and outline are those of release 1.1,
+and the clock figures of section 3 hold unchanged. The worst setup slack at
+the slow corner is +8.6 ps against +10.3 ps in release 1.1, on the same port
+budget path (``s_axis_tvalid`` into the ingress), and hold is +9.7 ps as
+before (run signoff-clean-1.2). The other measured figures in these notes
+are those of release 1.1 and hold for release 1.2, whose sign-off run gave
+the same figures within its record's tolerance.
