@@ -61,3 +61,7 @@ eco-floor-stage6,synthesis,2,75607,,,,,,,eco-floor-stage6.rst
 eco-floor-increment,eco,2,,,-188.3,,10.0,,0,eco-floor-increment.rst
 eco-floor-unbuffered,eco,2,,,-2.8,,10.0,,0,eco-floor-unbuffered.rst
 eco-floor,eco,2,90412,14678.6,8.6,0,9.7,,0,eco-floor.rst
+signoff-clean-1.2,signoff,2,90412,14678.6,8.6,0,9.7,,0,signoff-clean-1.2.rst
+release-1.2,signoff,2,90412,14678.6,8.6,0,9.7,,0,release-1.2.rst
+release-1.2-imb,signoff,2,90370,14674.6,10.3,0,9.7,6,0,release-1.2.rst
+ci-1.2,ci,2,,,,,,,,release-1.2.rst
