@@ -45,54 +45,6 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
-# Release 1.2: ECO of the average floor on the frozen release 1.1
-# ----------------------------------------------------------------------------
-
-# The frozen sources stay as they are. The patches of eco/ are applied to a
-# copy, whose RTL is synthesized with the same script; the fan-in cones of
-# the changed registers then go into the routed database of release 1.1.
-ECO_DIR         = build/eco
-ECO_SRC         = $(ECO_DIR)/src
-ECO_SYNTH_DIR   = $(ECO_DIR)/synth
-ECO_FROZEN      = $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json
-ECO_SRC_INPUTS  = $(ECO_FROZEN) $(sort $(wildcard eco/*.patch)) eco/apply.py
-
-.PHONY: eco-src eco-synth eco-cones eco eco-model-test
-eco-src: $(ECO_SRC)/design.json
-
-# The patched model's own tests, in the copy
-eco-model-test: $(ECO_SRC)/design.json
-	$(PYTHON) -m pytest -q $(ECO_SRC)/model
-eco-cones: $(ECO_DIR)/cones.tcl
-eco: eco-final
-
-$(ECO_DIR)/src.md5: FORCE
-	@mkdir -p $(@D)
-	@md5sum $(ECO_SRC_INPUTS) | cmp -s - $@ || md5sum $(ECO_SRC_INPUTS) > $@
-
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.md5
-	$(PYTHON) eco/apply.py --out $(ECO_SRC)
-
-# Synthesis decides for itself whether the copy's RTL is newer.
-eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')"
-
-# The ECO's routed netlist against the copy's RTL. The netlist is named by
-# absolute path so that no layout rule is asked to remake it.
-ECO_EQ_DIR ?= build/eqcheck-eco
-
-.PHONY: eco-equiv
-eco-equiv: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(abspath $(ECO_DIR)/pnr/final.v) EQ_DIR=$(ECO_EQ_DIR) \
-	    EQ_STAGES=$(ECO_SYNTH_DIR)/stages \
-	    RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')"
-
-$(ECO_DIR)/cones.tcl: eco-synth flow/eco_cones.py flow/eco_registers.txt
-	$(PYTHON) flow/eco_cones.py --netlist $(ECO_SYNTH_DIR)/imb_synth.v --registers flow/eco_registers.txt \
-	    --output $@
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -104,43 +56,22 @@ signoff-early: $(PNR_WORK)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 # The README's picture: the routed block's picture, cut to 128 colours
-doc/imb_layout.png: $(ECO_DIR)/pnr/final.png
+doc/imb_layout.png: $(PNR_WORK)/final.png
 	convert $< -colors 128 PNG8:$@
 
-# Hand-off views of release 1.2, written from the ECO's layout, with their
-# check and its test on damaged copies
-ECO_VIEWS_DIR ?= build/views-eco
-
-.PHONY: eco-views
-eco-views:
-	$(MAKE) --no-print-directory views views-check views-check-test VIEWS_FROM=$(ECO_DIR)/pnr \
-	    VIEWS_ODB=$(ECO_PNR_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RUN_NAME=views-1.2
-
-# The run record's picture of the ECO's area, its cells filled in red
-runs/eco-floor-area.png: $(ECO_DIR)/pnr/eco_area.png $(ECO_DIR)/pnr/eco_boxes.txt
-	convert $< -fill 'rgba(255,0,0,0.7)' -stroke red -strokewidth 2 -draw "$$(cat $(ECO_DIR)/pnr/eco_boxes.txt)" \
-	    -resize 350x -colors 64 PNG8:$@
-
-# Every level from the committed files to GDS, the ECO stage included, then
-# the own checks and the whole sign-off runs of release 1.1's layout (imb)
-# and of the ECO's layout (imb_eco). Each goes ahead when an earlier one
-# fails, and the target then fails.
+# Every level from the committed files to GDS, then the own checks and the
+# whole sign-off run. The sign-off runs when a check fails, and the target
+# then fails.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT  ?= build/signoff/imb
-ECO_SIGNOFF_OUT ?= build/signoff/imb_eco
 
 signoff:
 	$(MAKE) --no-print-directory pnr-final
-	$(MAKE) --no-print-directory eco-final
 	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
-	    $(MAKE) --no-print-directory -k eco-checks; eco_checks=$$?; \
 	    $(MAKE) --no-print-directory signoff-run; signoff=$$?; \
-	    $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT); \
-	    eco_signoff=$$?; \
-	    echo "own checks exit $$checks, ECO checks exit $$eco_checks, sign-off exit $$signoff (imb)," \
-	         "$$eco_signoff (imb_eco)"; \
-	    [ $$checks -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$signoff -eq 0 ] && [ $$eco_signoff -eq 0 ]
+	    echo "own checks exit $$checks, sign-off exit $$signoff"; \
+	    [ $$checks -eq 0 ] && [ $$signoff -eq 0 ]
 
 # The sign-off command alone, on the layout as it stands
 signoff-run:
@@ -190,20 +121,15 @@ worst-paths-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The steps run in six lanes side by side: the function, the layout with
-# its sign-off, the early sign-off once the block is placed, the checks of
-# the routed block once it is routed, the patched copy's function, and the
-# ECO. The two routed-block sign-offs take eight jobs each and run one after
-# the other: side by side, with a sign-off run beside them, they ran out of
-# memory. Each step runs even when an earlier one failed, so that one run
-# shows every failure, and the layout steps need synthesis and stop with it.
+# The steps run in four lanes side by side: the function, the layout with
+# its sign-off, the early sign-off once the block is placed, and the checks
+# of the routed block once it is routed. Each step runs even when an earlier
+# one failed, so that one run shows every failure, and the layout steps need
+# synthesis and stop with it.
 CI_LANE_FUNCTION = model-test cases-check signoff-ci
 CI_LANE_LAYOUT   = synth pnr-place pnr-check pnr-final signoff-ci-layout
 CI_LANE_EARLY    = after:pnr-place signoff-early
 CI_LANE_ROUTED   = after:pnr-final equiv equiv-routed checks-final
-CI_LANE_ECO_FUNCTION = eco-src eco-model-test signoff-ci-eco
-CI_LANE_ECO_LAYOUT   = after:eco-src eco-cones after:pnr-final eco-final eco-equiv after:signoff-ci-layout \
-                       signoff-ci-eco-layout
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4
 CI_LAYOUT_JOBS  ?= 8
@@ -219,7 +145,7 @@ CI_LAYOUT_CHECKS = constrained,sdc,macros,grid,routing,slack
 .PHONY: test signoff-ci signoff-ci-layout
 test:
 	CI_MAKE_ARGS="EQ_WALL_S=$(CI_EQ_WALL_S)" .ci/steps "$(CI_LANE_FUNCTION)" "$(CI_LANE_LAYOUT)" \
-	    "$(CI_LANE_EARLY)" "$(CI_LANE_ROUTED)" "$(CI_LANE_ECO_FUNCTION)" "$(CI_LANE_ECO_LAYOUT)"
+	    "$(CI_LANE_EARLY)" "$(CI_LANE_ROUTED)"
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
@@ -230,19 +156,6 @@ signoff-ci:
 signoff-ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) \
 	    --out $(CI_SIGNOFF_DIR)/ci-layout
-
-# The ECO: function of the patched copy, and the checks of the routed block
-# on the ECO's layout
-ECO_SIGNOFF_CONFIG = signoff/imb_eco.toml
-
-.PHONY: signoff-ci-eco signoff-ci-eco-layout
-signoff-ci-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
-	    --out $(CI_SIGNOFF_DIR)/ci-eco
-
-signoff-ci-eco-layout:
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) \
-	    --out $(CI_SIGNOFF_DIR)/ci-eco-layout
 
 # Own checks on the routed block: power ratios, gated flops and SLVT share,
 # clock trees at three corners, scan shift, the four-state reset run, and
@@ -260,17 +173,6 @@ checks-final:
 own-checks:
 	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final
 
-# The same checks of the routed block on the ECO's layout, with the
-# equivalence of its netlist to the copy's RTL. The bad-input tests do not
-# depend on the layout and run with own-checks.
-ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_DIR)/pnr/final.v CHECK_SPEF=$(ECO_DIR)/pnr/final.spef \
-                   CHECK_DEF=$(ECO_DIR)/pnr/final.def CLOCK_DEF=$(ECO_DIR)/pnr/final.def \
-                   SCAN_NETLIST=$(ECO_DIR)/pnr/final.v CHECKS_DIR=build/checks-eco
-
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) --no-print-directory -k -j 3 checks check-clocks eco-equiv $(ECO_FINAL_CHECKS)
-
 .PHONY: help
 help:
 	@echo "make test              CI: model, cases, bench, synthesis, layout through routing, sign-off of"
@@ -278,7 +180,7 @@ help:
 	@echo "make sim               every bench run in Verilator"
 	@echo "make synth             synthesis at the slow corner (LAGS=$(LAGS))"
 	@echo "make pnr-place         floorplan and placement"
-	@echo "make pnr-final         layout through detailed routing, ECO and the final views"
+	@echo "make pnr-final         layout through detailed routing, timing ECO and the final views"
 	@echo "make signoff-ci-layout sign-off checks of the routed block that CI runs"
 	@echo "make equiv             equivalence of the synthesized netlist with the RTL"
 	@echo "make equiv-routed      equivalence of the routed netlist with the RTL"
@@ -287,6 +189,3 @@ help:
 	@echo "make signoff-run       the whole sign-off run on the layout as it stands"
 	@echo "make worst-paths       record of the worst paths, with the last sign-off run's parasitics"
 	@echo "make views             hand-off views and power report in build/views; views-check checks them"
-	@echo "make eco               release 1.2: the ECO of the average floor on release 1.1's layout"
-	@echo "make eco-views         hand-off views of release 1.2 from the ECO's layout, checked"
-	@echo "make eco-checks        own checks and equivalence on the ECO's layout"

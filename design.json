@@ -41,7 +41,7 @@
       "+test=backpressure +seed=3",
       "+test=backpressure +seed=4",
       "+test=resets",
-      "+test=clear +seed=5",
+      "+test=clear +seed=5 +then=floor",
       "+test=readback +seed=6",
       "+test=fields",
       "+test=slots +seed=7"

@@ -21,6 +21,7 @@ ACC_W = 19
 ENERGY_W = 28
 EGRESS_DEPTH = 16
 CLEAR_CYCLES = 256
+POWER_FLOOR = 1
 
 
 def close_beat(lags):
@@ -132,9 +133,12 @@ def saturate16(value):
 
 
 def ema(power, sample, shift):
+    """New average of a pair, at least 1, since 0 marks an entry not updated since a clear."""
     if power == 0:
-        return sample
-    return (power + ((sample - power) >> shift)) & 0xFFFFFFFF
+        average = sample
+    else:
+        average = (power + ((sample - power) >> shift)) & 0xFFFFFFFF
+    return max(average, POWER_FLOOR)
 
 
 def sinr_value(power, denominator):

@@ -84,9 +84,9 @@ def test_sinr_saturation(power, denominator, expected):
 
 @pytest.mark.parametrize("power, sample, shift, expected", [
     (0, 77, 15, 77),
-    (0, 0, 3, 0),
+    (0, 0, 3, 1),
     (100, 40, 0, 40),
-    (5, 0, 0, 0),
+    (5, 0, 0, 1),
     (10, 3, 1, 6),
     (10, 17, 1, 13),
     (100000, 0, 15, 99996),
@@ -95,6 +95,24 @@ def test_sinr_saturation(power, denominator, expected):
     ((1 << 28) - 1, 0, 15, (1 << 28) - 1 - 8192),
 ])
 def test_ema(power, sample, shift, expected):
+    assert m.ema(power, sample, shift) == expected
+
+
+@pytest.mark.parametrize("power, sample, shift, expected", [
+    (0, 0, 0, 1),
+    (0, 0, 15, 1),
+    (1, 0, 1, 1),
+    (1, 0, 15, 1),
+    (1, 0, 0, 1),
+    (2, 0, 1, 1),
+    (3, 0, 1, 1),
+    (1 << 22, 0, 0, 1),
+    ((1 << 28) - 1, 0, 0, 1),
+    (1, 1, 0, 1),
+    (1, 2, 1, 1),
+    (2, 0, 2, 1),
+])
+def test_ema_floor(power, sample, shift, expected):
     assert m.ema(power, sample, shift) == expected
 
 
@@ -271,6 +289,38 @@ def test_denominator_uses_other_neighbours():
     first, second = [m.unpack_message(x) for x in model.messages]
     assert first["sinr"] == m.sinr_value(first["power"], 1000)
     assert second["sinr"] == m.sinr_value(second["power"], 1000 + first["power"])
+
+
+def test_silent_pair_settles_at_one():
+    model = m.ImbModel()
+    configure(model, lanes=0x00000003, shift=1)
+    samples = [[(100, 0), (100, 0)] for _ in range(m.CHAINS)]
+    send_field(model, [m.pack_beat(samples)] * 41)
+    for _ in range(18):
+        send_field(model, [0] * 41)
+    first = [m.unpack_message(x) for x in model.messages[0::2]]
+    second = [m.unpack_message(x) for x in model.messages[1::2]]
+    powers = [x["power"] for x in first]
+    assert powers[0] == 40000
+    assert powers[1:] == [max(40000 >> count, 1) for count in range(1, 19)]
+    assert powers[-4:] == [1, 1, 1, 1]
+    assert [first[0]["sinr"], first[-1]["sinr"], second[-1]["sinr"]] == [32767, 0, 0]
+    assert model.axi_read(m.power_address(0, 0, 0)) == (1, m.OKAY)
+    assert model.axi_read(m.power_address(0, 0, 1)) == (0, m.OKAY)
+    assert model.axi_read(m.share_address(0, 1)) == (1, m.OKAY)
+
+
+def test_empty_entry_takes_silence_as_one():
+    model = m.ImbModel()
+    configure(model, lanes=0x00000001, shift=0, noise=(3, 0, 0, 0))
+    send_field(model, [0] * 41, rx=(5, 0, 0, 0))
+    send_field(model, [0] * 41, rx=(5, 0, 0, 0))
+    assert [m.unpack_message(x)["power"] for x in model.messages] == [1, 1]
+    assert model.share[5][0] == 1
+    assert m.unpack_message(model.messages[0])["sinr"] == -m.log2_88(3)
+    model.axi_write(m.REG_CONTROL, 1)
+    assert model.axi_read(m.power_address(0, 0, 5)) == (0, m.OKAY)
+    assert model.axi_read(m.share_address(5, 0)) == (0, m.OKAY)
 
 
 # ============================================================================
