@@ -105,65 +105,6 @@ $(PNR_WORK)/%.def: $(PNR_RESULTS)/%.odb
 	cp $(PNR_RESULTS)/$*.odb.def $@
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the routed database of the frozen release
-# ----------------------------------------------------------------------------
-
-# The ECO stage starts from the final database of the frozen layout and
-# writes its own routed database, which the final stage of a second work
-# folder takes as its 5_route. It is redone when the digest of its inputs
-# changes, not their dates.
-ECO_PNR_WORK    ?= build/eco/pnr
-ECO_PNR_RESULTS  = $(ECO_PNR_WORK)/results/asap7/imb/base
-ECO_START        = $(PNR_ECO_RESULTS)/6_final
-ECO_CONES       ?= build/eco/cones.tcl
-ECO_STAGE_INPUTS = $(ECO_START).odb $(ECO_START).sdc $(ECO_CONES) flow/eco_cones.tcl flow/config.mk
-
-.PHONY: eco-pnr eco-final
-eco-pnr: $(ECO_PNR_RESULTS)/5_route.odb
-eco-final: $(ECO_PNR_WORK)/final.def $(ECO_PNR_WORK)/final.gds $(ECO_PNR_WORK)/final.v \
-           $(ECO_PNR_WORK)/final.spef $(ECO_PNR_WORK)/final_timing.rpt $(ECO_PNR_WORK)/final.png
-
-$(ECO_START).odb $(ECO_START).sdc: $(PNR_ECO_RESULTS)/6_final.gds ;
-
-$(ECO_PNR_WORK)/inputs.md5: FORCE $(ECO_START).odb $(ECO_CONES)
-	@mkdir -p $(@D)
-	@md5sum $(ECO_STAGE_INPUTS) | cmp -s - $@ || md5sum $(ECO_STAGE_INPUTS) > $@
-
-$(ECO_PNR_RESULTS)/5_route.odb: $(ECO_PNR_WORK)/inputs.md5
-	$(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run RUN_SCRIPT=$(abspath flow/eco_cones.tcl) \
-	  RUN_LOG_NAME_STEM=5_5_eco_cones ECO_START_ODB=$(abspath $(ECO_START)).odb \
-	  ECO_START_SDC=$(abspath $(ECO_START)).sdc ECO_CONES=$(abspath $(ECO_CONES)) \
-	  ECO_RESULTS_DIR=$(abspath $(ECO_PNR_RESULTS))
-
-$(ECO_PNR_RESULTS)/6_final.gds: $(ECO_PNR_RESULTS)/5_route.odb $(FINAL_SOURCES)
-	$(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) do-finish do-gds
-
-$(ECO_PNR_WORK)/final.def: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $(ECO_PNR_RESULTS)/6_final.def $@
-
-$(ECO_PNR_WORK)/final.gds: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $< $@
-
-$(ECO_PNR_WORK)/final.v $(ECO_PNR_WORK)/final.spef: $(ECO_PNR_WORK)/final.%: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $(ECO_PNR_RESULTS)/6_final.$* $@
-
-$(ECO_PNR_WORK)/final_timing.rpt: $(ECO_PNR_RESULTS)/6_final.gds flow/report_timing.tcl
-	$(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
-	  RUN_LOG_NAME_STEM=6_final_timing ODB_FILE=$(abspath $(ECO_PNR_RESULTS))/6_final.odb > $@
-
-# The area that the ECO changed, with the list of its cells in pixels
-$(ECO_PNR_WORK)/eco_area.png $(ECO_PNR_WORK)/eco_boxes.txt &: $(ECO_PNR_WORK)/final.def flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(ECO_PNR_WORK))/eco_area.png \
-	  BOXES_FILE=$(abspath $(ECO_PNR_WORK))/eco_boxes.txt ECO_CELLS='eco_floor_*' \
-	  $(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run OPENROAD_EXE=$(LAYOUT_EXE) \
-	  RUN_SCRIPT=$(abspath flow/eco_picture.tcl) RUN_LOG_NAME_STEM=eco_picture
-
-$(ECO_PNR_WORK)/final.png: $(ECO_PNR_WORK)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PICTURE_ROUTED=1 \
-	  $(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK)) run OPENROAD_EXE=$(LAYOUT_EXE) \
-	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_final_picture
-
-# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 

@@ -8,8 +8,7 @@ views_default_goal := $(.DEFAULT_GOAL)
 VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= $(VIEWS_DIR)-work
 VIEWS_TEST_DIR ?= $(VIEWS_WORK)/test
-# The layout that the views are written from: release 1.1's by default, or
-# the ECO's (VIEWS_FROM=build/eco/pnr with its final database)
+# The layout that the views are written from
 VIEWS_FROM     ?= $(PNR_WORK)
 VIEWS_ODB      ?= $(PNR_ECO_RESULTS)/6_final.odb
 VIEWS_DEF       = $(VIEWS_FROM)/final.def
