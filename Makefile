@@ -166,7 +166,23 @@ FINAL_CHECKS = CHECK_NETLIST=$(PNR_WORK)/final.v CHECK_SPEF=$(PNR_WORK)/final.sp
 
 .PHONY: checks-final own-checks
 checks-final:
-	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-tests $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-tests check-spares check-spares-test \
+	    $(FINAL_CHECKS)
+
+# Spare-cell clusters of the routed block against the floorplan stage's
+# places and the cluster mix, and the check once on each damaged copy
+SPARE_DEF       ?= $(PNR_WORK)/final.def
+SPARE_FLOORPLAN ?= $(PNR_WORK)/2_floorplan.def
+SPARE_ARGS       = --def $(SPARE_DEF) --floorplan-def $(SPARE_FLOORPLAN) --mix flow/spare_mix.txt \
+                   $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+.PHONY: check-spares check-spares-test
+check-spares: $(SPARE_DEF) $(SPARE_FLOORPLAN)
+	python3 checks/spare_cells.py $(SPARE_ARGS)
+
+check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
+	mkdir -p $(CHECKS_DIR)/tests
+	python3 checks/spare_cells_test.py $(SPARE_ARGS) --work $(CHECKS_DIR)/tests --jobs 2
 
 # Utilization, keep-outs, pins and chains of the placed block, then the
 # checks on the routed block

@@ -22,6 +22,7 @@ BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PHYSICAL_KINDS = {"FILLER": "fill", "TAPCELL": "tap", "DECAP": "decap"}
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_")
 
 
 # Masters of a DEF's components, as {name: master}
@@ -83,11 +84,16 @@ def main():
     drivers = verilog.drivers(design)
     instances = {name: pins for cell, name, pins in design.instances}
 
-    # Flops behind clock gates
+    # Flops behind clock gates. Spare flops have their clock tied off and
+    # serve no function until an ECO takes them, so they are left out.
     flops = 0
+    spare_flops = 0
     ungated = []
     for cell, name, pins in design.instances:
         if not FLOP.match(cell):
+            continue
+        if SPARE.match(name):
+            spare_flops += 1
             continue
         flops += 1
         kind, source = clock_source(pins["CLK"][0], drivers, instances)
@@ -98,6 +104,8 @@ def main():
     # no logic, so they are counted apart and left out of the share.
     kit = [cell for cell, name, pins in design.instances if KIT_CELL.search(cell)]
     cells = [cell for cell in kit if not PHYSICAL.match(cell)]
+    functional = [cell for cell, name, pins in design.instances
+                  if KIT_CELL.search(cell) and not PHYSICAL.match(cell) and not SPARE.match(name)]
     slvt = sum(1 for cell in cells if cell.endswith("_SL"))
     macros = len(design.instances) - len(kit)
     physical = physical_counts(kit)
@@ -134,15 +142,19 @@ def main():
     print(f"{'SLVT cells':<12} {slvt:>8} {len(cells):>8} {slvt_share:>8.1%} {'<= 32%':>8}  "
           f"{'pass' if slvt_good else 'FAIL'}")
     print()
+    print(f"spare flops left out of the gated share: {spare_flops}")
+    print()
 
     # What the denominators hold
-    latches = sum(1 for cell in cells if LATCH.match(cell))
-    gates = sum(1 for cell in cells if CLOCK_GATE.match(cell))
+    latches = sum(1 for cell in functional if LATCH.match(cell))
+    gates = sum(1 for cell in functional if CLOCK_GATE.match(cell))
+    spares = len(cells) - len(functional)
     print("cells of the SLVT share")
     print(f"  {'flops':<24} {flops:>8}")
     print(f"  {'latches':<24} {latches:>8}")
     print(f"  {'clock gates':<24} {gates:>8}")
-    print(f"  {'other cells':<24} {len(cells) - flops - latches - gates:>8}")
+    print(f"  {'spare cells and ties':<24} {spares:>8}")
+    print(f"  {'other cells':<24} {len(functional) - flops - latches - gates:>8}")
     print(f"  {'total':<24} {len(cells):>8}")
     print("left out of both shares")
     print(f"  {'macros':<24} {macros:>8}")

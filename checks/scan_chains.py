@@ -20,6 +20,7 @@ LATCH = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"^spare_")
 
 
 class Design:
@@ -77,8 +78,11 @@ def describe(design, element):
 
 
 def trace(design, chain_count):
-    scan_flops = [name for name, (cell, _) in design.instances.items() if SCAN_FLOP.match(cell)]
-    latches = [name for name, (cell, _) in design.instances.items() if LATCH.match(cell)]
+    functional = {name: cell for name, (cell, _) in design.instances.items() if not SPARE.match(name)}
+    scan_flops = [name for name, cell in functional.items() if SCAN_FLOP.match(cell)]
+    latches = [name for name, cell in functional.items() if LATCH.match(cell)]
+    spare_flops = [name for name, (cell, _) in design.instances.items()
+                   if SPARE.match(name) and (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell))]
     problems = []
 
     # Scan loads by their source
@@ -101,8 +105,18 @@ def trace(design, chain_count):
     for chain in range(chain_count):
         hang(f"scan_out[{chain}]", f"scan_out[{chain}]")
 
+    # Spare flops keep their scan input tied and feed no scan input, so
+    # that they stay off every chain.
+    for name in spare_flops:
+        element = design.source(design.net(name, "SI"))[0]
+        if element in functional or element in spare_flops or str(element).startswith("scan_in["):
+            problems.append(f"spare flop {name} is on a chain, its scan input comes from "
+                            f"{describe(design, element)}")
+        for load, _, _, _ in following.get(name, []):
+            problems.append(f"spare flop {name} is on a chain, it feeds the scan input of {load}")
+
     # Scan enables
-    for name in scan_flops + [n for n, (cell, _) in design.instances.items() if CLOCK_GATE.match(cell)]:
+    for name in scan_flops + [name for name, cell in functional.items() if CLOCK_GATE.match(cell)]:
         element, _, inverters, _ = design.source(design.net(name, "SE"))
         if element != "scan_en" or inverters % 2:
             problems.append(f"test enable of {describe(design, name)} comes from "
@@ -159,8 +173,8 @@ def trace(design, chain_count):
         chains.append(record)
 
     stray = [name for name in scan_flops if name not in on_chain]
-    plain = [name for name, (cell, _) in design.instances.items() if PLAIN_FLOP.match(cell)]
-    return chains, scan_flops, stray, plain, problems
+    plain = [name for name, cell in functional.items() if PLAIN_FLOP.match(cell)]
+    return chains, scan_flops, stray, plain, problems, spare_flops
 
 
 def write_bench_arguments(path, chains):
@@ -191,7 +205,7 @@ def main():
         print("SCAN TRACE FAIL")
         return 1
 
-    chains, scan_flops, stray, plain, problems = trace(design, chain_count)
+    chains, scan_flops, stray, plain, problems, spare_flops = trace(design, chain_count)
     if arguments.bench_arguments:
         write_bench_arguments(arguments.bench_arguments, chains)
 
@@ -214,6 +228,7 @@ def main():
     stitched = sum(lengths)
     print(f"scan flops      {stitched} of {len(scan_flops)} on chains")
     print(f"plain flops     {len(plain)}")
+    print(f"spare flops     {len(spare_flops)} left out of the trace")
     print(f"chain lengths   {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}% "
           f"(limit {100 * SPREAD_MOST:.0f}%)")
 

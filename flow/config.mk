@@ -79,10 +79,21 @@ export CTS_ARGS               = -max_skew 40 -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Sign-off read port paths up to 4 ps worse than the flow's extraction.
+export SETUP_SLACK_MARGIN    ?= 15
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Decap beside the clock cells (um on each side, rows above and below), the
+# lanes' accumulator registers, and along the macros (rows beyond the halo
+# above and below, um beside the sides); specification, section Decap.
+export DECAP_CLOCK_REACH     ?= 5.0
+export DECAP_CLOCK_ROWS      ?= 2
+export DECAP_LANE_REACH      ?= 2.4
+export DECAP_MACRO_ROWS      ?= 12
+export DECAP_MACRO_SIDE      ?= 4.0
 
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M5
@@ -90,8 +101,10 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_grt.tcl
 
 # Fillers only: the decap cells carry M1 obstructions, which routed wires
-# may already cross when the rows are filled.
-export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# may already cross when the rows are filled, so they are placed before
+# routing (decap_cells.tcl). The platform appends its decap cells to the
+# fill list for every Vt after the first, which only an override stops.
+override export FILL_CELLS    = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
 # Reports

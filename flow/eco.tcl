@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_extraction_rules_file -flow $::env(RCX_RULES)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Worst setup and hold slack in ps, extracted
 proc slacks {label} {
@@ -43,16 +44,22 @@ lassign [slacks "Routed"] setup hold
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only ends that fail are repaired; hold ones are then taken to the flow's
-# margin. An ECO of a few cells leaves the rest of the layout as it is.
-if {$setup < 0 || $hold < 0} {
-  remove_fillers
+# Only ends within the flow's margins are repaired. The flow's extraction
+# reads setup a few ps better than sign-off's on the port paths, so setup
+# keeps a margin too. An ECO of a few cells leaves the rest of the layout as
+# it is.
+if {$setup < $setup_margin || $hold < 0} {
+  # Only the fillers are taken out: the decap cells, which share their LEF
+  # class, stay where the layout placed them.
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
   set cells_before [signatures]
   set pins_before [pin_counts]
   global_route -start_incremental
 
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -verbose

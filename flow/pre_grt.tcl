@@ -2,6 +2,9 @@
 # pre_grt.tcl : global routing capacity by layer
 # ============================================================================
 
+# Decap cells, before the router
+source $::env(FLOW_DIR)/decap_cells.tcl
+
 # The reserve stands for what detailed routing loses to pin access, vias
 # and spacing rules. That is most on M2 and M3, where the cells' pins are
 # reached, and least on M5 to M7, which only vias pass. Over the macros M6

@@ -80,6 +80,7 @@ proc output_net {inst} {
 # Scan loads (flop SI, latch D, chain outputs) by their source
 set next_of [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set load [$inst findITerm SI]
@@ -148,7 +149,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![is_repeater [$inst getMaster]]} continue
+    if {![is_repeater [$inst getMaster]] || [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -52,6 +52,7 @@ set order [concat $cfg_flops [serpentine [scan_flops_of core_clk] $stripe_height
 set flop_count [llength $order]
 set unclocked [expr {-$flop_count}]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr unclocked }
 }
 if {$unclocked != 0} {

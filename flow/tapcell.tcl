@@ -45,3 +45,6 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Spare-cell clusters, before global placement
+source $::env(FLOW_DIR)/spare_cells.tcl
