@@ -258,6 +258,9 @@ check-scan-test: $(SCAN_SKIPPED) $(CHECK_CELLS_DIR)/stamp
 	$(call scan_sim,$(SCAN_SKIPPED)) -f $(SCAN_TEST_DIR)/intact.f > $(SCAN_TEST_DIR)/intact.log 2>&1; \
 	    $(call expect_failure,$(SCAN_TEST_DIR)/intact.log,"^SCAN SHIFT FAIL$$")
 	@$(call scan_failures,$(SCAN_TEST_DIR)/intact.log,^chain *,.*FAIL$$)
+	mkdir -p $(CHECKS_DIR)/tests
+	python3 checks/scan_chains.py --netlist tests/cases/checks/scan_spare.v > $(CHECKS_DIR)/tests/scan_spare.log; \
+	    $(call expect_failure,$(CHECKS_DIR)/tests/scan_spare.log,"^error: spare flop spare_c00_flop0 is on a chain")
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -282,6 +285,9 @@ check-shares-test:
 	python3 checks/netlist_shares.py --netlist tests/cases/checks/slvt_heavy.v \
 	    > $(CHECKS_DIR)/tests/slvt_heavy.log; \
 	    $(call expect_failure,$(CHECKS_DIR)/tests/slvt_heavy.log,"^SLVT cells .*FAIL$$")
+	python3 checks/netlist_shares.py --netlist tests/cases/checks/gating_spare.v \
+	    > $(CHECKS_DIR)/tests/gating_spare.log
+	grep -q "^spare flops left out of the gated share: 2$$" $(CHECKS_DIR)/tests/gating_spare.log
 
 check-xcheck-test:
 	mkdir -p $(CHECKS_DIR)/tests
