@@ -254,6 +254,81 @@ No.  Failing case                        Severity  Fix or reason for none       
      −2048 and every chip 0.
 ===  ==================================  ========  ======================================  =======================
 
+Review of the spare cells and decap
+===================================
+
+Release 2.0 adds spare-cell clusters and decap cells to the floorplan
+(specification, sections 8.4, 8.5 and 11.5), for a later metal-only ECO. The
+requirements, the specification's floorplan sections with the plan and the
+integration notes' section on the metal-only ECO were reviewed apart from
+the design work. The review worked three cases: a one-gate fix in the update
+engine, a flip-flop added to the register file, and a cluster near the
+centre band's west mouth, where the global route is short of tracks. It
+found the counts, the reach, the keep-outs, the tie access and the decap
+arithmetic right. The faults below are those that it showed.
+
+====  ====================================  ========  ======================================  =======================
+No.   Failing case                          Severity  Fix or reason for none                  Covered by
+====  ====================================  ========  ======================================  =======================
+P1    The integration notes told an ECO to  High      Fixed in the integration notes. The     not covered: no trial
+      free a spare's input and connect it,            ECO script clears the flag on what it   ECO was run on release
+      but the spare cells and their tie               changes and sets it again on what       2.0
+      nets are dont_touch, and the                    stays spare.
+      database refuses any new connection
+      to them (``flow/spare_cells.tcl``).
+P2    The own checks know spares by the     High      Fixed in the integration notes: a       not covered: no trial
+      name ``spare_``. A spare that an ECO            taken spare is renamed out of           ECO was run on release
+      takes keeps that name, so the gated-            ``spare_``. The floorplan check's mix   2.0
+      flop share and the scan check leave             rule does not read a list of taken
+      it out, and the floorplan check                 spares yet, which the first ECO must
+      fails it for being untied.                      add.
+P3    The ``[frozen]`` table that the       High      Fixed in the integration notes: the     not covered: no ECO
+      notes gave kept placement, which                table keeps base layers and the wires   release yet
+      catches moved and removed cells but             of M1, M8 and M9, and lists a taken
+      not added ones, so an ECO that took             flip-flop under its except, with the
+      filler sites would pass as metal-               reason.
+      only. A taken flip-flop fails the
+      clock-tree keep.
+P4    A taken spare flip-flop was allowed   Medium    Fixed in the integration notes: it      not covered: no trial
+      to stay off the chains, which breaks            joins the shortest chain with SE on     ECO was run on release
+      full scan, and stitching it was said            ``scan_en``. Chains of 1,378 and 1,379  2.0
+      to lengthen a chain without a bound.            stay within one flip-flop.
+P5    Section 8.1 placed the register file  Medium    Fixed. Section 8.1 gives the centre     run route-2.0-base
+      north-west in the lane region, where            band.                                   (placement by unit)
+      the lattice is coarse. The routed
+      block has every ``u_regs`` cell east
+      of x = 84 um, most in the centre
+      band.
+P6    Section 11.5 said that the dense      Medium    Fixed. Section 11.5 gives the capacity  read-through of run
+      clusters serve a fix of about 30                by kind of cell and says that the       eco-floor's cells
+      gates, like release 1.2's floor.                floor would not fit.
+      That fix took AND3 to AND5 gates,
+      which no cluster holds, and 11
+      buffers, against four in the
+      clusters near its registers.
+P7    The decap need of 224 pF was derived  Medium    Fixed in section 11.5, which states     pending decap-droop
+      and then not met: 121.7 pF holds the            the shortfall. The bound rests on
+      clock network's charge to 129 mV,               capacitance that no analysis of the
+      against the 70 mV bound, and the                block covers and stays open (pending
+      plan said nothing of it.                        item decap-droop).
+P8    The plan did not say how clusters     Medium    Fixed. Sections 8.4 and the notes say   run route-2.0 (5 edges
+      and decap are treated where the                 that spares and decap block M1 only,    over, all on M2)
+      global route is short of tracks.                which carries no signal route, and
+      Clusters stand near the centre                  that a fix there may need a detour.
+      band's west mouth, where three edges
+      are over.
+P9    Section 8.4 gave a cluster of 61      Low       Fixed.                                  floorplan check (mix)
+      sites, 3.3 um wide. The cells take
+      58 sites, 3.13 um.
+P10   Section 11.5 left free area for the   Low       Fixed. The free area serves the timing  read-through
+      ECO stage, but a metal-only ECO may             repairs.
+      take no site.
+P11   The comments of                       Low       Fixed. The comments name the settings.  read-through
+      ``flow/decap_cells.tcl`` gave the
+      first trial's distances, not the
+      settings in force.
+====  ====================================  ========  ======================================  =======================
+
 Runs
 ====
 

@@ -200,6 +200,73 @@ the exceptions that end at ``scan_out``. The SRAM macros have typical-only
 timing views, so figures that rest on them are estimates. The committed copy
 of the power report is ``doc/power_report.rst``.
 
+Metal-only ECO
+==============
+
+Release 2.0 carries spare-cell clusters and decap cells in its base layers
+(specification, sections 8.4 and 8.5), so that a later fix can be made in
+the metal layers alone. Such an ECO changes only the signal routing on M2
+to M7 and the vias V1 to V6. Every cell stays where it is, with its own
+layers up to and including M1, and so do the M8 and M9 mesh, the rails and
+the pins. The sign-off configuration of an ECO release holds this with a
+``[frozen]`` table started from release 2.0's routed DEF, which keeps ports,
+pins, pin order, outline, clock tree and base layers (the same cells in the
+same places, fill included), and the wires of M1, M8 and M9. A spare
+flip-flop that joins the clock tree is listed under its ``except``, with the
+reason.
+
+The clusters stand on a 12 um lattice in the centre band and the pin
+channels, where the update engine, the register file, the egress and the
+bank wrappers are placed, and on a 20 um lattice over the lanes and the
+spine. Every standard-cell site lies within 25 um of each cell of some
+cluster. A cluster holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+XOR2, XNOR2, AO21, AO22 (a two-way select with one inverter), OA21 and one
+SDFHx1 scan flip-flop, with one TIEHI and one TIELO cell.
+
+A spare is used as follows:
+
+1. The spare and its cluster's tie nets are dont_touch, which the database
+   enforces by refusing any new connection. The ECO script clears the flag
+   on the cells and nets that it changes and sets it again on what stays
+   spare.
+2. Its input pin is freed from the tie net (``spare_cNN_hi`` or
+   ``spare_cNN_lo``) by taking up that branch of the routed tie net and
+   connecting the pin to its new driver. The other branches stay tied.
+3. Its output pin, which is open, is connected to the loads that the fix
+   moves from the old driver. A replaced gate keeps its base layers, with its
+   output net cut free of those loads.
+4. The spare is renamed out of the ``spare_`` names (``eco_cNN_NAME``, for
+   example), because the own checks leave every ``spare_`` cell out of the
+   functional counts and require it to be tied. The floorplan check's mix
+   rule then finds that cluster short of the taken cell, and must be given
+   the list of taken spares, which it does not read yet.
+5. The touched nets are routed again incrementally, and the timing of both
+   modes at both corners, the routing checks and the equivalence of the new
+   netlist with the changed RTL are run again.
+
+A change that needs a flip-flop takes the cluster's ``flop0``. Its clock pin
+is tied low, so it belongs to no tree. The ECO moves the pin to the leaf net
+of the right clock, behind the clock gate whose enable matches the new
+register (or to an ungated leaf, which counts against the gated-flop share).
+This adds one sink to a leaf buffer, so the leaf's skew and the hold of the
+paths into and out of the new register must be timed again, at the fast
+corner most of all. The block has full scan, so the flip-flop must also join
+a chain: its SE pin moves to ``scan_en`` and its SI and QN pins are cut into
+the shortest chain next to it. The 22,057 functional flip-flops make chains
+of 1,378 and 1,379, so one more keeps them within one flip-flop of each
+other. The shift simulation through every chain is then run again.
+
+The following cannot be done with metal alone: a change that needs more
+cells of one kind than the clusters within reach hold (a datapath change in
+all 32 lanes, for example), a cell kind that no cluster holds (a full adder,
+a clock gate, a wider gate), a change of drive strength or Vt of an existing
+cell, a change of an SRAM macro, of the outline or of the pins, and a
+register with an asynchronous reset. A setup fix by resizing needs the base
+layers too. The decap cells stay as they are: a metal-only ECO can take
+neither their sites nor those of the fillers. At the centre band's west
+mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
+every track of a few edges, so a fix there may need a detour.
+
 Release 1.2
 ===========
 

@@ -622,8 +622,8 @@ Region        Place                   Contents                                  
 Lanes         West                    The 32 lanes in four horizontal bands,    80.0 × 174.7
                                       one per chain with chain 0 north, eight
                                       lanes each
-Registers     North-west, above the   Register file, below the AXI4-Lite pins   part of the
-              chain 0 band                                                      lane region
+Registers     Centre band, with the   Register file, placed beside the update   part of the
+              update engine           engine that reads it                      centre band
 Shares macro  East end of the lane    ``fakeram7_64x256``, pins east towards    33.25 × 46.8
               region, at mid height   the update engine
 Spine         Between the lane        Logic that all chains share: energy       12 wide
@@ -683,6 +683,106 @@ fed from the block's M9 pins, with straps over each macro. The static IR drop
 is at most 2.5% on each rail. The block is one level, so this whole limit is
 its own. Clock nets use M5 and above with double width and spacing.
 
+Spare cells
+-----------
+
+Spare cells let a later functional fix be made by a metal-only ECO, with the
+base layers unchanged. They stand in clusters, and each cluster holds the
+cells of the following table with one ``TIEHIx1`` and one ``TIELOx1``. The
+kinds are those that the synthesized netlist uses most in the centre band
+and the pin channels, where the update engine, the register file, the egress
+and the bank wrappers are placed: flip-flops and inverters are 28% and 20%
+of those cells, AND-OR and OR-AND gates (``AO21``, ``AO22``, ``AO32``,
+``OA21`` and their kin) about 20%, buffers 4%, and XOR, XNOR, NAND and NOR
+gates most of the rest. Every cell is RVT and of small drive, and the file
+``flow/spare_mix.txt`` holds the mix for the placement script and the
+floorplan check.
+
+============  =========================  =====  ====================================
+Name          Cell                       Count  Use in a fix
+============  =========================  =====  ====================================
+inv0, inv1    ``INVx1_ASAP7_75t_R``      2      Inversion, or a short delay
+buf0          ``BUFx2_ASAP7_75t_R``      1      A buffer, or a hold delay
+nand0         ``NAND2x1_ASAP7_75t_R``    1      Gating a term
+nor0          ``NOR2x1_ASAP7_75t_R``     1      Gating a term
+aoi0          ``AOI21x1_ASAP7_75t_R``    1      AND-OR with inversion
+oai0          ``OAI21x1_ASAP7_75t_R``    1      OR-AND with inversion
+xor0          ``XOR2x1_ASAP7_75t_R``     1      Compare, or invert under control
+xnor0         ``XNOR2x1_ASAP7_75t_R``    1      Equality of two bits
+ao0           ``AO21x1_ASAP7_75t_R``     1      An added term on a select
+mux0          ``AO22x1_ASAP7_75t_R``     1      A two-way select, with an inverter
+oa0           ``OA21x2_ASAP7_75t_R``     1      An added condition on an enable
+flop0         ``SDFHx1_ASAP7_75t_R``     1      One more register bit
+============  =========================  =====  ====================================
+
+Each input is tied through the cluster's tie nets (``spare_cNN_hi`` and
+``spare_cNN_lo``) so that the cell's output rests low, and the flip-flop's
+clock, data and scan pins are tied low. The outputs are left open. The 15
+cells stand in two rows of 58 sites, 3.13 × 0.54 um. The cells are named
+``spare_cNN_NAME``, the ties ``spare_cNN_tiehi`` and ``spare_cNN_tielo``.
+
+The clusters are placed at the end of the floorplan stage, after the taps and
+before global placement, by ``flow/spare_cells.tcl``. They are fixed, and
+the cells and their tie nets are dont_touch, so that no repair, tree, route
+or fill step sizes, buffers, moves or removes them. The script finds the
+regions from the macros. The dense region is the centre band (from 12 um
+west of the bank rows to the core's east edge, between the rows) and the
+eight pin channels. The rest of the core, the lane region and the spine, is
+the coarse region. The clusters stand on two checkerboard lattices, with a
+pitch of 12 um in the dense region and 20 um in the coarse one, each at the
+free spot nearest to its lattice point. A lattice point that falls on a
+macro, a halo or a blockage gets no cluster, and a cluster is then added at
+the free spot nearest to each site that stays out of reach (section 11.5).
+
+The spare flip-flops are not functional flip-flops. They sit on no scan
+chain and no clock tree, and they are left out of the scan chain lengths,
+the shift simulation and the share of flip-flops behind clock gates, which
+count the functional flip-flops alone. The spare cells are counted in the
+SLVT share, of which they lower the figure. A fix that needs a flip-flop
+connects its clock pin to a leaf of the tree and stitches it into the
+shortest chain (integration notes, section Metal-only ECO), after which it
+counts as functional.
+
+Spare and decap cells block M1 only, and signals route on M2 and above, so
+neither takes routing tracks. A cluster that stands where the global route
+is short of tracks, as at the centre band's west mouth (clusters near
+x = 103 um, y = 80 to 91 um), is kept for its reach, but a fix there must
+route through edges that are already full.
+
+Decap
+-----
+
+Decoupling cells (``DECAPx1`` to ``DECAPx10``, RVT) are placed where the
+supply current is drawn, after the clock tree and its repairs and before
+global routing, by ``flow/decap_cells.tcl``, so that the router sees their M1
+obstructions. They are fixed, and fill after routing uses filler cells only.
+The places are the following:
+
+- the free sites within 5.0 um of each clock buffer and clock gate, on its row
+  and on the two rows above and below it;
+- the free sites within 2.4 um of each accumulator register of the lanes;
+- the free sites of the 12 rows above and below each macro's halo, along the
+  macro, and within 4.0 um of its sides.
+
+Each free gap is filled with the widest decap cells that fit. The amount is
+derived in section 11.5, and the following table gives what run route-2.0
+placed. Capacitance is at TT and 0.7 V.
+
+=================  ======  ==========  ==================
+Place              Cells   Area (um²)  Capacitance (pF)
+=================  ======  ==========  ==================
+Clock cells        31,230  5,109       78.2
+Lane accumulators  2,567   389         5.9
+Macro edges        10,679  2,350       37.7
+Total              44,476  7,847       121.7
+=================  ======  ==========  ==================
+
+Releases 1.0 to 1.2 carried decap cells as well, placed by the fill after
+routing, because the platform appends its decap cells to the fill list for
+every Vt after the first. Release 1.1's routed block held 43,513 of them,
+about 127 pF (the SLVT cells taken at the RVT figures), spread over all the
+free sites. Release 2.0's fill list overrides the platform's.
+
 Clocking and test
 =================
 
@@ -716,7 +816,8 @@ them within the 10% limit. A chain may pass from ``cfg_clk`` flip-flops to
 ``core_clk`` flip-flops through a lockup latch, and no chain ends on the first
 stage of a synchronizer. The clock gates take ``scan_en`` as their test enable.
 The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0, because the
-chains are inserted and stitched after synthesis.
+chains are inserted and stitched after synthesis. The spare flip-flops of
+section 8.4 are on no chain and do not count in the chain lengths.
 
 Power
 =====
@@ -865,6 +966,76 @@ far above its budget: the sample registers and their broadcast, which every
 chain with an enabled lane needs, take about 3.8 mW, and the ungated clock
 trunks about 2.4 mW, together about 8.4% of full load.
 
+Spare cells and decap
+---------------------
+
+The spare cells must be at least 1% of the block's standard cells, and every
+standard-cell site must lie within 25 um (Manhattan) of each cell of some
+whole cluster. On a checkerboard lattice of pitch p no point lies farther
+than p from a lattice point, so the 12 um and 20 um pitches leave 13 um and
+5 um for the cluster's own extent (at most 1.7 um from its middle to a cell)
+and for the shift from the lattice point to a free spot. Lattice points on
+a macro or its halo get no cluster, and the sites that they would have
+covered are reached by clusters added next to them. The following table
+gives the counts of run @@RUN@@.
+
+==============================  ===========  ========  ============
+Region                          Sites (um²)  Clusters  Area each
+==============================  ===========  ========  ============
+Centre band and pin channels    14,043       49        287 um²
+Lanes and spine                 13,163       15        878 um²
+Added for reach                              27
+Total                           27,206       91        299 um²
+==============================  ===========  ========  ============
+
+The 91 clusters hold 1,183 spare cells, 1.33% of the routed block's 89,056
+standard cells, and the farthest site lies 23.9 um from a whole cluster
+(floorplan check, run route-2.0). Most clusters added for reach stand along
+the core's west and south edges and beside the shares macro and the spine,
+where lattice points fell on macros or halos or too far from the edge.
+
+The dense lattice gives the centre band about three times the clusters per
+area of the lane region. A fix in the update engine, the register file or
+the egress then finds two to four clusters within 20 um of the logic it
+changes, with two to four of each kind of the mix, which serves a fix of a
+few gates and one or two registers. Release 1.2's floor would not fit: its
+cones took 33 cells, AND3 to AND5 gates among them, and 11 buffers, while
+the four clusters within 20 um of its registers hold four buffers and no
+wide AND gate. The lanes are 32 copies of one datapath, and a change there
+would need the same cells in every lane, more than metal alone can give, so
+they need only the reach.
+
+The decap is sized from the full-load power of the power report (run
+views-1.2): 72.761 mW at the typical corner and 0.7 V, of which the clock
+network draws 16.152 mW. At 1.4706 GHz one cycle draws 70.7 pC, and the
+clock network 15.7 pC of it, all at the rising edge, where it is most
+concentrated. The droop that the decap must hold at the clock cells during
+that edge is at most 10% of VDD (70 mV), beside the static drop of at most
+2.5%. The clock network's charge at that droop needs 224 pF. The kit's
+Liberty files give no capacitance for the decap cells, so it was taken from
+the kit's transistor netlists at TT and 0.7 V (``flow/decap_capacitance.py``),
+as the following table gives.
+
+===============  ===========  ==============
+Cell             Width (um)   Capacitance
+===============  ===========  ==============
+``DECAPx1``      0.216        0.560 fF
+``DECAPx2``      0.324        1.134 fF
+``DECAPx4``      0.540        2.191 fF
+``DECAPx6``      0.756        3.248 fF
+``DECAPx10``     1.188        5.360 fF
+===============  ===========  ==============
+
+``DECAPx10`` gives 16.7 fF/um², so 224 pF would take 13,400 um², more than
+the 12,300 um² that placement and the tree leave free. The places of section
+8.5 take 7,847 um² of it, near the sources, for 121.7 pF, and leave the rest
+(9% of the core) for the timing repairs after global and detailed routing.
+The added decap alone would hold the clock network's charge to a droop of
+129 mV (18% of VDD), so the 10% bound rests also on the capacitance of the
+cells that do not switch at an edge and on the chip's supply, which no
+analysis of the block covers. The bound stays open (pending item
+decap-droop) until a dynamic drop analysis at chip level shows it.
+
 RTL freeze
 ==========
 
@@ -874,9 +1045,11 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and is recorded with it. Release 1.1 added the lane pair gates and the held
 select of the energy unit's snapshot multiplexers, for the slot power that
 the split by unit showed (runs power-baseline and power-select-pairs), after
-the review of section 3 of the design review. Release 1.2 leaves the frozen
-RTL as it is. Its one change, the average floor, is a patch on a copy of the
-RTL and is built as an ECO on release 1.1's routed database (section 2.5.1).
+the review of section 3 of the design review. Release 1.2 left the frozen
+RTL as it was and built its one change, the average floor, as an ECO on
+release 1.1's routed database (section 2.5.1). Release 2.0 merges that
+change into ``rtl/`` and rebuilds the block in full, so its RTL is release
+1.2's.
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the
@@ -926,4 +1099,9 @@ Release  Section   Change
                    database, in the next-state logic of the stage-4 lane
                    energy and of the stage-5 entry P. No register, port or
                    pin is added, and throughput and latency are unchanged.
+2.0      8.4, 8.5  One full implementation of release 1.2's function, with
+                   91 spare-cell clusters and 121.7 pF of decap placed
+                   before routing, and fill of filler cells only. Ports,
+                   pins, outline, macros, function, throughput and latency
+                   are those of release 1.2.
 =======  ========  ==========================================================

@@ -92,7 +92,8 @@ proc fill_window {kind y x0 x1} {
 # Places
 # ----------------------------------------------------------------------------
 
-# Clock buffers and gates: the free sites within 1.2 um of each, on its row
+# Clock buffers and gates: the free sites within DECAP_CLOCK_REACH of each,
+# on its row and DECAP_CLOCK_ROWS rows above and below
 set clock_cells {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -112,7 +113,7 @@ foreach inst $clock_cells {
   }
 }
 
-# Lane accumulators: the free sites within 0.6 um of each register
+# Lane accumulators: the free sites within DECAP_LANE_REACH of each register
 set margin [expr {round($::env(DECAP_LANE_REACH) * $dbu)}]
 set accumulators 0
 foreach inst [$block getInsts] {
@@ -122,8 +123,8 @@ foreach inst [$block getInsts] {
   incr accumulators
 }
 
-# Macro edges: four rows above and below each macro's halo, and 1.2 um
-# beside its sides
+# Macro edges: DECAP_MACRO_ROWS rows above and below each macro's halo, and
+# DECAP_MACRO_SIDE beside its sides
 set halo [expr {round(2.0 * $dbu)}]
 set depth [expr {$::env(DECAP_MACRO_ROWS) * $row_height}]
 set margin [expr {round($::env(DECAP_MACRO_SIDE) * $dbu)}]
