@@ -133,6 +133,20 @@ $(PNR_WORK)/final.png: $(PNR_WORK)/final.def flow/picture.tcl
 	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=6_final_picture
 
+# The spare clusters (red outlines) and decap cells (green) over the placed
+# cells of the routed block
+$(PNR_WORK)/plan.png: $(PNR_WORK)/final.def flow/plan_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(PNR_WORK))/plan_cells.png \
+	  SPARE_BOXES=$(abspath $(PNR_WORK))/plan_spares.txt DECAP_BOXES=$(abspath $(PNR_WORK))/plan_decap.txt \
+	  $(ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/plan_picture.tcl) \
+	  RUN_LOG_NAME_STEM=plan_picture
+	mapfile -t decap < $(PNR_WORK)/plan_decap.txt; mapfile -t spares < $(PNR_WORK)/plan_spares.txt; \
+	    arguments=(-fill 'rgba(0,190,0,0.9)' -stroke none); \
+	    for shapes in "$${decap[@]}"; do arguments+=(-draw "$$shapes"); done; \
+	    arguments+=(-fill none -stroke red -strokewidth 2); \
+	    for shapes in "$${spares[@]}"; do arguments+=(-draw "$$shapes"); done; \
+	    convert $(PNR_WORK)/plan_cells.png "$${arguments[@]}" $@
+
 pnr-check: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk
 
