@@ -37,12 +37,12 @@
       "+test=idle",
       "+test=quarter",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +then=top",
       "+test=backpressure +seed=3",
-      "+test=backpressure +seed=4",
+      "+test=backpressure +seed=4 +then=rebuild",
       "+test=resets",
       "+test=clear +seed=5 +then=floor",
-      "+test=readback +seed=6",
+      "+test=readback +seed=6 +then=windows",
       "+test=fields",
       "+test=slots +seed=7"
     ]

@@ -31,7 +31,9 @@ LAGS = 2
 
 # A command is 128 bits: op [127:120], flags [119:112], a [111:96], b [95:64],
 # c [63:32] and d [31:0]. WRITE_READ is followed by one word holding the read
-# address in [95:64] and the two values the read may return.
+# address in [95:64] and the two values the read may return. A FIELD of
+# constant samples is followed by one word holding {Q, I} of chain c in
+# [24c + 23 : 24c].
 
 OP_END = 0x00
 OP_POWERUP = 0x01
@@ -69,11 +71,13 @@ FIELD_MARK = 0x02
 FIELD_FIGURE = 0x04
 FIELD_LATENCY = 0x08
 FIELD_LATENCY_CHECK = 0x10
+FIELD_CONSTANT = 0x20
 
 # Access flags
 ACCESS_NONBLOCKING = 0x01
 ACCESS_ALLOW_ERROR = 0x02
 ACCESS_ALLOW_ABORT = 0x04
+ACCESS_PROMPT = 0x08
 
 # Reset and segment flags
 RESET_BLOCKING = 0x01
@@ -373,13 +377,20 @@ class Program:
 
     def field(self, payload=None, field_index=0, rx=(0, 0, 0, 0), count=m.FIELD_BEATS,
               start=True, pre_gap=0, mark=None, figure=False, latency=False,
-              check_latency=False, pool_start=None):
-        if pool_start is None:
+              check_latency=False, pool_start=None, level=None):
+        """Beats from the pool, or with level ((I, Q) of each chain) all alike."""
+        if level is not None:
+            pool_start = 0
+            constant = m.pack_beat([[sample, sample] for sample in level])
+        elif pool_start is None:
             pool_start = m.FIELD_BEATS * payload
         tuser = m.make_tuser(1, field_index, rx) if start else 0
         new_field = None
         for index in range(count):
-            tdata = self.pool[(pool_start + index) % POOL_BEATS]
+            if level is None:
+                tdata = self.pool[(pool_start + index) % POOL_BEATS]
+            else:
+                tdata = constant
             event = self.model.beat(tdata, tuser if index == 0 else 0)
             seq = self.beat_seq
             self.beat_seq += 1
@@ -397,15 +408,21 @@ class Program:
         flags |= FIELD_FIGURE if figure else 0
         flags |= FIELD_LATENCY if latency else 0
         flags |= FIELD_LATENCY_CHECK if check_latency else 0
+        flags |= FIELD_CONSTANT if level is not None else 0
         command = self.emit(OP_FIELD, flags, a=pre_gap, b=(pool_start << 16) | count,
                             c=tuser, d=(mark or 0) << 24)
+        if level is not None:
+            self.extension_words[id(command)] = sum(
+                (((q & 0xFFF) << 12) | (i & 0xFFF)) << (24 * chain)
+                for chain, (i, q) in enumerate(level))
         if latency or check_latency:
             assert new_field is not None
             self.latency_fields.append((command, new_field))
         return new_field
 
-    def beats(self, count, pool_start=0, pre_gap=0, mark=None):
-        self.field(start=False, count=count, pool_start=pool_start, pre_gap=pre_gap, mark=mark)
+    def beats(self, count, pool_start=0, pre_gap=0, mark=None, level=None):
+        self.field(start=False, count=count, pool_start=pool_start, pre_gap=pre_gap, mark=mark,
+                   level=level)
 
     def tail(self, payload, count=TAIL_BEATS):
         self.beats(count, pool_start=m.FIELD_BEATS * ((payload + 1) % POOL_PAYLOADS))
@@ -448,7 +465,7 @@ class Program:
             self.pending_axi = True
 
     def read(self, address, expect=None, mask=FULL_MASK, response=None, blocking=True,
-             allow_error=False, allow_abort=False):
+             allow_error=False, allow_abort=False, prompt=False):
         if expect is None:
             expect, model_response = self.model.axi_read(address)
             response = model_response if response is None else response
@@ -456,6 +473,7 @@ class Program:
         flags = 0 if blocking else ACCESS_NONBLOCKING
         flags |= ACCESS_ALLOW_ERROR if allow_error else 0
         flags |= ACCESS_ALLOW_ABORT if allow_abort else 0
+        flags |= ACCESS_PROMPT if prompt else 0
         self.emit(OP_READ, flags, a=response, b=address, c=expect & mask, d=mask)
 
     def read_window_in_reset(self, address, blocking=False):
@@ -562,7 +580,7 @@ class Program:
         words = []
         for command in self.commands:
             words.append(command.encode())
-            if command.op == OP_WRITE_READ:
+            if id(command) in self.extension_words:
                 words.append(self.extension_words[id(command)])
         history = [((index & FULL_MASK) << 32) | value for index, value in rows]
         return {
@@ -1423,6 +1441,260 @@ def case_floor(program, rng):
     program.read(m.share_address(4, 0))
 
 
+# ============================================================================
+# Top of range
+# ============================================================================
+
+# Constant samples make every lag sum the sample times s, the ones of the code
+# less its zeros. Chain 0 at (-2048, -2048) then gives E = 2^12 s^2 and chain 1
+# at (-2048, 0) gives 2^11 s^2, so s = 64 reaches 2^24 and 2^23, the largest
+# energies at LAGS = 2. Energies and averages of 2^25 and up cannot occur at
+# this size.
+TOP_ONES = [64, 0, 56, 60, 48, 52, 63, 62]
+TOP_INDEX = 9
+TOP_ROW = [2 + 3 * n for n in range(m.CODES)]
+TOP_LOUD = ((-2048, -2048), (-2048, 0), (0, 0), (0, 0))
+TOP_SILENT = ((0, 0),) * m.CHAINS
+
+
+def top_config():
+    schedule = [[0] * m.FIELDS for _ in range(m.CODES)]
+    for n in range(m.CODES):
+        schedule[n][TOP_INDEX] = TOP_ROW[n]
+    codes = [(1 << ones) - 1 for ones in TOP_ONES]
+    return base_config(codes=codes, offsets=[0] * m.LANES, lane_enable=0x0000FFFF,
+                       ema_shift=0, noise=[FULL_MASK, 0, 0, 0], sched=list(TOP_ROW),
+                       schedule=schedule)
+
+
+def level_fields(program, level, rx, count=1):
+    for index in range(count):
+        program.field(field_index=TOP_INDEX, rx=rx, level=level, mark=0 if index == 0 else None)
+    program.beats(TAIL_BEATS, level=level)
+    program.wait_drain()
+
+
+def top_reads(program, rx, codes=range(m.CODES)):
+    for n in codes:
+        program.read(m.power_address(n, TOP_ROW[n], rx))
+        program.read(m.share_address(rx, n))
+
+
+def case_top(program, rng):
+    prologue(program)
+    config = top_config()
+    program.configure(config)
+
+    # Empty entries take energies of up to 2^24 whole under k = 0
+    program.log()
+    first = len(program.model.messages)
+    level_fields(program, TOP_LOUD, (1, 2, 0, 0))
+    powers = [(message >> 16) & FULL_MASK for message in program.model.messages[first:]]
+    assert powers[0] == 1 << 24 and powers[8] == 1 << 23
+    program.read(m.sinr_address(0, TOP_ROW[0], 1))
+
+    # Silence under k = 1 halves averages of 2^24 and 2^23
+    program.log()
+    config["ema_shift"] = 1
+    program.configure(config)
+    level_fields(program, TOP_SILENT, (1, 2, 0, 0))
+
+    # Under k = 3, top energies into empty entries and into entries floored to 1
+    program.log()
+    config["ema_shift"] = 3
+    program.configure(config)
+    level_fields(program, TOP_SILENT, (3, 4, 0, 0))
+    level_fields(program, TOP_LOUD, (3, 4, 0, 0))
+    level_fields(program, TOP_LOUD, (5, 6, 0, 0))
+
+    # Silence halves them again, then the windows of beams outside the working word
+    program.log()
+    config["ema_shift"] = 1
+    program.configure(config)
+    level_fields(program, TOP_SILENT, (1, 2, 0, 0))
+    level_fields(program, TOP_LOUD, (7, 8, 0, 0))
+    for rx in (1, 2, 4, 5):
+        top_reads(program, rx)
+    program.read(m.sinr_address(1, TOP_ROW[1], 5))
+
+
+# ============================================================================
+# Window reads
+# ============================================================================
+
+WINDOW_BEAMS_A = [4 * n + 1 for n in range(m.CODES)]
+WINDOW_BEAMS_B = [4 * n + 2 for n in range(m.CODES)]
+WINDOW_RX = (10, 11, 20, 21)
+WINDOW_STILL = 25
+WINDOW_LATER_RX = (14, 15, 16, 17)
+WINDOW_STALL = 120
+WINDOW_TAKEOVER = range(52, 62)
+
+
+def window_config():
+    schedule = [[0] * m.FIELDS for _ in range(m.CODES)]
+    for n in range(m.CODES):
+        schedule[n][0] = WINDOW_BEAMS_A[n]
+        schedule[n][1] = WINDOW_BEAMS_B[n]
+        schedule[n][2] = WINDOW_BEAMS_B[n] + 1
+    return base_config(sched=list(WINDOW_BEAMS_A), schedule=schedule)
+
+
+def case_windows(program, rng):
+    prologue(program)
+    config = window_config()
+    program.configure(config)
+    model = program.model
+
+    # Entries of both scheduled beams, and of adjacent transmit beams in one word
+    program.log()
+    for index in range(3):
+        program.field(6 + index, index, WINDOW_RX, mark=0 if index == 0 else None)
+    for index in range(2):
+        program.field(9 + index, index, (WINDOW_STILL, 26, 27, 28))
+    program.tail(10)
+    program.wait_drain()
+    for n in range(m.CODES):
+        even, odd = model.sinr[n][WINDOW_BEAMS_B[n]][WINDOW_RX[0]], \
+            model.sinr[n][WINDOW_BEAMS_B[n] + 1][WINDOW_RX[0]]
+        assert even != odd
+        program.read(m.sinr_address(n, WINDOW_BEAMS_B[n], WINDOW_RX[0]))
+        program.read(m.sinr_address(n, WINDOW_BEAMS_B[n] + 1, WINDOW_RX[0]))
+
+    # New scheduled beams show in the share window only after the next slot start
+    program.log()
+    for n in range(m.CODES):
+        program.write(m.scheduled_beam_address(n), WINDOW_BEAMS_B[n])
+    program.read(m.scheduled_beam_address(3))
+    for n in range(m.CODES):
+        rx = WINDOW_RX[n % m.CHAINS]
+        assert model.share[rx][n] != model.power[n][WINDOW_BEAMS_B[n]][rx]
+        program.read(m.share_address(rx, n))
+
+    # A read at the slot start waits for the rebuild and returns its value
+    program.field(11, 1, WINDOW_LATER_RX, mark=0)
+    program.tail(11)
+    program.wait_mark()
+    program.read(m.share_address(WINDOW_RX[0], 0))
+    program.read(m.share_address(WINDOW_RX[2], 5))
+    program.write(m.scheduled_beam_address(2), WINDOW_BEAMS_A[2])
+    program.wait_drain()
+    program.read(m.share_address(WINDOW_RX[1], 2))
+    program.read(m.share_address(WINDOW_RX[0], 7))
+
+    # The first slot below rebuilds for the beam written during the last one. The
+    # second keeps its beams, so no bank is busy in the cycles after its start.
+    program.log()
+    program.read(m.power_address(3, WINDOW_BEAMS_A[3], WINDOW_RX[1]), prompt=True)
+    for index in range(2):
+        program.field(12, 1, WINDOW_LATER_RX, mark=0)
+        program.tail(12)
+        program.wait_mark()
+        program.read(m.power_address(3, WINDOW_BEAMS_B[3], WINDOW_RX[1]), prompt=index == 1)
+        program.read(m.share_address(WINDOW_RX[1], 2))
+        program.wait_drain()
+
+    # With upd_ready low the egress queue fills after 16 messages, and slot issue
+    # waits at lane 16 (shares) or lane 17 (power bank 1) with nothing in flight
+    program.log()
+    config["sched"] = list(WINDOW_BEAMS_B)
+    config["sched"][2] = WINDOW_BEAMS_A[2]
+    for lanes, address in ((0x0003FFFF, m.share_address(WINDOW_STILL, 4)),
+                           (0x0002FFFF, m.power_address(1, WINDOW_BEAMS_B[1], WINDOW_STILL))):
+        config["lane_enable"] = lanes
+        program.configure(config)
+        program.ready(READY_LOW)
+        program.field(13, 1, WINDOW_LATER_RX, mark=0)
+        program.tail(13)
+        program.wait_mark()
+        program.cycles(WINDOW_STALL)
+        program.read(address, prompt=True)
+        program.ready(READY_HIGH)
+        program.wait_drain()
+
+    # Reads of chain 0's share word, started one cycle later in each field, so
+    # that one of them meets chain 1's group taking the working word
+    program.log()
+    config["lane_enable"] = 0x01010101
+    program.configure(config)
+    still = model.share[WINDOW_RX[0]][4]
+    assert still != model.share[WINDOW_RX[1]][4]
+    for pre_gap in (0, 1):
+        for delay in WINDOW_TAKEOVER:
+            program.field(6, 1, WINDOW_RX, pre_gap=pre_gap, mark=0)
+            program.tail(6)
+            program.wait_mark()
+            program.cycles(delay)
+            program.read(m.share_address(WINDOW_RX[0], 4), expect=still)
+            program.wait_drain()
+
+
+# ============================================================================
+# Clear during a share rebuild
+# ============================================================================
+
+REBUILD_BEAMS = ([3 * n + 2 for n in range(m.CODES)], [3 * n + 4 for n in range(m.CODES)])
+REBUILD_RX = (3, 8, 13, 30)
+REBUILD_DELAYS = (0, 8, 16, 24, 30, 34)
+
+
+def rebuild_config(beams):
+    schedule = [[0] * m.FIELDS for _ in range(m.CODES)]
+    for n in range(m.CODES):
+        schedule[n][0] = REBUILD_BEAMS[0][n]
+        schedule[n][1] = REBUILD_BEAMS[1][n]
+    return base_config(sched=list(beams), schedule=schedule)
+
+
+def rebuild_reads(program):
+    for n in range(m.CODES):
+        program.read(m.share_address(REBUILD_RX[n % m.CHAINS], n))
+    program.read(m.power_address(5, REBUILD_BEAMS[1][5], REBUILD_RX[2]))
+
+
+def case_rebuild(program, rng):
+    prologue(program)
+    program.configure(rebuild_config(REBUILD_BEAMS[0]))
+
+    # Entries of both sets of scheduled beams
+    program.log()
+    run_fields(program, [6, 7], 0, REBUILD_RX)
+    run_fields(program, [8, 9], 1, REBUILD_RX)
+    program.wait_drain()
+
+    # Each slot start below changes the scheduled beams, and the clear is written
+    # at a growing delay after it. Every window then reads 0. The next slot keeps
+    # the beams, so the shares hold only what its own updates put there.
+    for trial, delay in enumerate(REBUILD_DELAYS):
+        program.log()
+        program.configure(rebuild_config(REBUILD_BEAMS[(trial + 1) % 2]))
+        program.field(10, 0, REBUILD_RX, mark=0)
+        program.wait_mark()
+        program.cycles(delay)
+        program.clear()
+        program.segment(drain=True)
+        program.wait_tready()
+        rebuild_reads(program)
+        program.field(11, (trial + 1) % 2, REBUILD_RX, mark=0)
+        program.field(12, trial % 2, REBUILD_RX)
+        program.tail(12)
+        program.wait_drain()
+        rebuild_reads(program)
+        assert any(program.model.share[REBUILD_RX[0]])
+
+    # A rebuild that runs to its end, then a clear while idle. The working share
+    # word still holds chain 3's beam, whose window must read 0 after the clear.
+    program.log()
+    program.configure(rebuild_config(REBUILD_BEAMS[0]))
+    run_fields(program, [13], 1, REBUILD_RX)
+    program.wait_drain()
+    rebuild_reads(program)
+    program.clear()
+    program.segment(drain=True)
+    program.wait_tready()
+    rebuild_reads(program)
+
+
 RUNS = {
     "workload": (case_workload, 101),
     "idle": (case_idle, 102),
@@ -1435,6 +1707,9 @@ RUNS = {
     "fields": (case_fields, 109),
     "slots": (case_slots, 110),
     "floor": (case_floor, 111),
+    "top": (case_top, 112),
+    "windows": (case_windows, 113),
+    "rebuild": (case_rebuild, 114),
 }
 
 

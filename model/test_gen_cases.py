@@ -10,6 +10,9 @@ def test_committed_cases_are_current(tmp_path):
     assert gen_cases.compare(gen_cases.CASES, tmp_path) == []
 
 
+# The allowance was 450,000 bytes until the top, windows and rebuild runs
+# added 38,575 bytes. Those runs need the commands and messages that they
+# have, and the existing runs were kept as they were.
 def test_cases_stay_small():
     total = sum(p.stat().st_size for p in gen_cases.CASES.rglob("*.hex"))
-    assert total < 450_000
+    assert total < 500_000

@@ -323,6 +323,47 @@ def test_empty_entry_takes_silence_as_one():
     assert model.axi_read(m.share_address(5, 0)) == (0, m.OKAY)
 
 
+
+def test_top_of_range_at_lags_2():
+    model = m.ImbModel(lags=2)
+    configure(model, lanes=0x00000101, noise=(0xFFFFFFFF, 0, 0, 0))
+    samples = [[(-2048, -2048)] * 2, [(-2048, 0)] * 2, [(0, 0)] * 2, [(0, 0)] * 2]
+    send_field(model, [m.pack_beat(samples)] * 40, rx=(1, 2, 0, 0))
+    model.axi_write(m.REG_EMA_SHIFT, 1)
+    send_field(model, [0] * 40, rx=(1, 2, 0, 0))
+    messages = [m.unpack_message(x) for x in model.messages]
+    assert [x["power"] for x in messages] == [1 << 24, 1 << 23, 1 << 23, 1 << 22]
+    assert m.log2_88(0xFFFFFFFF) == 0x1FFF
+    assert messages[0]["sinr"] == 0x1800 - 0x1FFF
+    assert messages[2]["sinr"] == 0x1700 - 0x1FFF
+
+
+def test_share_window_follows_the_latched_beam():
+    model = m.ImbModel()
+    configure(model, lanes=0x00000001, sched=(4,) + (0,) * 7, schedule={(0, 0): 4, (0, 1): 6})
+    samples = [[(100, 0), (100, 0)] for _ in range(m.CHAINS)]
+    send_field(model, [m.pack_beat(samples)] * 41, field_index=0, rx=(9, 0, 0, 0))
+    send_field(model, [0] * 41, field_index=1, rx=(9, 0, 0, 0))
+    assert model.axi_read(m.share_address(9, 0)) == (40000, m.OKAY)
+    model.axi_write(m.scheduled_beam_address(0), 6)
+    assert model.axi_read(m.share_address(9, 0)) == (40000, m.OKAY)
+    send_field(model, [0] * 41, field_index=2, rx=(3, 0, 0, 0))
+    assert model.axi_read(m.share_address(9, 0)) == (1, m.OKAY)
+
+
+def test_clear_in_a_rebuild_keeps_the_new_beams():
+    model = m.ImbModel()
+    configure(model, lanes=0x00000001, sched=(4,) + (0,) * 7, schedule={(0, 0): 6})
+    samples = [[(100, 0), (100, 0)] for _ in range(m.CHAINS)]
+    send_field(model, [m.pack_beat(samples)] * 41, rx=(9, 0, 0, 0))
+    model.axi_write(m.scheduled_beam_address(0), 6)
+    send_field(model, [0] * 5, rx=(9, 0, 0, 0))
+    assert model.share[9][0] == 40000
+    model.axi_write(m.REG_CONTROL, 1)
+    assert model.previous_beams[0] == 6 and model.share[9][0] == 0
+    send_field(model, [m.pack_beat(samples)] * 41, rx=(9, 0, 0, 0))
+    assert model.share[9][0] == 40000 and model.share_invariant_holds()
+
 # ============================================================================
 # Resets, clear and registers
 # ============================================================================

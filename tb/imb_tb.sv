@@ -21,6 +21,7 @@ module imb_tb;
   localparam int WAIT_LIMIT    = 50000;
   localparam int RUN_LIMIT     = 2000000;
   localparam int ERROR_LIMIT   = 20;
+  localparam int PROMPT_LIMIT  = 4;
 
   // A window read returns the value of its entry at some cycle between the
   // address and the data. Messages trail the bank writes by the update
@@ -68,9 +69,11 @@ module imb_tb;
   localparam int FIELD_FIGURE        = 2;
   localparam int FIELD_LATENCY       = 3;
   localparam int FIELD_LATENCY_CHECK = 4;
+  localparam int FIELD_CONSTANT      = 5;
   localparam int ACCESS_NONBLOCKING  = 0;
   localparam int ACCESS_ALLOW_ERROR  = 1;
   localparam int ACCESS_ALLOW_ABORT  = 2;
+  localparam int ACCESS_PROMPT       = 3;
   localparam int RESET_BLOCKING      = 0;
   localparam int SEGMENT_CUT         = 0;
 
@@ -211,6 +214,8 @@ module imb_tb;
     logic [23:0] message_index;
     logic [15:0] pre_gap;
     logic [25:0] junk;
+    logic        constant;
+    logic [95:0] level;
   } beat_t;
 
   typedef struct packed {
@@ -278,6 +283,8 @@ module imb_tb;
   bit          r_pending = 1'b0;
   logic [1:0]  b_held = '0;
   logic [33:0] r_held = '0;
+  bit          prompt_waiting = 1'b0;
+  int          prompt_age = 0;
 
   // Owned by the falling-edge drivers
   int          pc = 0;
@@ -582,6 +589,25 @@ module imb_tb;
       rresp_seen = s_axil_rresp;
       if (ar_seen)
         ar_pointer = pointer;
+
+      // A window read with its macro free has rvalid high PROMPT_LIMIT edges after
+      // the address, which the monitor samples at the edge after that. A late one
+      // ends the run, since the program may be waiting for it with upd_ready low.
+      if (prompt_waiting) begin
+        prompt_age = prompt_age + 1;
+        if (s_axil_rvalid === 1'b1) begin
+          prompt_waiting = 1'b0;
+        end else if (prompt_age > PROMPT_LIMIT) begin
+          prompt_waiting = 1'b0;
+          fail($sformatf("read 0x%05x (command %0d): no rvalid %0d cfg_clk cycles after its address",
+                         s_axil_araddr, access.pc, prompt_age));
+          finish_run();
+        end
+      end
+      if (ar_seen && access_active && access.op == OP_READ && access.flags[ACCESS_PROMPT]) begin
+        prompt_waiting = 1'b1;
+        prompt_age = 0;
+      end
       if (r_seen)
         r_pointer = pointer;
 
@@ -594,6 +620,7 @@ module imb_tb;
         r_count = 0;
         b_pending = 1'b0;
         r_pending = 1'b0;
+        prompt_waiting = 1'b0;
       end else if (cfg_since_release > 2) begin
         if (b_pending && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_held))
           fail("bvalid or bresp changed before bready");
@@ -648,6 +675,8 @@ module imb_tb;
       beat.message_index = command[23:0];
       beat.pre_gap = index == 0 ? command[111:96] : 16'd0;
       beat.junk = draw_below(1 << 25) << 1;
+      beat.constant = command[112 + FIELD_CONSTANT];
+      beat.level = program_rom[pc + 1][95:0];
       if (beat.mark) begin
         marks_pushed = marks_pushed + 1;
         beat.mark_id = 16'(marks_pushed);
@@ -688,7 +717,8 @@ module imb_tb;
     // Idle cycles carry noise, field_start included, which must be ignored
     if (presenting) begin
       s_axis_tvalid = 1'b1;
-      s_axis_tdata = pool_rom[current_beat.pool_index];
+      s_axis_tdata = current_beat.constant ? level_beat(current_beat.level)
+                                           : pool_rom[current_beat.pool_index];
       s_axis_tuser = current_beat.start ? current_beat.tuser : current_beat.junk;
     end else begin
       noise = draw();
@@ -697,6 +727,14 @@ module imb_tb;
       s_axis_tuser = noise[25:0];
     end
   endtask
+
+  // Both samples of chain c take {Q, I} from bits 24c + 23 : 24c
+  function automatic logic [191:0] level_beat(logic [95:0] level);
+    logic [191:0] tdata;
+    for (int chain = 0; chain < 4; chain++)
+      tdata[48*chain +: 48] = {2{level[24*chain +: 24]}};
+    return tdata;
+  endfunction
 
   function automatic bit stream_idle();
     return stream_queue.size() == 0 && !have_next && !presenting;
@@ -1100,6 +1138,12 @@ module imb_tb;
     endcase
   endtask
 
+  // WRITE_READ and a FIELD of constant samples carry a second word
+  function automatic bit extended(logic [127:0] command);
+    return command[127:120] == OP_WRITE_READ ||
+           command[127:120] == OP_FIELD && command[112 + FIELD_CONSTANT];
+  endfunction
+
   task automatic interpret();
     bit done;
     int steps;
@@ -1110,7 +1154,7 @@ module imb_tb;
       execute(program_rom[pc], done);
       if (!done)
         break;
-      pc = pc + (program_rom[pc][127:120] == OP_WRITE_READ ? 2 : 1);
+      pc = pc + (extended(program_rom[pc]) ? 2 : 1);
       command_started = 1'b0;
       wait_cycles = 0;
       steps = steps + 1;
