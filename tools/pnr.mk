@@ -147,6 +147,19 @@ $(PNR_WORK)/plan.png: $(PNR_WORK)/final.def flow/plan_picture.tcl
 	    for shapes in "$${spares[@]}"; do arguments+=(-draw "$$shapes"); done; \
 	    convert $(PNR_WORK)/plan_cells.png "$${arguments[@]}" $@
 
+# Trial metal-only ECO on the routed block with one spare cluster (no
+# release): its database, DEF and netlist go to SPARE_TRIAL_DIR.
+SPARE_TRIAL_DIR     ?= build/spare-trial
+SPARE_TRIAL_CLUSTER ?= spare_c32
+
+.PHONY: spare-trial
+spare-trial: $(PNR_ECO_RESULTS)/6_final.gds flow/spare_trial.tcl
+	mkdir -p $(SPARE_TRIAL_DIR)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=spare_trial \
+	  TRIAL_DIR=$(abspath $(SPARE_TRIAL_DIR)) TRIAL_CLUSTER=$(SPARE_TRIAL_CLUSTER) > $(SPARE_TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
+	grep "FLW-099" $(SPARE_TRIAL_DIR)/trial.log
+
 pnr-check: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk
 
