@@ -189,6 +189,17 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 own-checks:
 	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final
 
+# The trial ECO's netlist against the RTL. The spare-cell check reads no
+# list of taken spares yet, so on the trial it must fail where the taken
+# cells left their cluster; its report is kept for the run record.
+.PHONY: spare-trial-checks
+spare-trial-checks: spare-trial
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(abspath $(SPARE_TRIAL_DIR)/trial.v) EQ_DIR=build/eqcheck-trial
+	python3 checks/spare_cells.py --def $(SPARE_TRIAL_DIR)/trial.def --floorplan-def $(SPARE_FLOORPLAN) \
+	    --mix flow/spare_mix.txt $(foreach lef,$(CHECK_LEFS),--lef $(lef)) > $(SPARE_TRIAL_DIR)/spares.log; \
+	    status=$$?; grep -E "^[a-z].*(PASS|FAIL)|^SPARE" $(SPARE_TRIAL_DIR)/spares.log; \
+	    [ $$status -ne 0 ] && grep -q "^mix .*FAIL" $(SPARE_TRIAL_DIR)/spares.log
+
 .PHONY: help
 help:
 	@echo "make test              CI: model, cases, bench, synthesis, layout through routing, sign-off of"

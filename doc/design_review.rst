@@ -211,14 +211,14 @@ No.  Failing case                        Severity  Fix or reason for none       
      data path. For P = 0, x = 0 and               entry P + F.
      k = 4 it gave P' = 0, against 1 in
      section 2.5.1.
-3    A share window read after a write   Medium    Fixed in the interface document. A      not covered: no run
-     of SCHEDULED_BEAM, before the next            share entry follows the scheduled beam  reads a share window
-     slot start, shows the pair of the             that the last slot latched, and a       between such a write
-     beam latched by the last slot, not            write shows after the next slot start   and the next slot
-     the one in the register.                      has rebuilt the shares.                 start
-4    A clear during a share rebuild had  Medium    Fixed in the specification. The RTL     not covered: no run
-     no stated outcome. A rebuild that             stops the rebuild when the clear        aims a clear into a
-     ran on would copy a power entry               begins (the clear holds the engine's    rebuild
+3    A share window read after a write   Medium    Fixed in the interface document. A      case windows (bench run
+     of SCHEDULED_BEAM, before the next            share entry follows the scheduled beam  +test=readback +seed=6
+     slot start, shows the pair of the             that the last slot latched, and a       +then=windows)
+     beam latched by the last slot, not            write shows after the next slot start
+     the one in the register.                      has rebuilt the shares.
+4    A clear during a share rebuild had  Medium    Fixed in the specification. The RTL     case rebuild (bench run
+     no stated outcome. A rebuild that             stops the rebuild when the clear        +test=backpressure
+     ran on would copy a power entry               begins (the clear holds the engine's    +seed=4 +then=rebuild)
      into a share word that the clear              halt, which resets the rebuild), and
      had already zeroed.                           section 7 now says so.
 5    Section 2.5.1 said that P' lies     Low       Fixed. u, the average before the        model tests
@@ -270,28 +270,28 @@ arithmetic right. The faults below are those that it showed.
 ====  ====================================  ========  ======================================  =======================
 No.   Failing case                          Severity  Fix or reason for none                  Covered by
 ====  ====================================  ========  ======================================  =======================
-P1    The integration notes told an ECO to  High      Fixed in the integration notes. The     not covered: no trial
-      free a spare's input and connect it,            ECO script clears the flag on what it   ECO was run on release
-      but the spare cells and their tie               changes and sets it again on what       2.0
+P1    The integration notes told an ECO to  High      Fixed in the integration notes. The     run eco-spare-trial
+      free a spare's input and connect it,            ECO script clears the flag on what it
+      but the spare cells and their tie               changes and sets it again on what
       nets are dont_touch, and the                    stays spare.
       database refuses any new connection
       to them (``flow/spare_cells.tcl``).
-P2    The own checks know spares by the     High      Fixed in the integration notes: a       not covered: no trial
-      name ``spare_``. A spare that an ECO            taken spare is renamed out of           ECO was run on release
-      takes keeps that name, so the gated-            ``spare_``. The floorplan check's mix   2.0
-      flop share and the scan check leave             rule does not read a list of taken
-      it out, and the floorplan check                 spares yet, which the first ECO must
-      fails it for being untied.                      add.
-P3    The ``[frozen]`` table that the       High      Fixed in the integration notes: the     not covered: no ECO
-      notes gave kept placement, which                table keeps base layers and the wires   release yet
-      catches moved and removed cells but             of M1, M8 and M9, and lists a taken
-      not added ones, so an ECO that took             flip-flop under its except, with the
-      filler sites would pass as metal-               reason.
+P2    The own checks know spares by the     High      Fixed in the integration notes: a       run eco-spare-trial
+      name ``spare_``. A spare that an ECO            taken spare is renamed out of           (the check fails on the
+      takes keeps that name, so the gated-            ``spare_``. The floorplan check does    taken cluster)
+      flop share and the scan check leave             not read a list of taken spares yet,
+      it out, and the floorplan check                 which the first ECO must add.
+      fails it for being untied.
+P3    The ``[frozen]`` table that the       High      Fixed in the integration notes: the     run eco-spare-trial
+      notes gave kept placement, which                table keeps base layers and the wires   (frozen check)
+      catches moved and removed cells but             of M8 and M9 (M1 takes new vias onto
+      not added ones, so an ECO that took             the pins), and lists a taken flip-flop
+      filler sites would pass as metal-               under its except by both names.
       only. A taken flip-flop fails the
       clock-tree keep.
-P4    A taken spare flip-flop was allowed   Medium    Fixed in the integration notes: it      not covered: no trial
-      to stay off the chains, which breaks            joins the shortest chain with SE on     ECO was run on release
-      full scan, and stitching it was said            ``scan_en``. Chains of 1,378 and 1,379  2.0
+P4    A taken spare flip-flop was allowed   Medium    Fixed in the integration notes: it      not covered: the trial
+      to stay off the chains, which breaks            joins the shortest chain with SE on     did not stitch its
+      full scan, and stitching it was said            ``scan_en``. Chains of 1,378 and 1,379  flip-flop
       to lengthen a chain without a bound.            stay within one flip-flop.
 P5    Section 8.1 placed the register file  Medium    Fixed. Section 8.1 gives the centre     run route-2.0-base
       north-west in the lane region, where            band.                                   (placement by unit)
@@ -311,7 +311,7 @@ P7    The decap need of 224 pF was derived  Medium    Fixed in section 11.5, whi
       clock network's charge to 129 mV,               capacitance that no analysis of the
       against the 70 mV bound, and the                block covers and stays open (pending
       plan said nothing of it.                        item decap-droop).
-P8    The plan did not say how clusters     Medium    Fixed. Sections 8.4 and the notes say   run route-2.0 (5 edges
+P8    The plan did not say how clusters     Medium    Fixed. Section 8.4 and the notes say    run route-2.0 (5 edges
       and decap are treated where the                 that spares and decap block M1 only,    over, all on M2)
       global route is short of tracks.                which carries no signal route, and
       Clusters stand near the centre                  that a fix there may need a detour.

@@ -211,9 +211,10 @@ layers up to and including M1, and so do the M8 and M9 mesh, the rails and
 the pins. The sign-off configuration of an ECO release holds this with a
 ``[frozen]`` table started from release 2.0's routed DEF, which keeps ports,
 pins, pin order, outline, clock tree and base layers (the same cells in the
-same places, fill included), and the wires of M1, M8 and M9. A spare
-flip-flop that joins the clock tree is listed under its ``except``, with the
-reason.
+same places, fill included), and the wires of M8 and M9. M1 cannot be kept,
+because each new connection to a cell pin needs a via from M1 to M2. A spare
+flip-flop that joins the clock tree is listed under its ``except`` by its
+spare name and by its new one, with the reason (run eco-spare-trial).
 
 The clusters stand on a 12 um lattice in the centre band and the pin
 channels, where the update engine, the register file, the egress and the
