@@ -59,6 +59,10 @@ signoff-early: $(PNR_WORK)/3_place.def
 doc/imb_layout.png: $(PNR_WORK)/final.png
 	convert $< -colors 128 PNG8:$@
 
+# The run record's picture of the spare clusters (red) and decap (green)
+runs/route-2.0-plan.png: $(PNR_WORK)/plan.png
+	convert $< -resize 600x -colors 64 PNG8:$@
+
 # Every level from the committed files to GDS, then the own checks and the
 # whole sign-off run. The sign-off runs when a check fails, and the target
 # then fails.
