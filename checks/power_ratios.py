@@ -149,12 +149,16 @@ def read_report(path):
     groups["annotated"] = annotated / max(annotated + unannotated, 1)
     groups["parasitics"] = re.search(r"^parasitics (.*)$", text, re.M).group(1)
     groups["clocks"] = re.search(r"^clocks (.*)$", text, re.M).group(1)
-    nets = re.search(r"^nets (\d+) unannotated_drivers (\d+)", text, re.M)
+    nets = re.search(r"^nets (\d+) unannotated_drivers (\d+) spare_outputs (\d+)$", text, re.M)
     if groups["parasitics"].startswith("extracted"):
         if nets is None:
             raise Failure(f"{path}: no count of the nets with parasitics")
-        groups["nets"] = int(nets.group(1))
-        groups["nets_annotated"] = int(nets.group(1)) - int(nets.group(2))
+        total, unannotated, spare_outputs = (int(value) for value in nets.groups())
+        if spare_outputs > unannotated:
+            raise Failure(f"{path}: {spare_outputs} spare outputs, but {unannotated} unannotated drivers")
+        groups["nets"] = total
+        groups["nets_annotated"] = total - (unannotated - spare_outputs)
+        groups["spare_outputs"] = spare_outputs
     return groups
 
 

@@ -45,13 +45,17 @@ puts "clocks $clocks"
 set spef [setting POWER_SPEF]
 if {$spef ne ""} {
     read_spef $spef
-    with_output_to_variable annotation { report_parasitic_annotation }
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers]} {
         puts "Error: no parasitic annotation report"
         exit 1
     }
     puts "parasitics extracted, $spef"
-    puts "nets [llength [get_nets *]] unannotated_drivers $unannotated_drivers"
+
+    # The spare cells' outputs are left open, so they drive no net and count
+    # among the unannotated drivers.
+    set spare_outputs [llength [regexp -all -inline -line {^ +spare_\S+$} $annotation]]
+    puts "nets [llength [get_nets *]] unannotated_drivers $unannotated_drivers spare_outputs $spare_outputs"
 } elseif {$def ne ""} {
     source [setting POWER_RC]
     estimate_parasitics -placement

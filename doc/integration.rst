@@ -268,6 +268,30 @@ neither their sites nor those of the fillers. At the centre band's west
 mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
 every track of a few edges, so a fix there may need a detour.
 
+Release 2.0
+===========
+
+Release 2.0 has release 1.2's function, built from its own sources in one
+pass of the layout flow, so the values at the ports are those of section
+Release 1.2. Ports, pins, outline, macro places and the grid are unchanged.
+What integration sees change is the following:
+
+- The netlist holds 91 spare-cell clusters: 1,183 spare cells and 182 tie
+  cells named ``spare_*``, with open outputs. The 91 spare flip-flops have
+  their clock, data and scan pins tied low, are on no chain and count in no
+  functional figure.
+- The layout holds 44,476 decap cells (``decap_*``, 121.7 pF at TT and
+  0.7 V), placed before routing, and fill of filler cells only. Releases 1.0
+  to 1.2 carried about 127 pF of decap from their fill, spread over every
+  free site, so the block's own decoupling is about the same, now where the
+  current is drawn. The decap cells are in the LVS netlist and not in the
+  functional netlist.
+- The routed block was placed anew, so the worst setup slack at the slow
+  corner is +6.6 ps (+8.6 ps in release 1.2), on the same port budget paths
+  from ``s_axis_tvalid``, and hold is +10.1 ps (run route-2.0).
+- The hand-off views are written from release 2.0's layout by ``make
+  views``. Release 1.2's views are rebuilt only at its own commits.
+
 Release 1.2
 ===========
 
@@ -304,7 +328,7 @@ measured can now rely on it, since 0 means exactly that the entry has not
 been updated since the last clear.
 
 The hand-off views of release 1.2 are written from the ECO's layout by
-``make eco-views``. Their ports, pins and outline are those of release 1.1,
+``make eco-views`` at that release's commits. Their ports, pins and outline are those of release 1.1,
 and the clock figures of section 3 hold unchanged. The worst setup slack at
 the slow corner is +8.6 ps against +10.3 ps in release 1.1, on the same port
 budget path (``s_axis_tvalid`` into the ingress), and hold is +9.7 ps as

@@ -447,7 +447,9 @@ def check_chains(report, design):
         for term in terms:
             net_of[term] = net
     port_net = {name: pin["net"] for name, pin in design["pins"].items()}
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flip-flops belong to no chain until an ECO takes them.
+    scan_flops = {n for n, c in components.items()
+                  if c["master"].startswith("SDFH") and not n.startswith("spare_")}
 
     def loads(net, depth=0):
         """Scan inputs and ports reached from a net through buffers and lockup latches."""
