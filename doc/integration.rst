@@ -63,24 +63,25 @@ divided clock itself, which enters on its own pin.
 
 Both trees inside the block must keep an insertion delay of at most 380 ps
 and a skew of at most 60 ps, and the port registers lie within 30 ps of the
-mean arrival. The following table gives the trees of run signoff-clean-1.1 as the
+mean arrival. The following table gives the trees of run route-2.0 as the
 own clock check measured them with extracted parasitics. Insertion is the
 latest arrival at a sink, and the mean is over the flip-flops.
 
 ========  ======  =====  ==============  ==============  =========  ======================
 Clock     Corner  Sinks  Insertion (ps)  Mean (ps)       Skew (ps)  Port registers (ps)
 ========  ======  =====  ==============  ==============  =========  ======================
-core_clk  slow    19838  360.8           336.7           42.5       within 12.2 of mean
-core_clk  fast    19838  231.3           204.5           42.8       within 14.6 of mean
-cfg_clk   slow    2236   341.4           331.0           22.4       within 8.7 of mean
-cfg_clk   fast    2236   207.8           200.2           18.6       within 6.5 of mean
+core_clk  slow    19838  348.4           325.3           46.5       within 10.7 of mean
+core_clk  fast    19838  219.8           198.7           35.5       within 13.2 of mean
+cfg_clk   slow    2236   347.3           334.6           21.2       within 8.1 of mean
+cfg_clk   fast    2236   207.1           198.7           17.2       within 4.8 of mean
 ========  ======  =====  ==============  ==============  =========  ======================
 
-The port budgets count from that mean arrival, so the front end, the
-scheduler and the fabric must balance their registers to the mean arrival
-of the corner at which they are timed: 314.7 ps (``core_clk``) and 312.2 ps
-(``cfg_clk``) at the slow corner, 191.5 ps and 181.8 ps at the fast one. No retiming
-stage is then needed at the ports.
+The port budgets count from the mean arrival that sign-off takes, so the
+front end, the scheduler and the fabric must balance their registers to the
+mean arrival of the corner at which they are timed: 326.0 ps (``core_clk``)
+and 337.4 ps (``cfg_clk``) at the slow corner, 200.2 ps and 201.6 ps at the
+fast one (run signoff-2.0-first). No retiming stage is then needed at the
+ports.
 
 Reset sequencing
 ================
@@ -139,19 +140,20 @@ Port budgets
 ============
 
 The block meets the following budgets at both corners in the functional
-mode, each counted from the mean clock arrival (run signoff-clean-1.1). The
+mode, each counted from the mean clock arrival (run signoff-2.0-first). The
 interface document gives them port by port.
 
 =====================  ======  ==========  ============================================
 Interface              Edge    Budget      Worst slack, slow corner
 =====================  ======  ==========  ============================================
-Sample stream          West    270 ps in   +10.3 ps (``s_axis_tvalid`` to a clock gate)
+Sample stream          West    270 ps in   +6.6 ps (``s_axis_tvalid`` to a clock gate)
 Update stream          East    340 ps      not among the 20 worst paths
 AXI4-Lite              North   750 ps      not among the 20 worst paths
 =====================  ======  ==========  ============================================
 
-The worst paths of the block, grouped by unit, are in the record
-``runs/worst-paths-signoff-clean-1.1.rst``.
+The worst paths of release 1.1's layout, grouped by unit, are in the record
+``runs/worst-paths-signoff-clean-1.1.rst``. Release 2.0's worst setup paths
+are the same port budget paths (run route-2.0, section 3).
 
 Power grid and IR drop
 ======================
@@ -159,10 +161,13 @@ Power grid and IR drop
 The block's grid ends in its M9 straps, 26 on each rail, which the chip grid
 must feed. The specification allows a static drop of 2.5% on each
 rail at the cells. At the workload's power the block's own grid, fed at its
-M9 pins, drops 1.23% on VDD and 1.08% on VSS (run signoff-clean-1.1, worst at
-SINR bank 7). Because the drops add, the chip grid up to those pins may take at
-most 1.27% on VDD and 1.42% on VSS. The SRAM macros' power in that figure is
-an estimate from their typical-only views.
+M9 pins, drops 1.23% on VDD (worst at SINR bank 7) and 1.29% on VSS (worst
+by the ``cfg_clk`` pin at the north edge), run signoff-2.0-first. Because
+the drops add, the chip grid up to those pins may take at most 1.27% on VDD
+and 1.21% on VSS. The SRAM macros' power in that figure is an estimate from
+their typical-only views. The drop is static: the decap of the
+specification's section 8.5 is not in it, and the dynamic droop at the
+clock edges is left to the chip's analysis (specification, section 11.5).
 
 Hand-off views
 ==============
@@ -170,26 +175,25 @@ Hand-off views
 ``make views`` builds the views of the following table into
 ``build/views`` from the routed database, and ``make views-check`` holds
 them to each other. They are built, not committed. The sizes are those that
-``make views`` built in the clone of run signoff-clean-1.1, on its own
-layout.
+``make views`` built from release 2.0's layout (run views-2.0).
 
 =========================  ===============  ==============================================================
 File                       Size (bytes)     Content
 =========================  ===============  ==============================================================
-``imb.gds``                149,759,196      Full layout, the same file that sign-off reads. The 17 SRAM
+``imb.gds``                142,056,942      Full layout, the same file that sign-off reads. The 17 SRAM
                                             macros are placed as cells without shapes, because the
                                             platform has no layout of them
-``imb.lef``                73,052           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
+``imb.lef``                73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
                                             obstructions over M1 to M9
-``imb_slow.lib``           1,187,632        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,177,126        Timing model at the fast corner, written in a session of its own
-``imb.v``                  11,934,923       Routed netlist with the scan chains
-``imb_lvs.v``              28,216,359       Routed netlist with the physical cells and supply pins, for
+``imb_slow.lib``           1,200,246        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,212,003        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,852,693       Routed netlist with the scan chains
+``imb_lvs.v``              28,738,014       Routed netlist with the physical cells and supply pins, for
                                             chip-level LVS
-``imb_nominal.spef``       150,578,604      Parasitics of the platform's one RC set, for both corners
-``imb_func.sdc``           225,452          Constraints of the ``func`` mode, standing alone
+``imb_nominal.spef``       143,199,696      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           224,292          Constraints of the ``func`` mode, standing alone
 ``imb_shift.sdc``          119,119          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,751            Power of the idle, quarter-load and full-load runs
+``power_report.rst``       9,693            Power of the idle, quarter-load and full-load runs
 =========================  ===============  ==============================================================
 
 The ASAP7 kit gives one RC set and no interconnect corners, so the block has
