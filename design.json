@@ -43,7 +43,7 @@
       "+test=resets",
       "+test=clear +seed=5 +then=floor",
       "+test=readback +seed=6 +then=windows",
-      "+test=fields",
+      "+test=fields +then=openers",
       "+test=slots +seed=7"
     ]
   },

@@ -1561,6 +1561,11 @@ def case_windows(program, rng):
         program.read(m.sinr_address(n, WINDOW_BEAMS_B[n], WINDOW_RX[0]))
         program.read(m.sinr_address(n, WINDOW_BEAMS_B[n] + 1, WINDOW_RX[0]))
 
+    # A code's updates reach its own SINR bank only
+    for n in range(4):
+        assert model.sinr[n + 4][WINDOW_BEAMS_B[n]][WINDOW_RX[0]] == 0
+        program.read(m.sinr_address(n + 4, WINDOW_BEAMS_B[n], WINDOW_RX[0]))
+
     # New scheduled beams show in the share window only after the next slot start
     program.log()
     for n in range(m.CODES):
@@ -1695,6 +1700,89 @@ def case_rebuild(program, rng):
     rebuild_reads(program)
 
 
+# ============================================================================
+# Windows opened on the high sample
+# ============================================================================
+
+# With fields 32 beats apart, the lag whose window starts on an odd sample
+# opens the next field's window with the high sample of the beat that closes
+# the last one. Codes 0 to 3 have chip 0 at 0 and 48 ones, so the opening
+# sample is negated and a lag sums 32 v over constant samples v. Codes 4 to 7
+# are all ones and sum 64 v. Levels of 2 under codes 0 to 3 and of 1 under
+# codes 4 to 7 sum exactly 64, where an opening sample off by one would move
+# the snapshot from 1 to 0. The second level swaps I and Q, and the third
+# gives chain 2 new energies for the stalled group.
+OPENER_CODES = [((1 << 64) - 1) ^ 0xFFFF] * 4 + [(1 << 64) - 1] * 4
+OPENER_LEVELS = (((1, 2), (1, 2), (2, 1), (2, 1)), ((2, 1), (2, 1), (1, 2), (1, 2)),
+                 ((1, 2), (1, 2), (2, 2), (2, 1)))
+OPENER_RX = (6, 7, 8, 9)
+
+# Nine messages of chain 0 and seven of chain 2 fill the egress FIFO, so issue
+# stops at lane 23 with seven shares of its group replaced and lane 22 last
+# in the pipeline
+OPENER_STALL_LANES = 0x00FF01FF
+
+
+def opener_fields(program, level):
+    first = len(program.model.messages)
+    for index in range(2):
+        program.field(rx=OPENER_RX, level=level, mark=0 if index == 0 else None)
+    program.beats(TAIL_BEATS, level=level)
+    return first
+
+
+def case_openers(program, rng):
+    program.powerup()
+    program.wait_tready()
+    config = base_config(codes=list(OPENER_CODES), offsets=[0] * m.LANES, ema_shift=0,
+                         noise=[0] * m.CHAINS)
+    program.configure(config)
+    model = program.model
+
+    # Offsets of 0 open on the high sample at lag 1
+    program.log()
+    for level in OPENER_LEVELS[:2]:
+        first = opener_fields(program, level)
+        program.wait_drain()
+        powers = [(message >> 16) & FULL_MASK for message in model.messages[first:]]
+        assert powers == 2 * [opener_energy(level, lane) for lane in range(m.LANES)]
+    rx = OPENER_RX[3]
+    assert model.sinr[0][0][rx] & 0x0200
+    for n in range(m.CODES):
+        program.read(m.sinr_address(n, 0, rx))
+
+    # Lane 31's slot stays in the pipeline's stages while idle, and bank 7 must
+    # answer for another of its words
+    program.read(m.sinr_address(m.CODES - 1, 0, OPENER_RX[0]))
+
+    # Offsets of 1 open on the high sample at lag 0. With upd_ready low, chain
+    # 2's new shares stay in the working word, whose window must show them.
+    program.log()
+    config["offsets"] = [1] * m.LANES
+    config["lane_enable"] = OPENER_STALL_LANES
+    program.configure(config)
+    rx = OPENER_RX[2]
+    before = list(model.share[rx])
+    program.ready(READY_LOW)
+    first = opener_fields(program, OPENER_LEVELS[2])
+    program.wait_mark()
+    program.cycles(WINDOW_STALL)
+    for n in range(4):
+        assert model.share[rx][n] != before[n]
+        assert model.share[rx][n] == (model.messages[first + 9 + n] >> 16) & FULL_MASK
+        program.read(m.share_address(rx, n), expect=model.share[rx][n], prompt=True)
+    assert model.sinr[6][0][OPENER_RX[0]] == model.messages[first + 6] & 0xFFFF
+    program.read(m.sinr_address(6, 0, OPENER_RX[0]), prompt=True)
+    program.ready(READY_HIGH)
+    program.wait_drain()
+
+
+def opener_energy(level, lane):
+    chain, code = divmod(lane, m.CODES)
+    weight = 64 if code >= 4 else 32
+    return LAGS * sum(((value * weight) >> 6) ** 2 for value in level[chain])
+
+
 RUNS = {
     "workload": (case_workload, 101),
     "idle": (case_idle, 102),
@@ -1710,6 +1798,7 @@ RUNS = {
     "top": (case_top, 112),
     "windows": (case_windows, 113),
     "rebuild": (case_rebuild, 114),
+    "openers": (case_openers, 115),
 }
 
 

@@ -16,6 +16,7 @@ module imb_tb;
   localparam int POOL_BEATS    = 512;
   localparam int EGRESS_DEPTH  = 16;
   localparam int CLEAR_CYCLES  = 256;
+  localparam int FIELD_CYCLES  = 32;
   localparam int LATENCY_LIMIT = 64;
   localparam int RESET_HOLD    = 4;
   localparam int WAIT_LIMIT    = 50000;
@@ -488,6 +489,8 @@ module imb_tb;
       if (current_beat.start && current_beat.figure && figures_on) begin
         if (field_start_cycle >= 0 && cycle - field_start_cycle > field_cycles_worst)
           field_cycles_worst = cycle - field_start_cycle;
+        if (field_start_cycle >= 0 && cycle - field_start_cycle > FIELD_CYCLES)
+          fail($sformatf("field took %0d cycles in the sustained run", cycle - field_start_cycle));
         field_start_cycle = cycle;
       end
       if (current_beat.last_sample) begin
@@ -630,6 +633,16 @@ module imb_tb;
           fail("bvalid without an accepted write");
         if (s_axil_rvalid === 1'b1 && r_count >= ar_count)
           fail("rvalid without an accepted read");
+
+        // One write and one read at a time, so a ready stays low from its
+        // handshake until the response is taken
+        if (s_axil_awready === 1'b1 && aw_count > b_count)
+          fail("awready high while a write is in progress");
+        if (s_axil_wready === 1'b1 && w_count > b_count)
+          fail("wready high while a write is in progress");
+        if (s_axil_arready === 1'b1 && ar_count > r_count)
+          fail("arready high while a read is in progress");
+
         aw_count = aw_count + int'(aw_seen);
         w_count = w_count + int'(w_seen);
         b_count = b_count + int'(b_seen);
