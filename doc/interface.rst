@@ -253,7 +253,10 @@ update is writing then returns its old or its new value. While STATUS shows
 CORE_RESET or CLEAR_BUSY, a window read returns SLVERR with ``s_axil_rdata``
 at 0. A window read waits while a share rebuild runs. With the macro free,
 ``s_axil_rvalid`` is high 4 ``cfg_clk`` cycles after the address is accepted.
-Under traffic the read waits for a free macro cycle, so no bound is given.
+A read of the share word that the update engine holds in its working
+register is answered from that register without a macro read, and may come
+one cycle sooner, 3 ``cfg_clk`` cycles after the address. Under traffic the
+read waits for a free macro cycle, so no bound is given.
 
 Backpressure
 ============
@@ -507,3 +510,9 @@ Share window and D          0 for a floored scheduled pair       1 for a floored
 The next update of a floored pair averages its x with P = 1 instead of
 taking it whole, so the values of later updates differ from those of release
 1.1 as well.
+
+Release 2.0 keeps the ports, values and timing of release 1.2. Its edition
+of this document corrects the read-back latency of section 6: a read of the
+share word that the update engine holds answers in 3 ``cfg_clk`` cycles, as
+it has in every release, where earlier editions gave 4 for every read with
+the macro free.
