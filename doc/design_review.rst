@@ -364,7 +364,7 @@ fields        Field_index sweeping and receive beams changing every field, a
               ``s_axis_tvalid`` dropped right after the tail, chains on equal
               beams and on beams of one group of four, and the latency limit
               checked on every field.
-floor         Release 1.2 only, in the run of clear with ``+then=floor``, after the
+floor         From release 1.2, in the run of clear with ``+then=floor``, after the
               clear case has passed: empty entries that take x = 0 on two chains
               of one beam, averages of 2^22 and 2^14 that decay under x = 0 with
               k = 1 down to 1 and stay there, exact energies of single bits under
@@ -378,4 +378,20 @@ slots         Scheduled beams changed between slots with traffic, the schedule
               spacings from 32 to CLOSE_BEAT beats and pauses that make the share
               read meet the share write, framing errors, EMA corners and SINR
               saturation.
+top           From release 2.0, in the run of random with ``+then=top``: constant
+              samples of −2048 that drive lane energies to 2^24 and 2^23 into empty,
+              floored and decaying entries under k = 0, 1 and 3, N0 at 2^32 − 1,
+              and reads of the large entries (run mutants-2.0).
+windows       From release 2.0, in the run of readback with ``+then=windows``:
+              share windows read between a SCHEDULED_BEAM write and the next slot
+              start, during the rebuild and after a write in a slot, SINR windows
+              of adjacent beams, timed reads with the macro free and with issue
+              stopped, and reads across a change of the working share word.
+rebuild       From release 2.0, in the run of backpressure with ``+then=rebuild``:
+              a clear aimed at rebuild reads 2, 10, 18 and 26, at the last share
+              writes and just after the rebuild, then the share windows and the
+              next slot's updates.
+openers       From release 2.0, in the run of fields with ``+then=openers``:
+              back-to-back constant fields whose lag sums are exactly 64, share
+              and SINR reads with ``upd_ready`` held low.
 ============  ======================================================================
