@@ -988,7 +988,7 @@ Added for reach                              27
 Total                           27,206       91        299 um²
 ==============================  ===========  ========  ============
 
-The 91 clusters hold 1,183 spare cells, 1.33% of the routed block's 89,056
+The 91 clusters hold 1,183 spare cells, 1.33% of the routed block's 89,202
 standard cells, and the farthest site lies 23.9 um from a whole cluster
 (floorplan check, run route-2.0). Most clusters added for reach stand along
 the core's west and south edges and beside the shares macro and the spine,

@@ -65,3 +65,13 @@ signoff-clean-1.2,signoff,2,90412,14678.6,8.6,0,9.7,,0,signoff-clean-1.2.rst
 release-1.2,signoff,2,90412,14678.6,8.6,0,9.7,,0,release-1.2.rst
 release-1.2-imb,signoff,2,90370,14674.6,10.3,0,9.7,6,0,release-1.2.rst
 ci-1.2,ci,2,,,,,,,,release-1.2.rst
+route-2.0-base,route,2,,,-1.2,,10.4,14,0,route-2.0.rst
+route-2.0-spares,route,2,,,-3.1,,10.1,13,0,route-2.0.rst
+route-2.0-decap3,route,2,,,-1.9,,9.5,15,0,route-2.0.rst
+route-2.0-margin,route,2,,,3.3,,7.0,2,0,route-2.0.rst
+route-2.0,route,2,89202,14729.6,8.4,0,9.1,5,0,route-2.0.rst
+route-2.0-margin25,route,2,,,-5.4,,5.9,8,0,route-2.0.rst
+signoff-2.0-first,signoff,2,89202,14729.6,6.6,0,10.1,5,0,route-2.0.rst
+eco-spare-trial,eco,2,,,8.4,,9.1,,0,eco-spare-trial.rst
+signoff-clean-2.0,signoff,2,89202,14729.6,6.6,0,10.1,5,0,signoff-clean-2.0.rst
+ci-2.0,ci,2,,,,,,,,release-2.0.rst
