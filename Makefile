@@ -198,7 +198,7 @@ own-checks:
 # cells left their cluster; its report is kept for the run record.
 .PHONY: spare-trial-checks
 spare-trial-checks: spare-trial
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(abspath $(SPARE_TRIAL_DIR)/trial.v) EQ_DIR=build/eqcheck-trial
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(abspath $(SPARE_TRIAL_DIR)/trial.v) EQ_DIR=build/equiv-trial
 	python3 checks/spare_cells.py --def $(SPARE_TRIAL_DIR)/trial.def --floorplan-def $(SPARE_FLOORPLAN) \
 	    --mix flow/spare_mix.txt $(foreach lef,$(CHECK_LEFS),--lef $(lef)) > $(SPARE_TRIAL_DIR)/spares.log; \
 	    status=$$?; grep -E "^[a-z].*(PASS|FAIL)|^SPARE" $(SPARE_TRIAL_DIR)/spares.log; \

@@ -75,3 +75,4 @@ signoff-2.0-first,signoff,2,89202,14729.6,6.6,0,10.1,5,0,route-2.0.rst
 eco-spare-trial,eco,2,,,8.4,,9.1,,0,eco-spare-trial.rst
 signoff-clean-2.0,signoff,2,89202,14729.6,6.6,0,10.1,5,0,signoff-clean-2.0.rst
 ci-2.0,ci,2,,,,,,,,release-2.0.rst
+release-2.0,signoff,2,89202,14729.6,6.6,0,10.1,5,0,release-2.0.rst

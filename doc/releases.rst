@@ -1,0 +1,392 @@
+..
+   ============================================================================
+   releases.rst : releases of imb, their figures and weaknesses
+   ============================================================================
+
+==================================
+Interference Map Builder: Releases
+==================================
+
+.. sectnum::
+
+Releases
+========
+
+The imb block has been released four times, and every release is signed
+off. Each release is rebuilt by ``make signoff`` in a fresh clone checked out
+at its commit, with an empty build folder, followed by the views target that
+the following table gives. The record of each release names its runs, the
+views with their sizes and the items left open.
+
+=======  ==============  ==================  ========================  ======================================
+Release  Commit          Views               Record                    Contents
+=======  ==============  ==================  ========================  ======================================
+1.0      2b08f52         ``make views``      ``runs/release-1.0.rst``  The block signed off at 1.6:1
+1.1      9088fb2         ``make views``      ``runs/release-1.1.rst``  Corrected power measurement, split by
+                                                                       unit, lane pair gates and held energy
+                                                                       select, one nominal SPEF
+1.2      479e7b5         ``make eco-views``  ``runs/release-1.2.rst``  Release 1.1 plus the ECO of the
+                                                                       average floor: an update writes an
+                                                                       average of at least 1
+2.0      7f4cb61         ``make views``      ``runs/release-2.0.rst``  The average floor in the sources,
+                                                                       spare-cell clusters and decap cells
+                                                                       in the floorplan and placement, one
+                                                                       sign-off configuration
+=======  ==============  ==================  ========================  ======================================
+
+Release 1.2 is release 1.1 plus the ECO. Its ``make signoff`` rebuilds
+release 1.1's layout from the frozen files first, then applies ``eco/`` and
+runs the ECO stage on it. Neither ``eco/`` nor the configuration ``imb_eco``
+stands in later commits, so release 1.2 is rebuilt only at its own commit::
+
+    git clone <repository> imb-1.2
+    cd imb-1.2
+    git checkout 479e7b5
+    make signoff
+    make eco-views
+
+The commits after 9088fb2 up to the ECO's first commit hold only records and
+documents. Those after 479e7b5 up to release 2.0's merge add records,
+documents, the README's picture rule and the order of two CI steps, and
+change nothing that the build of release 1.2 reads.
+
+Release 1.0
+===========
+
+Release 1.0 is built from the RTL frozen at commit 060ccd8 and the layout's
+scripts and settings of commit a29ad17, which set the outline at 1.6:1. The
+size parameter LAGS is 2. The first synthesis gave 115,036 cells at LAGS 4,
+and LAGS 2 comes nearest the planned 82,000 (runs/synth-lags4.rst). The
+locked limit of 164,000 cells is a ceiling at twice the planned size, so the
+planned size is held by the project's own cell count.
+
+The block was signed off in run signoff-clean and with ``--release`` in run
+release-1.0. Its global route left 4 gcell edges one track over their
+capacity (runs/route-fp16.rst).
+
+Release 1.1
+===========
+
+Release 1.1 changes the RTL at commit 9af0892. It measures power with SRAM
+models that hold their read data and splits the power by unit, puts a clock
+gate over each lane pair, holds the energy unit's select on disabled pairs
+and hands off one nominal SPEF. The layout's scripts and
+settings are those of release 1.0. Synthesis gives 76,964 cells, and the
+setup slack at the slow corner is +10.3 ps (run signoff-clean-1.1).
+
+CI ran its twelve steps in lanes side by side in 25 minutes (run ci-1.1).
+The goal of 32% at quarter load was missed, and the global route left 6
+edges over. Both stay open (section 6).
+
+Release 1.2
+===========
+
+Change
+------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed database. The average that an update writes is at least
+1, so that P = 0 means "not updated since the last clear" (specification,
+sections 2.5.1 and 4.5). The frozen RTL, model, testbench, cases,
+constraints and layout scripts of release 1.1 stay as they are at that
+commit. The change is held in patches in ``eco/``, and ``make`` still
+rebuilds release 1.1's database byte for byte. The RTL changes only by
+``eco/01-rtl-floor.patch``, and the ECO stage is ``flow/eco_cones.tcl``.
+
+The ECO adds 44 cells (33 of the new logic and 11 buffers), removes 2, moves
+none and reroutes 163 nets (run eco-floor). It changes the next state of
+three registers (bit 0 of the stage-4 lane energy, and bits 0 and 1 of the
+stage-5 entry) and adds no register. Three earlier plans are recorded in
+``runs/eco-floor-*.rst``. The floor in stage 6 needed 424 cells, a 32-bit
+increment in stage 4 missed setup by 188 ps, and the present plan without
+the buffers missed setup by 2.8 ps.
+
+Sign-off
+--------
+
+``make signoff`` in a fresh clone of commit 479e7b5 with an empty build
+folder (run signoff-clean-1.2, 102 minutes) rebuilt release 1.1's layout,
+applied the patches, ran the ECO stage and passed every own check on both
+layouts. It ended with **SIGNOFF PASS** for ``imb`` (release 1.1's layout,
+27 checks) and for ``imb_eco`` (the ECO's layout, 28 checks, the frozen
+check among them), and wrote the figures of both to ``runs/signoff.csv``.
+``signoff run --release`` passed on both configurations in the project's
+checkout (runs release-1.2-imb with 29 checks and release-1.2 with 30). The
+console output of these runs is in ``runs/reports/``.
+
+The layout sign-off checks judge the paths that each configuration names.
+These are ``build/pnr`` and ``build/synth`` for ``imb``, and
+``build/eco/pnr`` and ``build/eco/synth`` for ``imb_eco``. At that commit
+``make eco`` builds the patched copy in ``build/eco/src``, its synthesis, the
+cone list, the ECO stage and the final stage (``build/eco/pnr``).
+``make eco-checks`` runs the own checks on the ECO's layout and proves its
+netlist equal to the patched RTL, and ``make eco-views`` writes and checks
+the hand-off views and power report in ``build/views-eco``.
+
+Figures
+-------
+
+The following table gives each target against its figure on the ECO's
+layout. Figures marked "(checks)" come from the project's own checks on that
+layout (``make eco-checks``), the others from the sign-off run of
+``imb_eco``.
+
+=================================  ================  =========================  ==========================
+Target                             Limit             Measured                   Run
+=================================  ================  =========================  ==========================
+Sign-off of the ECO (imb_eco)      SIGNOFF PASS      SIGNOFF PASS               signoff-clean-1.2
+Sign-off of release 1.1 (imb)      SIGNOFF PASS      SIGNOFF PASS               signoff-clean-1.2
+Cells added / removed by the ECO   300 / 300         44 / 2                     signoff-clean-1.2
+Cells moved / nets rerouted        0 / 1,000         0 / 163                    signoff-clean-1.2
+ECO netlist against patched RTL    equivalent        equivalent (equivalence    signoff-clean-1.2
+                                                     checker, and the equiv
+                                                     and rtl checks)
+Cycles per field (workload)        at most 32        32                         signoff-clean-1.2
+Updates per field (workload)       at least 32       32                         signoff-clean-1.2
+Update latency, cycles             at most 64        59                         signoff-clean-1.2
+Bench runs, RTL and gate level     all pass          16 RTL, 24 gate level      signoff-clean-1.2
+Line / branch coverage             100% / 99.6%      100% / 99.6%               signoff-clean-1.2
+Mutants caught                     100% / 100%       100% / 100%                signoff-clean-1.2
+Synthesized cells, patched RTL     about 82,000      75,969                     signoff-clean-1.2
+Die, width × height                1.6:1, 62%        286.416 × 179.010 um       signoff-clean-1.2
+Die area (locked goal)             50,500 to 51,310  51,271.3 um²               signoff-clean-1.2
+Core, width × height                                 282.096 × 174.690 um       signoff-clean-1.2
+Utilization, routed                                  67.6%                      signoff-clean-1.2
+Setup slack, slow corner           0                 +8.6 ps (func)             signoff-clean-1.2
+Hold slack, fast corner, func      0                 +9.7 ps                    signoff-clean-1.2
+Hold slack, fast corner, shift     0                 +9.7 ps                    signoff-clean-1.2
+core_clk insertion / skew, slow    380 / 60 ps       361 / 42.5 ps              signoff-clean-1.2 (checks)
+core_clk insertion / skew, fast    380 / 60 ps       231 / 42.8 ps              signoff-clean-1.2 (checks)
+cfg_clk insertion / skew, slow     380 / 60 ps       341 / 22.4 ps              signoff-clean-1.2 (checks)
+cfg_clk insertion / skew, fast     380 / 60 ps       208 / 18.6 ps              signoff-clean-1.2 (checks)
+Port registers from mean arrival   30 ps             14.6 ps (core_clk, fast)   signoff-clean-1.2 (checks)
+Static IR drop, VDD                2.5%              1.23%                      signoff-clean-1.2
+Global-route overflow              none              6 edges (open)             signoff-clean-1.1
+Router DRC violations              0                 0                          signoff-clean-1.2
+DRC deck                           no violation      0                          signoff-clean-1.2
+Flops behind clock gates           at least 90%      98.8%                      signoff-clean-1.2 (checks)
+SLVT share of cells                at most 32%       9.7%                       signoff-clean-1.2 (checks)
+Idle / full load power             at most 15%       5.26%                      signoff-clean-1.2 (checks)
+Quarter load / full load power     at most 35%       34.48%                     signoff-clean-1.2 (checks)
+Quarter load, release 1.1 goal     at most 32%       34.48% (open)              signoff-clean-1.2 (checks)
+Scan chains, 16, within 10%        shift passes      1,378 to 1,379, pass       signoff-clean-1.2 (checks)
+=================================  ================  =========================  ==========================
+
+The ECO's limits on coverage and mutants are release 1.1's figures, which
+the patched RTL and testbench had to hold. The patched RTL's synthesis
+(75,969 cells) only supplies the cones of the changed registers. The block
+keeps release 1.1's cells, 76,964 synthesized, and the ECO's 44. The power
+figures come from the own check at the typical corner, with extracted
+parasitics and the built clock trees, and leave out the SRAM macros (power
+report, run views-1.2). Against release 1.1 the setup slack fell from +10.3
+to +8.6 ps, on a port budget path far from the ECO, because the router
+redrew one clock leaf net beside the new cells (runs/eco-floor.rst). Every
+other figure in the table is release 1.1's. Timing through the SRAM macros
+rests on their typical-only views and is an estimate.
+
+The README's picture of release 1.2 showed the ECO's layout of run
+signoff-clean-1.2, with the cell density over the macros and the clock
+wires. ``make doc/imb_layout.png`` makes it from the picture that the layout
+flow draws.
+
+Continuous integration
+----------------------
+
+CI started from an empty build folder and ran its steps in six lanes side by
+side (``.ci/steps``). The lanes were the function, the layout with its
+sign-off, the early sign-off once the block was placed, the checks of the
+routed block once it was routed, the patched copy's model tests and function
+checks (``imb_eco``: lock, design, bench, coverage and mutants), and the ECO.
+The ECO lane ran its synthesis and cone list, then, once release 1.1's
+layout was routed, the ECO stage through detailed routing, the equivalence
+checker on the ECO's netlist against the patched RTL and the routed-block
+checks of ``imb_eco`` (constrained, sdc, macros, grid, routing, slack).
+
+On a fresh clone of commit 5c6e380 with an empty HOME and nothing else
+running, CI passed 19 of 19 steps in 2,474 s, or 41 minutes (run ci-1.2).
+That is over the aim of 30 minutes, because the two routed-block sign-offs
+ran one after the other to stay within the machine's memory. Release 1.1's
+twelve steps had taken 25 minutes alone (run ci-1.1).
+
+Release 2.0
+===========
+
+Changes
+-------
+
+Release 2.0 merges release 1.2's function into the sources and rebuilds the
+block as one full implementation. The average floor is part of the update
+engine's RTL, equal to the lock, and of the reference model, the cases and
+the testbench, which runs the floor case. Spare-cell clusters are placed on
+a lattice by region before global placement, fixed, with every input tied so
+that each output rests low (``flow/spare_cells.tcl``,
+``flow/spare_mix.txt``). Decap cells are placed after the clock tree and
+before routing, beside the clock buffers and clock gates, beside the lanes'
+accumulators and along the macro edges (``flow/decap_cells.tcl``). Timing is
+closed again on the new placement. ``signoff/imb.toml`` is the one sign-off
+configuration.
+
+CI (``.ci/run``) starts from an empty build folder and runs its steps in
+four lanes side by side (``.ci/steps``): the function, the layout with its
+sign-off, the early sign-off once the block is placed, and the checks of the
+routed block once it is routed.
+
+Runs
+----
+
+The release rests on the runs of ``runs/release-2.0.rst``, of which the
+following table gives the main ones.
+
+==================  ============================================  ===================================
+Run                 What was run                                  Result
+==================  ============================================  ===================================
+signoff-clean-2.0   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 35 minutes, every own
+                    fresh clone of 67b68ef with an empty build    check passes, SIGNOFF PASS with
+                    folder                                        27 checks
+release-2.0         ``signoff run signoff/imb.toml -j 8           SIGNOFF PASS with 29 checks,
+                    --release`` in the project's checkout at      lock and record included, in 22
+                    7f4cb61                                       minutes
+mutants-2.0         Seven draws of the sign-off's mutant check    Every draw passes its bars; the
+                    (the default and seeds 10, 25, 96, 136, 162   default at 100%, the six others at
+                    and 276)                                      28 to 30 of 30 and 17 to 20 of 20
+ci-2.0              ``.ci/run`` in a fresh clone of 8c11dba with  12 of 12 steps in 1,376 s
+                    an empty HOME, nothing else running           (23 minutes)
+==================  ============================================  ===================================
+
+Main figures
+------------
+
+The following table sets the main figures of release 2.0 beside those of
+release 1.2. The README gives every target.
+
+==============================  ==================  ======================  ==============================
+Figure                          Limit or goal       Release 1.2             Release 2.0
+==============================  ==================  ======================  ==============================
+Synthesized cells               about 82,000        76,964 and 44 (ECO)     75,969
+Spare cells, count / share      at least 1%         none                    1,183 / 1.33%
+Decap capacitance               derived             about 127 pF from the   121.7 pF placed before routing
+                                                    fill, not planned
+Setup slack, func, slow         0                   +8.6 ps                 +6.6 ps
+Hold slack, func, fast          0                   +9.7 ps                 +10.1 ps
+core_clk insertion / skew       380 / 60 ps         361 / 42.5 ps (slow)    348 / 46.5 ps (slow)
+Static IR drop, VDD / VSS       2.5%                1.23% / 1.08%           1.23% / 1.29%
+Global-route overflow           none                6 edges                 5 edges
+Idle / full load                at most 15%         5.26%                   4.63%
+Quarter load / full load        at most 35%         34.48%                  33.54%
+CI time                         about 30 minutes    41 minutes              23 minutes
+==============================  ==================  ======================  ==============================
+
+Open items
+==========
+
+Each open item stands in ``signoff/pending`` with its figure. None is a
+sign-off check. The figures below are those of release 2.0.
+
+- Quarter load is 33.54% of full load, under the limit of 35% but over
+  release 1.1's goal of 32% (34.48% in releases 1.1 and 1.2). Three
+  attempts and a dropped fourth are recorded in ``runs/power-*.rst``. For
+  the broadcast of the sample registers only one grouping was tried, a copy
+  for each lane pair (run power-feed-pairs), which cost full-load power.
+  Holding the broadcast still into disabled pairs without copies, by
+  isolation at each pair's or group's branch, was not tried.
+- The global route leaves 5 gcell edges one track over their capacity, all
+  on M2, three of them at the centre band's west mouth, against the goal of
+  none, 6 in releases 1.1 and 1.2 and 4 in release 1.0 (run route-2.0).
+  Detailed routing ends with no violation.
+- The sign-off's rtl check leaves 38 of the 68,241 compare points to random
+  runs, in the energy unit's squares (a ``tool:`` row). The equivalence
+  checker proves the whole routed netlist equal to the RTL and stands in.
+- The droop at the clock edges is bounded to 10% of VDD, and the 121.7 pF of
+  decap placed would alone hold it to 18%. The rest rests on capacitance
+  that no analysis of the block covers (pending item decap-droop).
+- The floorplan check reads no list of spares taken by an ECO, which the
+  first metal-only ECO must add (pending item spare-taken, run
+  eco-spare-trial).
+- Six of the seven mutant draws stay below 100%, for 11 survivors reasoned
+  equivalent and three that no check taken from the documents can catch
+  (pending item mutant-draws, run mutants-2.0).
+
+Known weaknesses
+================
+
+The following table lists the known weaknesses, each with the run that
+shows it.
+
+===  ======================  =============================================================
+No.  Run                     Weakness
+===  ======================  =============================================================
+1    views-1.2               Power leaves out glitches and the SRAM macros, which the
+                             power report gives apart as estimates.
+2    power-baseline          The power runs take their own SRAM models, which hold the
+                             read data where the testbench's models drive it unknown.
+3    power-select-pairs      The quarter-load goal of 32% is missed, and the quarter-load
+                             limit of 35% is met by 0.52 points (34.48% in run views-1.2)
+                             and by 1.46 points in release 2.0 (33.54%, run views-2.0).
+4    signoff-clean-1.1       Each sign-off DRC run checks 105 of the die's 522 windows.
+                             Ten further seeds brought the windows covered on release
+                             1.0's layout to 349 (run drc-seeds).
+5    signoff-clean-1.2       Some compare points of the rtl check rest on random
+                             simulation (40 of 68,241 on the ECO's netlist, 38 in
+                             release 2.0, run signoff-clean-2.0).
+6    release-1.2             ASAP7 has no LVS deck, so the layout was traced to the
+                             cells' pins and no device was extracted.
+7    release-1.2             The SRAM macros are black boxes in the GDS.
+8    signoff-clean-1.2       The scan check shifts only, with no capture cycle and no
+                             delays.
+9    views-1.1               The hand-off SPEF holds the platform's one nominal
+                             extraction, which both corners read.
+10   signoff-clean-1.2       Timing through the SRAM macros rests on their typical-only
+                             views and is an estimate.
+11   release-1.2             The floor case runs in the clear run's simulation after the
+                             clear case, because the bench may hold twelve runs and each
+                             of the locked ones stays.
+12   release-1.2             Some single-bit faults of the floor's zero tests show only
+                             for an average or an energy of 2^23 or more, which the
+                             case's sample pool cannot make. Such a mutant would survive
+                             if a draw picked it. Release 2.0's case top drives lane
+                             energies to 2^24 and catches them (run mutants-2.0).
+13   release-1.2             Draws of the mutant check with seeds 276, 136, 162, 10, 25
+                             and 96 each took a floor mutant, and all of those were
+                             caught. Seed 96's draw leaves five survivors in release
+                             1.1's logic (lane gating, read-back, reset paths and the
+                             logarithm's top bit) and fails the bar of 85% with 25 of 30.
+                             Release 2.0 passes it with 28 of 30 (run mutants-2.0).
+14   release-1.2             The codes that give the floor case its exact single-bit
+                             energies were found by a search that is not part of the
+                             project. The case generator checks each energy that they
+                             give.
+15   release-1.2             The generated cases take 448,848 of the 450,000 bytes that
+                             the model's test allows. Release 2.0 raised the allowance to
+                             500,000 bytes, of which its cases take 499,568.
+16   release-1.2             No testbench run aims a clear into a share rebuild, or reads
+                             a share window between a write of SCHEDULED_BEAM and the
+                             next slot start (design review, cases 3 and 4 of the average
+                             floor). Release 2.0's cases rebuild and windows do.
+17   mutants-2.0             Six of the seven mutant draws stay below 100%: 11 survivors
+                             are reasoned equivalent, not proved by a tool, and three are
+                             not caught (seeds 25 and 276: a read-back answered one cycle
+                             early, which the bench cannot tell from the RTL's own early
+                             answer to the working share word; seed 136: a fault seen only
+                             from a random power-up state).
+18   mutants-2.0             To fit the case allowance, case openers checks the opener of
+                             lag 0 in 17 lanes with one sample level, so bit 0 of that
+                             opener is checked in one of I and Q for most lanes.
+19   route-2.0               Setup closes at +6.6 ps against release 1.2's +8.6 ps, on the
+                             port paths from s_axis_tvalid into the ingress clock gates.
+20   route-2.0               The worst site lies 23.9 um from a whole spare cluster,
+                             against the 25 um limit, so one cluster opened by an ECO puts
+                             nearby sites out of reach (run eco-spare-trial).
+21   route-2.0               The decap's capacitance is the cells' own, from the kit's
+                             transistor netlists at TT, without the rails' metal; its
+                             effect on the droop at the clock edges was not analysed.
+22   eco-spare-trial         The trial ECO did not stitch its spare flip-flop into a
+                             chain, and was judged by the flow's timing and the frozen and
+                             equivalence checks only.
+23   signoff-clean-2.0       The scan check's netlist reader does not take tie outputs as
+                             drivers, so a spare flip-flop whose scan enable were moved to
+                             scan_en with its scan input still tied would pass it. The
+                             floorplan check's tied-inputs rule covers that case.
+24   views-2.0               The power report was made in a checkout with testbench edits
+                             that were not yet committed. Its ratios equal those of the
+                             power check of run signoff-clean-2.0, made at a clean commit.
+===  ======================  =============================================================
