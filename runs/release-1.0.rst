@@ -70,7 +70,8 @@ not a sign-off check:
   their capacity (2 on M2, 2 on M4). Detailed routing ends with no
   violation (runs/route-fp16.rst).
 
-Known weaknesses are listed in the README: glitch power and the SRAM macros
+Known weaknesses are listed in the README of the release (from release 2.0 on, in
+doc/releases.rst): glitch power and the SRAM macros
 are left out of the power figures, timing through the SRAM macros rests on
 typical-only views, the DRC deck checks samples of the die's windows, both
 hand-off SPEF files hold one nominal extraction, and the SRAM macros are

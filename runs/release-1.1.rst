@@ -101,7 +101,8 @@ sign-off checks:
   their capacity, against 4 in release 1.0. Detailed routing ends with no
   violation.
 
-Known weaknesses are listed in the README: glitch power and the SRAM macros
+Known weaknesses are listed in the README of the release (from release 2.0 on, in
+doc/releases.rst): glitch power and the SRAM macros
 are left out of the power figures, timing through the SRAM macros rests on
 typical-only views, the DRC deck checks samples of the die's windows (one
 draw of 105 windows on this layout), the hand-off SPEF holds one nominal

@@ -127,7 +127,8 @@ check.
   runs; eqcheck proves the whole netlist equal to the patched RTL and stands
   in.
 
-The weaknesses found in this release are listed in the README: floor mutants
+The weaknesses found in this release are listed in the README of the release
+(from release 2.0 on, in doc/releases.rst): floor mutants
 that no sample of the pool can reach, seed 96's draw of the mutant check with
 five survivors in release 1.1's logic, the search that found the floor case's
 codes, the generated cases' size, and the two review cases that no run
