@@ -389,4 +389,6 @@ No.  Run                     Weakness
 24   views-2.0               The power report was made in a checkout with testbench edits
                              that were not yet committed. Its ratios equal those of the
                              power check of run signoff-clean-2.0, made at a clean commit.
+25   views-2.0               The kit gives the decap cells no Liberty view, so the power
+                             figures leave out their leakage (the spare cells' is in).
 ===  ======================  =============================================================

@@ -68,6 +68,10 @@ Decap capacitance                   121.7 pF (clock cells 78.2, lane
 Fill after routing                  filler cells only
 ==================================  ==========================================
 
+The spare cells are in the netlist, so the power figures include their
+leakage. The kit gives the decap cells no Liberty view, so their leakage is
+in no power figure.
+
 The picture shows the clusters outlined in red and the decap cells in green
 over the placed cells (``make runs/route-2.0-plan.png``).
 
@@ -103,7 +107,7 @@ sign-off check:
 - ``mutant-draws``: six of the seven mutant draws stay below 100% (run
   mutants-2.0).
 
-The weaknesses of this release are rows 17 to 24 of the known weaknesses
+The weaknesses of this release are rows 17 to 25 of the known weaknesses
 in ``doc/releases.rst``, beside those of earlier releases that still hold:
 six of the seven mutant draws below 100% (11 survivors reasoned equivalent,
 three not caught), setup 2.0 ps below release 1.2's, a spare reach of 23.9
