@@ -45,6 +45,59 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
+# Release 2.1: metal-only ECO on the frozen release 2.0
+# ----------------------------------------------------------------------------
+
+# The frozen sources stay as they are. The patches of eco/ are applied to a
+# copy, whose RTL is synthesized with the same script; the layout stage then
+# maps the change onto spare cells of release 2.0's routed database.
+ECO_DIR         = build/eco
+ECO_SRC         = $(ECO_DIR)/src
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_FROZEN      = $(shell find rtl model tb tests -type f -not -name '*.pyc') design.json
+ECO_SRC_INPUTS  = $(ECO_FROZEN) $(sort $(wildcard eco/*.patch)) eco/apply.py
+ECO_RTL_FILES   = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-src eco-synth eco-model-test eco-lint
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_SRC_INPUTS) | cmp -s - $@ || md5sum $(ECO_SRC_INPUTS) > $@
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.md5
+	$(PYTHON) eco/apply.py --out $(ECO_SRC)
+
+# The patched model's own tests, in the copy
+eco-model-test: $(ECO_SRC)/design.json
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
+
+eco-lint: $(ECO_SRC)/design.json
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(ECO_RTL_FILES) $(wildcard tb/models/*.v)
+
+# Synthesis decides for itself whether the copy's RTL is newer.
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The ECO's routed netlist against the copy's RTL. The netlist is named by
+# absolute path so that no layout rule is asked to remake it.
+ECO_EQ_DIR ?= build/eqcheck-eco
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(abspath $(ECO_PNR_WORK)/final.v) EQ_DIR=$(ECO_EQ_DIR) \
+	    EQ_STAGES=$(ECO_SYNTH_DIR)/stages RTL_FILES="$(ECO_RTL_FILES)"
+
+# Hand-off views of release 2.1, written from the ECO's layout, with their
+# check and its test on damaged copies
+ECO_VIEWS_DIR ?= build/views-eco
+
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views views-check views-check-test VIEWS_FROM=$(ECO_PNR_WORK) \
+	    VIEWS_ODB=$(ECO_PNR_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RUN_NAME=views-2.1
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -56,26 +109,41 @@ signoff-early: $(PNR_WORK)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 # The README's picture: the routed block's picture, cut to 128 colours
-doc/imb_layout.png: $(PNR_WORK)/final.png
+doc/imb_layout.png: $(ECO_PNR_WORK)/final.png
 	convert $< -colors 128 PNG8:$@
+
+# The run record's picture of the ECO's area, its cells filled in red
+runs/eco-2.1-area.png: $(ECO_PNR_WORK)/eco_area.png $(ECO_PNR_WORK)/eco_boxes.txt
+	mapfile -t boxes < $(ECO_PNR_WORK)/eco_boxes.txt; \
+	    arguments=(-fill 'rgba(255,0,0,0.7)' -stroke red -strokewidth 2); \
+	    for box in "$${boxes[@]}"; do arguments+=(-draw "$$box"); done; \
+	    convert $< "$${arguments[@]}" -resize 500x -colors 64 PNG8:$@
 
 # The run record's picture of the spare clusters (red) and decap (green)
 runs/route-2.0-plan.png: $(PNR_WORK)/plan.png
 	convert $< -resize 600x -colors 64 PNG8:$@
 
-# Every level from the committed files to GDS, then the own checks and the
-# whole sign-off run. The sign-off runs when a check fails, and the target
-# then fails.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS ?=
-SIGNOFF_OUT  ?= build/signoff/imb
+# Every level from the committed files to GDS, the ECO stage included, then
+# the own checks and the whole sign-off runs of release 2.0's layout (imb)
+# and of the ECO's layout (imb_eco). Each goes ahead when an earlier one
+# fails, and the target then fails.
+SIGNOFF_JOBS       ?= 8
+SIGNOFF_ARGS       ?=
+SIGNOFF_OUT        ?= build/signoff/imb
+ECO_SIGNOFF_CONFIG  = signoff/imb_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff/imb_eco
 
 signoff:
 	$(MAKE) --no-print-directory pnr-final
+	$(MAKE) --no-print-directory eco-synth eco-final
 	$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+	    $(MAKE) --no-print-directory -k eco-checks; eco_checks=$$?; \
 	    $(MAKE) --no-print-directory signoff-run; signoff=$$?; \
-	    echo "own checks exit $$checks, sign-off exit $$signoff"; \
-	    [ $$checks -eq 0 ] && [ $$signoff -eq 0 ]
+	    $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT); \
+	    eco_signoff=$$?; \
+	    echo "own checks exit $$checks, ECO checks exit $$eco_checks, sign-off exit $$signoff (imb)," \
+	         "$$eco_signoff (imb_eco)"; \
+	    [ $$checks -eq 0 ] && [ $$eco_checks -eq 0 ] && [ $$signoff -eq 0 ] && [ $$eco_signoff -eq 0 ]
 
 # The sign-off command alone, on the layout as it stands
 signoff-run:
@@ -125,15 +193,20 @@ worst-paths-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The steps run in four lanes side by side: the function, the layout with
-# its sign-off, the early sign-off once the block is placed, and the checks
-# of the routed block once it is routed. Each step runs even when an earlier
-# one failed, so that one run shows every failure, and the layout steps need
-# synthesis and stop with it.
-CI_LANE_FUNCTION = model-test cases-check signoff-ci
-CI_LANE_LAYOUT   = synth pnr-place pnr-check pnr-final signoff-ci-layout
-CI_LANE_EARLY    = after:pnr-place signoff-early
-CI_LANE_ROUTED   = after:pnr-final equiv equiv-routed checks-final
+# The steps run in six lanes side by side: the function, the layout with
+# its sign-off, the early sign-off once the block is placed, the checks of
+# the routed block once it is routed, the patched copy's function, and the
+# ECO. The two routed-block sign-offs take eight jobs each and run one after
+# the other, since side by side with a sign-off run beside them they ran out
+# of memory. Each step runs even when an earlier one failed, so that one run
+# shows every failure, and the layout steps need synthesis and stop with it.
+CI_LANE_FUNCTION     = model-test cases-check signoff-ci
+CI_LANE_LAYOUT       = synth pnr-place pnr-check pnr-final signoff-ci-layout
+CI_LANE_EARLY        = after:pnr-place signoff-early
+CI_LANE_ROUTED       = after:pnr-final equiv equiv-routed checks-final
+CI_LANE_ECO_FUNCTION = eco-src eco-model-test signoff-ci-eco
+CI_LANE_ECO_LAYOUT   = after:eco-src eco-synth after:pnr-final eco-final eco-equiv after:signoff-ci-layout \
+                       signoff-ci-eco-layout
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4
 CI_LAYOUT_JOBS  ?= 8
@@ -149,7 +222,7 @@ CI_LAYOUT_CHECKS = constrained,sdc,macros,grid,routing,slack
 .PHONY: test signoff-ci signoff-ci-layout
 test:
 	CI_MAKE_ARGS="EQ_WALL_S=$(CI_EQ_WALL_S)" .ci/steps "$(CI_LANE_FUNCTION)" "$(CI_LANE_LAYOUT)" \
-	    "$(CI_LANE_EARLY)" "$(CI_LANE_ROUTED)"
+	    "$(CI_LANE_EARLY)" "$(CI_LANE_ROUTED)" "$(CI_LANE_ECO_FUNCTION)" "$(CI_LANE_ECO_LAYOUT)"
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
@@ -160,6 +233,17 @@ signoff-ci:
 signoff-ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) \
 	    --out $(CI_SIGNOFF_DIR)/ci-layout
+
+# The ECO: function of the patched copy, and the checks of the routed block
+# on the ECO's layout, with the frozen start
+.PHONY: signoff-ci-eco signoff-ci-eco-layout
+signoff-ci-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	    --out $(CI_SIGNOFF_DIR)/ci-eco
+
+signoff-ci-eco-layout:
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_JOBS) \
+	    --out $(CI_SIGNOFF_DIR)/ci-eco-layout
 
 # Own checks on the routed block: power ratios, gated flops and SLVT share,
 # clock trees at three corners, scan shift, the four-state reset run, and
@@ -177,8 +261,9 @@ checks-final:
 # places and the cluster mix, and the check once on each damaged copy
 SPARE_DEF       ?= $(PNR_WORK)/final.def
 SPARE_FLOORPLAN ?= $(PNR_WORK)/2_floorplan.def
+SPARE_TAKEN     ?=
 SPARE_ARGS       = --def $(SPARE_DEF) --floorplan-def $(SPARE_FLOORPLAN) --mix flow/spare_mix.txt \
-                   $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+                   $(foreach lef,$(CHECK_LEFS),--lef $(lef)) $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 .PHONY: check-spares check-spares-test
 check-spares: $(SPARE_DEF) $(SPARE_FLOORPLAN)
@@ -192,6 +277,19 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 # checks on the routed block
 own-checks:
 	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final
+
+# The same checks of the routed block on the ECO's layout, the spare cells
+# with the list of those taken, and the equivalence of its netlist to the
+# copy's RTL. The bad-input tests do not depend on the layout and run with
+# own-checks.
+ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_PNR_WORK)/final.v CHECK_SPEF=$(ECO_PNR_WORK)/final.spef \
+                   CHECK_DEF=$(ECO_PNR_WORK)/final.def CLOCK_DEF=$(ECO_PNR_WORK)/final.def \
+                   SCAN_NETLIST=$(ECO_PNR_WORK)/final.v SPARE_DEF=$(ECO_PNR_WORK)/final.def \
+                   SPARE_TAKEN=eco/spares_taken.txt CHECKS_DIR=build/checks-eco
+
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-spares eco-equiv $(ECO_FINAL_CHECKS)
 
 # The trial ECO's netlist against the RTL. The spare-cell check reads no
 # list of taken spares yet, so on the trial it must fail where the taken
@@ -220,3 +318,6 @@ help:
 	@echo "make signoff-run       the whole sign-off run on the layout as it stands"
 	@echo "make worst-paths       record of the worst paths, with the last sign-off run's parasitics"
 	@echo "make views             hand-off views and power report in build/views; views-check checks them"
+	@echo "make eco-final         release 2.1: the metal-only ECO on release 2.0's routed database"
+	@echo "make eco-checks        own checks, spare cells and equivalence on the ECO's layout"
+	@echo "make eco-views         hand-off views of release 2.1 from the ECO's layout, checked"
