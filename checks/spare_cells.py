@@ -10,15 +10,18 @@ from collections import defaultdict
 
 import numpy as np
 
-REACH_UM    = 25.0
-HALO_UM     = 2.0
-SPARE_SHARE = 0.01
-LISTED      = 10
+REACH_UM      = 25.0
+KIND_REACH_UM = 45.0
+HALO_UM       = 2.0
+SPARE_SHARE   = 0.01
+LISTED        = 10
 
 PHYSICAL    = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER    = re.compile(r"^(BUF|HB|INV|CKINV)")
 SPARE       = re.compile(r"^spare_(c\d+)_([A-Za-z0-9_]+)$")
 LOW_VT      = re.compile(r"_(R|L)$")
+TIE_MASTER  = re.compile(r"^TIE(HI|LO)")
+KIND        = re.compile(r"^(.+?)x\d")
 SCAN_PINS   = ("SI", "SE")
 SUPPLY_USES = ("POWER", "GROUND")
 ROTATED     = ("E", "W", "FE", "FW")
@@ -434,15 +437,44 @@ def read_mix(path):
 
 
 # ----------------------------------------------------------------------------
+# Taken spares
+# ----------------------------------------------------------------------------
+
+# One line a spare taken by a metal-only ECO: its spare name, its new name
+# and its use. An empty list is a release without taken spares.
+def read_taken(path, mix):
+    taken = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 3:
+                raise InputError(f"{path}:{number}: expected a spare name, its new name and its use")
+            spare, new = words[0], words[1]
+            found = SPARE.match(spare)
+            if found is None or (found.group(2) not in mix and found.group(2) not in TIE_MEMBERS):
+                raise InputError(f"{path}:{number}: {spare} names no cell of a cluster")
+            if spare in taken:
+                raise InputError(f"{path}:{number}: {spare} is listed twice")
+            if new in taken.values():
+                raise InputError(f"{path}:{number}: new name {new} is listed twice")
+            taken[spare] = new
+    return taken
+
+
+# ----------------------------------------------------------------------------
 # Block
 # ----------------------------------------------------------------------------
 
 class Block:
-    def __init__(self, layout, masters, sites, mix):
+    def __init__(self, layout, masters, sites, mix, taken=None):
         self.layout = layout
         self.masters = masters
         self.sites = sites
         self.mix = mix
+        self.listed = taken is not None
+        self.taken = taken or {}
         self.dbu = layout.units
         self.expected = {name: master for name, (master, _) in mix.items()}
         self.expected.update({member: master for member, master, _ in TIES.values()})
@@ -466,6 +498,11 @@ class Block:
 
     def master(self, component):
         return self.masters[component.master]
+
+    # Cells of a cluster that no ECO has taken
+    def untaken(self, cluster):
+        return {member: component for member, component in self.clusters[cluster].items()
+                if component.name not in self.taken}
 
     def is_spare(self, name):
         return name in self.spare_names
@@ -500,6 +537,7 @@ class Item:
         self.title = title
         self.summary = ""
         self.faults = []
+        self.lines = []
         self.checked = 0
 
     def good(self):
@@ -514,7 +552,7 @@ def check_count(block):
     item = Item("count")
     standard = [component for component in block.layout.components.values()
                 if block.master(component).kind != "BLOCK" and not PHYSICAL.match(component.master)]
-    spares = sum(1 for members in block.clusters.values() for member in members if member not in TIE_MEMBERS)
+    spares = sum(1 for cluster in block.clusters for member in block.untaken(cluster) if member not in TIE_MEMBERS)
     least = SPARE_SHARE * len(standard)
     item.checked = spares
     item.summary = (f"{spares} spare cells of {len(standard)} standard cells, "
@@ -527,11 +565,15 @@ def check_count(block):
 def check_mix(block):
     item = Item("mix")
     block.complete = []
+    opened = set()
     for name in block.strays:
         item.faults.append(f"{name} is named as no cluster's cell")
-    for cluster, members in sorted(block.clusters.items()):
+    for cluster in sorted(block.clusters):
         item.checked += 1
-        faults = [f"spare_{cluster} has no {member}" for member in block.expected if member not in members]
+        members = block.untaken(cluster)
+        taken = {member for member in block.expected if f"spare_{cluster}_{member}" in block.taken}
+        faults = [f"spare_{cluster} has no {member}" for member in block.expected
+                  if member not in members and member not in taken]
         for member, component in members.items():
             wanted = block.expected.get(member)
             if wanted is None:
@@ -542,11 +584,30 @@ def check_mix(block):
                 faults.append(f"spare_{cluster}_{member} is not placed")
         if faults:
             item.faults += faults
+        elif taken:
+            opened.add(cluster)
         else:
             block.complete.append(cluster)
     item.summary = (f"{len(block.complete)} of {len(block.clusters)} clusters hold the {len(block.mix)} cells "
                     f"of the mix and both ties")
+    if block.listed:
+        item.summary += f"; clusters opened by taken spares that hold the rest of the mix: {len(opened)}"
     return item
+
+
+# Site centres by row height, with each row's x values
+def site_centres(block, item):
+    pieces = defaultdict(list)
+    for row in block.layout.rows:
+        if row["site"] not in block.sites:
+            item.faults.append(f"row {row['name']}: site {row['site']} is in no LEF file")
+            continue
+        width, height = (round(size * block.dbu) for size in block.sites[row["site"]])
+        step_x, step_y = row["step"]
+        xs = row["x"] + step_x * np.arange(row["columns"]) + width / 2
+        for line in range(row["lines"]):
+            pieces[row["y"] + step_y * line + height / 2].append((row["name"], xs))
+    return pieces
 
 
 def check_reach(block):
@@ -563,17 +624,7 @@ def check_reach(block):
                         for name in names], dtype=float)
     low_x, low_y, high_x, high_y = corners.T
 
-    # Site centres by row height
-    pieces = defaultdict(list)
-    for row in block.layout.rows:
-        if row["site"] not in block.sites:
-            item.faults.append(f"row {row['name']}: site {row['site']} is in no LEF file")
-            continue
-        width, height = (round(size * block.dbu) for size in block.sites[row["site"]])
-        step_x, step_y = row["step"]
-        xs = row["x"] + step_x * np.arange(row["columns"]) + width / 2
-        for line in range(row["lines"]):
-            pieces[row["y"] + step_y * line + height / 2].append((row["name"], xs))
+    pieces = site_centres(block, item)
     if not pieces:
         item.summary = "no sites"
         return item
@@ -605,12 +656,90 @@ def check_reach(block):
     return item
 
 
-# Net of a cluster's tie of one kind, and the faults of that net
+def kind_of(master):
+    found = KIND.match(master)
+    return found.group(1) if found else master
+
+
+# Distance from each x of a row at height y to the nearest of the points,
+# from the running minimum of the points on either side.
+def nearest_distances(xs, y, point_x, point_y):
+    offsets = np.abs(y - point_y)
+    left = np.minimum.accumulate(offsets - point_x)
+    right = np.minimum.accumulate((offsets + point_x)[::-1])[::-1]
+    before = np.searchsorted(point_x, xs, side="right") - 1
+    after = np.searchsorted(point_x, xs, side="left")
+    distances = np.full(len(xs), np.inf)
+    has = before >= 0
+    distances[has] = xs[has] + left[before[has]]
+    has = after < len(point_x)
+    distances[has] = np.minimum(distances[has], right[after[has]] - xs[has])
+    return distances
+
+
+# Once a list of taken spares opens clusters, every site must lie within
+# reach of an untaken cell of each kind of the mix instead.
+def check_kind_reach(block):
+    item = Item("reach by kind")
+    limit = KIND_REACH_UM * block.dbu
+    kinds = {kind_of(master): [] for master in block.expected.values()}
+    for cluster in block.clusters:
+        for member, component in block.untaken(cluster).items():
+            if block.expected.get(member) == component.master and component.location is not None:
+                kinds[kind_of(component.master)].append(component)
+
+    pieces = site_centres(block, item)
+    if not pieces:
+        item.summary = "no sites"
+        return item
+    columns = np.unique(np.concatenate([xs for rows in pieces.values() for _, xs in rows]))
+    sites = sum(len(xs) for rows in pieces.values() for _, xs in rows)
+
+    worst_kind = (-1.0, None)
+    for kind, cells in sorted(kinds.items()):
+        if not cells:
+            item.faults.append(f"no untaken {kind} is left")
+            continue
+        centres = np.array(sorted(block.centre(component) for component in cells), dtype=float)
+        point_x, point_y = centres.T
+        worst = (-1.0, None, None, None)
+        beyond = 0
+        for y, rows in pieces.items():
+            nearest = nearest_distances(columns, y, point_x, point_y)
+            for name, xs in rows:
+                found = nearest[np.searchsorted(columns, xs)]
+                item.checked += len(found)
+                beyond += int(np.count_nonzero(found > limit))
+                at = int(np.argmax(found))
+                if found[at] > worst[0]:
+                    worst = (found[at], xs[at], y, name)
+
+        distance, x, y, row = worst
+        closest = min(cells, key=lambda component: abs(block.centre(component)[0] - x) +
+                      abs(block.centre(component)[1] - y))
+        item.lines.append(f"{kind:<6} {len(cells):>4} cells, worst site at ({block.um(x):.3f}, {block.um(y):.3f}) um "
+                          f"in {row}, {block.um(distance):.2f} um from {closest.name}")
+        if beyond:
+            item.faults.append(f"{beyond} sites lie beyond {KIND_REACH_UM:g} um of every untaken {kind}")
+        if distance > worst_kind[0]:
+            worst_kind = (distance, kind)
+
+    distance, kind = worst_kind
+    item.summary = (f"{sites} sites against the untaken cells of {len(kinds)} kinds, worst "
+                    f"{block.um(max(distance, 0)):.2f} um from an untaken {kind} (limit {KIND_REACH_UM:g} um); "
+                    f"replaces the whole-cluster reach, as taken spares open clusters")
+    return item
+
+
+# Net of a cluster's tie of one kind, and the faults of that net. A taken
+# tie may also drive functional inputs and ports.
 def tie_net(block, cluster, kind):
     member, master, pin = TIES[kind]
-    tie = f"spare_{cluster}_{member}"
+    spare = f"spare_{cluster}_{member}"
+    tie = block.taken.get(spare, spare)
+    taken = spare in block.taken
     if tie not in block.layout.components:
-        return None, [f"spare_{cluster} has no {member}"]
+        return None, [f"spare_{cluster} has no {member}" if not taken else f"{tie}, taken from {spare}, is missing"]
     if block.layout.components[tie].master != master:
         return None, [f"{tie} is {block.layout.components[tie].master}, not {master}"]
     net = block.net_of(tie, pin)
@@ -621,9 +750,12 @@ def tie_net(block, cluster, kind):
         name, pin_name = connection
         if connection == (tie, pin):
             continue
+        found = SPARE.match(name)
+        own = found is not None and found.group(1) == cluster and name not in block.taken
         if name == "PIN":
-            faults.append(f"tie net {net.name} reaches port {pin_name}")
-        elif SPARE.match(name) is None or SPARE.match(name).group(1) != cluster:
+            if not taken:
+                faults.append(f"tie net {net.name} reaches port {pin_name}")
+        elif not own and (not taken or block.is_spare(name)):
             faults.append(f"tie net {net.name} reaches {name} outside spare_{cluster}")
         elif block.pin_use(connection)[0] != "INPUT":
             faults.append(f"tie net {net.name} has a second driver, {name} {pin_name}")
@@ -632,12 +764,12 @@ def tie_net(block, cluster, kind):
 
 def check_tied_inputs(block):
     item = Item("tied inputs")
-    for cluster, members in sorted(block.clusters.items()):
+    for cluster in sorted(block.clusters):
         nets = {}
         for kind in TIES:
             nets[kind], faults = tie_net(block, cluster, kind)
             item.faults += faults
-        for member, component in sorted(members.items()):
+        for member, component in sorted(block.untaken(cluster).items()):
             if member not in block.mix or member in TIE_MEMBERS:
                 continue
             ties = block.mix[member][1]
@@ -664,8 +796,8 @@ def check_tied_inputs(block):
 
 def check_open_outputs(block):
     item = Item("open outputs")
-    for cluster, members in sorted(block.clusters.items()):
-        for member, component in sorted(members.items()):
+    for cluster in sorted(block.clusters):
+        for member, component in sorted(block.untaken(cluster).items()):
             if member in TIE_MEMBERS:
                 continue
             for pin in block.master(component).outputs():
@@ -736,10 +868,10 @@ def check_scan_and_clock(block):
     clocks, scans = functional_nets(block)
     flops = 0
     pins = 0
-    for cluster, members in sorted(block.clusters.items()):
+    for cluster in sorted(block.clusters):
         ties = {tie_net(block, cluster, kind)[0] for kind in TIES} - {None}
         tie_names = {net.name for net in ties}
-        for member, component in sorted(members.items()):
+        for member, component in sorted(block.untaken(cluster).items()):
             master = block.master(component)
             item.checked += 1
 
@@ -788,9 +920,9 @@ def check_placement(block, plan):
                  for box in block.layout.blockages]
 
     planned = {name for name in plan.components if name.startswith("spare_")}
-    for name in sorted(planned - block.spare_names):
+    for name in sorted(planned - block.spare_names - set(block.taken)):
         item.faults.append(f"{name} of the floorplan is missing")
-    for name in sorted(block.spare_names):
+    for name in sorted(block.spare_names - set(block.taken)):
         component = block.layout.components[name]
         item.checked += 1
         if component.status != "FIXED":
@@ -817,6 +949,142 @@ def check_placement(block, plan):
     return item
 
 
+def drivers(block, net):
+    return [connection for connection in net.connections
+            if connection[0] == "PIN" or block.pin_use(connection)[0] in ("OUTPUT", "INOUT")]
+
+
+# Nets driven by a tie cell, spare or functional
+def tie_nets(block):
+    names = set()
+    for net in block.layout.nets.values():
+        for connection in drivers(block, net):
+            if connection[0] != "PIN" and TIE_MASTER.match(block.layout.components[connection[0]].master):
+                names.add(net.name)
+    return names
+
+
+def functional_load(block, connection):
+    name, _ = connection
+    if name == "PIN":
+        return True
+    if block.is_spare(name) and name not in block.taken:
+        return False
+    return block.pin_use(connection)[0] == "INPUT"
+
+
+# How an unlisted spare has left its rest state, if it has
+def spare_connection(block, cluster, member, component):
+    pins = block.master(component)
+    if member in TIE_MEMBERS:
+        members = {other.name for other in block.untaken(cluster).values()}
+        for pin in pins.outputs():
+            net = block.net_of(component.name, pin)
+            outside = [connection for connection in (net.connections if net else []) if connection[0] not in members]
+            if outside:
+                name, other = outside[0]
+                return f"its net {net.name} reaches {'port' if name == 'PIN' else name} {other}"
+        return None
+    ties = {net.name for net in (tie_net(block, cluster, kind)[0] for kind in TIES) if net}
+    for pin in pins.inputs():
+        net = block.net_of(component.name, pin)
+        if net is not None and net.name not in ties:
+            return f"its input {pin} is on {net.name}"
+    for pin in pins.outputs():
+        net = block.net_of(component.name, pin)
+        if net is not None and len(net.connections) > 1:
+            return f"its output {pin} drives {len(net.connections) - 1} pins on {net.name}"
+    return None
+
+
+def check_taken(block, plan):
+    item = Item("taken")
+    components = block.layout.components
+    planned = {name: component for name, component in plan.components.items() if name.startswith("spare_")}
+    constants = tie_nets(block)
+    clocks, _ = functional_nets(block)
+
+    # Listed spares under their new names
+    for spare, new in sorted(block.taken.items()):
+        item.checked += 1
+        member = SPARE.match(spare).group(2)
+        before = planned.get(spare)
+        if before is None:
+            item.faults.append(f"{spare} of the list is no spare of the floorplan")
+            continue
+        if new == spare and member not in TIE_MEMBERS:
+            item.faults.append(f"{spare} keeps its spare name")
+        elif new != spare:
+            if new.startswith("spare_"):
+                item.faults.append(f"{new}, the new name of {spare}, is a spare name")
+            if spare in components:
+                item.faults.append(f"{spare} is still in the layout beside its new name {new}")
+        component = components.get(new)
+        if component is None:
+            item.faults.append(f"{new}, taken from {spare}, is missing")
+            continue
+        if component.master != before.master:
+            item.faults.append(f"{new} is {component.master}, not {before.master} as {spare} was")
+        if component.status != "FIXED":
+            item.faults.append(f"{new} is {component.status}, not FIXED")
+        if (component.location, component.orient) != (before.location, before.orient):
+            item.faults.append(f"{new} is at {component.location} {component.orient}, not at "
+                               f"{before.location} {before.orient} where {spare} stood")
+
+        # In use: an input off the tie nets, and a functional load
+        master = block.master(component)
+        loads = 0
+        for pin in master.outputs():
+            net = block.net_of(new, pin)
+            loads += sum(1 for connection in (net.connections if net else [])
+                         if connection != (new, pin) and functional_load(block, connection))
+        if loads == 0:
+            item.faults.append(f"{new} drives no functional pin, so it is still open"
+                               if member not in TIE_MEMBERS else f"{new} reaches no functional pin")
+        if member in TIE_MEMBERS:
+            continue
+        used = 0
+        for pin in master.inputs():
+            net = block.net_of(new, pin)
+            if net is None:
+                item.faults.append(f"{new} {pin} is floating")
+            elif net.name not in constants and drivers(block, net):
+                used += 1
+        if used == 0:
+            item.faults.append(f"{new} has no input off the tie nets, so it is still tied")
+
+        # A taken flop joins a clock leaf and a scan chain
+        clock_pins = [pin for pin, (_, use) in master.pins.items() if use == "CLOCK"]
+        for pin in clock_pins:
+            net = block.net_of(new, pin)
+            if net is None or net.name not in clocks:
+                item.faults.append(f"{new} {pin} is on {net.name if net else 'no net'}, not on a clock net")
+        for pin in [pin for pin in SCAN_PINS if clock_pins and pin in master.pins]:
+            net = block.net_of(new, pin)
+            if net is not None and net.name in constants:
+                item.faults.append(f"{new} {pin} is on the tie net {net.name}, so the flop is on no scan chain")
+
+    # Spares taken but not listed
+    for cluster in sorted(block.clusters):
+        for member, component in sorted(block.untaken(cluster).items()):
+            item.checked += 1
+            connection = spare_connection(block, cluster, member, component)
+            if connection:
+                item.faults.append(f"{component.name} is not in the list of taken spares, but {connection}")
+    places = {(component.location, component.orient, component.master): name
+              for name, component in components.items() if component.location is not None}
+    for name in sorted(set(planned) - set(components) - set(block.taken)):
+        before = planned[name]
+        found = places.get((before.location, before.orient, before.master))
+        if found is not None:
+            item.faults.append(f"{found} stands where {name} stood, and {name} is not in the list of taken spares")
+
+    item.summary = f"{len(block.taken)} taken spares in the list, " + (
+        "each in use under its new name at its spare's place, and no other spare in use"
+        if not item.faults else f"{len(item.faults)} faults")
+    return item
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -827,17 +1095,21 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="layout of the floorplan stage")
     parser.add_argument("--mix", required=True, help="cells of one cluster and their ties")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--taken", help="spares taken by a metal-only ECO: spare name, new name and use a line")
     arguments = parser.parse_args()
 
     print(f"routed layout   {arguments.layout}")
     print(f"floorplan       {arguments.floorplan_def}")
     print(f"mix             {arguments.mix}")
+    if arguments.taken:
+        print(f"taken spares    {arguments.taken}")
     try:
         mix = read_mix(arguments.mix)
+        taken = read_taken(arguments.taken, mix) if arguments.taken else None
         masters, sites = read_lefs(arguments.lef)
         layout = read_def(arguments.layout)
         plan = read_def(arguments.floorplan_def)
-        block = Block(layout, masters, sites, mix)
+        block = Block(layout, masters, sites, mix, taken)
         for name, master in block.expected.items():
             if master not in masters:
                 raise InputError(f"master {master} of the spare {name} is in no LEF file")
@@ -851,12 +1123,16 @@ def main():
     print(f"clusters        {len(block.clusters)} of {len(mix)} cells and two ties each")
     print()
     items = [check_count(block), check_mix(block)]
-    items += [check_reach(block), check_tied_inputs(block), check_open_outputs(block),
-              check_scan_and_clock(block), check_placement(block, plan)]
+    items += [check_kind_reach(block) if block.listed else check_reach(block), check_tied_inputs(block),
+              check_open_outputs(block), check_scan_and_clock(block), check_placement(block, plan)]
+    if block.listed:
+        items.append(check_taken(block, plan))
     for item in items:
         print(f"{item.title:<15} {'PASS' if item.good() else 'FAIL'}  {item.summary}")
         if item.checked == 0:
             print("  error: nothing to check")
+        for line in item.lines:
+            print(f"  {line}")
         for fault in item.faults[:LISTED]:
             print(f"  error: {fault}")
         if len(item.faults) > LISTED:

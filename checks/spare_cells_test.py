@@ -16,7 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import spare_cells  # noqa: E402
 
 CHECK = Path(__file__).resolve().parent / "spare_cells.py"
-ITEM = re.compile(r"^(count|mix|reach|tied inputs|open outputs|scan and clock|placement)\s+(PASS|FAIL)\s", re.M)
+ITEM = re.compile(r"^(count|mix|reach by kind|reach|tied inputs|open outputs|scan and clock|placement|taken)"
+                  r"\s+(PASS|FAIL)\s", re.M)
 WORST_SITE = re.compile(r"^reach .* at \(([\d.]+), ([\d.]+)\) um", re.M)
 MOVE_UM = 40.0
 
@@ -32,11 +33,28 @@ class Edit:
         self.changed_components = {}
         self.dropped_nets = set()
         self.changed_nets = {}
+        self.added_nets = []
         self.cut_at = None
 
     def change_net(self, name, function):
         earlier = self.changed_nets.get(name)
         self.changed_nets[name] = function if earlier is None else (lambda text: function(earlier(text)))
+
+    def change_component(self, name, function):
+        earlier = self.changed_components.get(name)
+        self.changed_components[name] = function if earlier is None else (lambda text: function(earlier(text)))
+
+    # A component takes a new name, on its own line and on its nets.
+    def rename_component(self, name, new, masters):
+        self.change_component(name, replace_once(f"- {name} ", f"- {new} "))
+        for pin in masters[self.layout.components[name].master].pins:
+            net = self.layout.pin_nets.get((name, pin))
+            if net:
+                self.change_net(net, lambda text, pin=pin: connect(disconnect(text, name, pin), new, pin))
+
+    def add_net(self, name, connections):
+        pins = " ".join(f"( {cell} {pin} )" for cell, pin in connections)
+        self.added_nets.append(f"    - {name} {pins} + USE SIGNAL ;\n")
 
     # Components and their pins go, and nets left without a pin with them.
     def drop_components(self, names):
@@ -68,7 +86,10 @@ class Edit:
                     line = f"COMPONENTS {len(self.layout.components) - len(self.dropped_components)} ;\n"
                 elif line.startswith("NETS "):
                     section = "NETS"
-                    line = f"NETS {len(self.layout.nets) - len(self.dropped_nets)} ;\n"
+                    line = f"NETS {len(self.layout.nets) - len(self.dropped_nets) + len(self.added_nets)} ;\n"
+                elif line.startswith("END NETS"):
+                    output.writelines(self.added_nets)
+                    section = None
                 elif line.startswith("END "):
                     section = None
                 elif section and line.lstrip().startswith("- "):
@@ -151,14 +172,26 @@ class Inputs:
         self.flop = self.members[flops[0]] if flops else None
         self.logic = [self.members[name] for name in self.mix if self.mix[name][1]]
 
+        # The ECO copy opens the cluster with the most others near it, so
+        # that what it takes stays within reach of the rest.
+        centres = {}
+        for cluster in self.block.complete:
+            points = [self.block.centre(component) for component in self.block.clusters[cluster].values()]
+            centres[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        near = 2 * spare_cells.REACH_UM * self.layout.units
+        self.opened = max(sorted(centres), key=lambda cluster: sum(
+            1 for x, y in centres.values() if abs(x - centres[cluster][0]) + abs(y - centres[cluster][1]) <= near))
+
     def cluster_names(self, cluster, layout):
         return [name for name in layout.components if name.startswith(f"spare_{cluster}_")]
 
-    def check(self, layout, plan):
+    def check(self, layout, plan, taken=None):
         command = [sys.executable, str(CHECK), "--def", str(layout), "--floorplan-def", str(plan),
                    "--mix", self.arguments.mix]
         for lef in self.arguments.lef:
             command += ["--lef", lef]
+        if taken:
+            command += ["--taken", str(taken)]
         result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout + result.stderr
 
@@ -263,15 +296,164 @@ def floorplan_missing(inputs, folder):
     return inputs.arguments.layout, folder / "missing.def", "no floorplan layout"
 
 
+# A metal-only ECO on one cluster: two inverters in series before a load of
+# a data net, the flop clocked from a functional flop's leaf and cut into
+# its chain ahead of it, with D held low, and a pin of another data net held
+# low by the cluster's low tie. Returns the edit and the rows of its list.
+def open_cluster(inputs):
+    edit = Edit(inputs.layout)
+    cluster = inputs.opened
+    high = inputs.layout.pin_nets[(f"spare_{cluster}_tiehi", "H")]
+    low = inputs.layout.pin_nets[(f"spare_{cluster}_tielo", "L")]
+    first, second, flop = (f"eco_{cluster}_{member}" for member in ("inv0", "inv1", "flop0"))
+    for member, new in (("inv0", first), ("inv1", second), ("flop0", flop)):
+        edit.rename_component(f"spare_{cluster}_{member}", new, inputs.masters)
+
+    # Inverter pair
+    data = functional_net(inputs)
+    load = input_load(inputs, data)
+    for cell in (first, second):
+        edit.change_net(high, lambda text, cell=cell: disconnect(text, cell, "A"))
+    edit.change_net(data, lambda text: connect(disconnect(text, *load), first, "A"))
+    edit.add_net(f"eco_{cluster}_first", [(first, "Y"), (second, "A")])
+    edit.add_net(f"eco_{cluster}_second", [(second, "Y"), load])
+
+    # Flop on a leaf and a chain
+    functional = functional_flop(inputs)
+    nets = {pin: inputs.layout.pin_nets[(functional, pin)] for pin in ("CLK", "SE", "SI")}
+    for pin in ("CLK", "SE", "SI"):
+        edit.change_net(low, lambda text, pin=pin: disconnect(text, flop, pin))
+    edit.change_net(nets["CLK"], lambda text: connect(text, flop, "CLK"))
+    edit.change_net(nets["SE"], lambda text: connect(text, flop, "SE"))
+    edit.change_net(nets["SI"], lambda text: connect(disconnect(text, functional, "SI"), flop, "SI"))
+    edit.add_net(f"eco_{cluster}_chain", [(flop, "QN"), (functional, "SI")])
+
+    # A constant from the low tie
+    other = functional_net(inputs, {data})
+    constant = input_load(inputs, other)
+    edit.change_net(other, lambda text: disconnect(text, *constant))
+    edit.change_net(low, lambda text: connect(text, *constant))
+
+    rows = [(f"spare_{cluster}_inv0", first, f"inverter into {load[0]} {load[1]}"),
+            (f"spare_{cluster}_inv1", second, f"inverter into {load[0]} {load[1]}"),
+            (f"spare_{cluster}_flop0", flop, f"flop ahead of {functional} on its chain"),
+            (f"spare_{cluster}_tielo", f"spare_{cluster}_tielo", f"holds {constant[0]} {constant[1]} low")]
+    return edit, rows
+
+
+def write_list(folder, rows):
+    path = folder / "taken.txt"
+    with open(path, "w") as output:
+        for row in rows:
+            output.write("  ".join(row) + "\n")
+    return path
+
+
+def opened_listed(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"spare_{inputs.opened} opened and listed",
+            write_list(folder, rows))
+
+
+def opened_unlisted(inputs, folder):
+    edit, _ = open_cluster(inputs)
+    return write(folder, edit), inputs.arguments.floorplan_def, f"spare_{inputs.opened} opened, no list"
+
+
+def taken_not_listed(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{rows[1][1]} left out of the list",
+            write_list(folder, rows[:1] + rows[2:]))
+
+
+def tie_not_listed(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{rows[3][0]} left out of the list",
+            write_list(folder, rows[:3]))
+
+
+def listed_still_tied(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    spare = f"spare_{inputs.opened}_nand0"
+    new = f"eco_{inputs.opened}_nand0"
+    edit.rename_component(spare, new, inputs.masters)
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{new} listed, its inputs on the tie net",
+            write_list(folder, rows + [(spare, new, "gate")]))
+
+
+def unlisted_connected(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    cell = f"spare_{inputs.opened}_buf0"
+    tie = inputs.layout.pin_nets[(cell, "A")]
+    net = functional_net(inputs)
+    edit.change_net(tie, lambda text: disconnect(text, cell, "A"))
+    edit.change_net(net, lambda text: connect(text, cell, "A"))
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{cell} A onto {net}, not listed",
+            write_list(folder, rows))
+
+
+def taken_moved(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    spare = inputs.layout.components[rows[0][0]]
+    distance = inputs.masters[spare.master].size[0] * inputs.layout.units
+    edit.change_component(spare.name, lambda line: shift(line, round(distance)))
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{rows[0][1]} by {round(distance)} DBU",
+            write_list(folder, rows))
+
+
+def taken_resized(inputs, folder):
+    edit, rows = open_cluster(inputs)
+    spare = inputs.layout.components[rows[1][0]]
+    larger = re.sub(r"x\d+", "x2", spare.master, count=1)
+    edit.change_component(spare.name, replace_once(f" {spare.master} ", f" {larger} "))
+    return (write(folder, edit), inputs.arguments.floorplan_def, f"{rows[1][1]} made {larger}",
+            write_list(folder, rows))
+
+
+# Every XOR gate that reaches the worst site goes from both layouts, which
+# leaves that site beyond the reach of its kind.
+def kind_uncovered(inputs, folder):
+    x, y = (float(value) * inputs.layout.units for value in inputs.worst_site)
+    gone = []
+    for cluster in inputs.block.complete:
+        cell = inputs.block.clusters[cluster].get("xor0")
+        centre = inputs.block.centre(cell) if cell else None
+        if centre and abs(x - centre[0]) + abs(y - centre[1]) <= spare_cells.KIND_REACH_UM * inputs.layout.units:
+            gone.append(cell.name)
+    paths = []
+    for layout, name in ((inputs.layout, "routed.def"), (inputs.plan, "floorplan.def")):
+        edit = Edit(layout)
+        edit.drop_components(gone)
+        paths.append(write(folder, edit, name))
+    return paths[0], paths[1], f"{len(gone)} XOR gates round the worst site", write_list(folder, [])
+
+
 # A data net between functional cells, off the clock and scan nets
-def functional_net(inputs):
+def functional_net(inputs, skipped=()):
     for net in inputs.layout.nets.values():
         cells = [cell for cell, _ in net.connections]
         pins = {pin for _, pin in net.connections}
         if (net.use == "SIGNAL" and len(cells) >= 2 and "PIN" not in cells and not pins & {"SI", "SE", "CLK"}
-                and not net.name.startswith("scan_") and not any(cell.startswith("spare_") for cell in cells)):
+                and not net.name.startswith("scan_") and not any(cell.startswith("spare_") for cell in cells)
+                and net.name not in skipped):
             return net.name
     raise ValueError("no functional net")
+
+
+def input_load(inputs, net):
+    for connection in inputs.layout.nets[net].connections:
+        if inputs.block.pin_use(connection)[0] == "INPUT":
+            return connection
+    raise ValueError(f"net {net} has no input pin")
+
+
+# A functional scan flop with its clock, enable and scan input on nets
+def functional_flop(inputs):
+    for name, component in inputs.layout.components.items():
+        if component.master.startswith("SDFH") and not name.startswith("spare_") and all(
+                (name, pin) in inputs.layout.pin_nets for pin in ("CLK", "SE", "SI")):
+            return name
+    raise ValueError("no functional scan flop")
 
 
 def clock_net(inputs):
@@ -288,19 +470,28 @@ def write(folder, edit, name="routed.def"):
 
 
 # Name, how the copy is made, and the item that must fail (None for an
-# input the check must refuse)
+# input the check must refuse, "pass" for a copy that it must pass)
 CASES = [
-    ("cluster moved",          cluster_moved,     "placement"),
-    ("cluster removed",        cluster_removed,   "placement"),
-    ("input floating",         input_floating,    "tied inputs"),
-    ("output on a net",        output_connected,  "open outputs"),
-    ("flop clock on a clock",  clock_connected,   "scan and clock"),
-    ("cell PLACED",            cell_placed,       "placement"),
-    ("cell made SLVT",         cell_slvt,         "placement"),
-    ("site beyond reach",      site_uncovered,    "reach"),
-    ("no clusters",            no_clusters,       "count"),
-    ("layout cut short",       cut_short,         None),
-    ("floorplan missing",      floorplan_missing, None),
+    ("cluster moved",         cluster_moved,       "placement"),
+    ("cluster removed",       cluster_removed,     "placement"),
+    ("input floating",        input_floating,      "tied inputs"),
+    ("output on a net",       output_connected,    "open outputs"),
+    ("flop clock on a clock", clock_connected,     "scan and clock"),
+    ("cell PLACED",           cell_placed,         "placement"),
+    ("cell made SLVT",        cell_slvt,           "placement"),
+    ("site beyond reach",     site_uncovered,      "reach"),
+    ("no clusters",           no_clusters,         "count"),
+    ("layout cut short",      cut_short,           None),
+    ("floorplan missing",     floorplan_missing,   None),
+    ("opened and listed",     opened_listed,       "pass"),
+    ("opened without a list", opened_unlisted,     "mix"),
+    ("taken, not listed",     taken_not_listed,    "taken"),
+    ("tie taken, not listed", tie_not_listed,      "taken"),
+    ("listed, still tied",    listed_still_tied,   "taken"),
+    ("unlisted, connected",   unlisted_connected,  "taken"),
+    ("taken cell moved",      taken_moved,         "taken"),
+    ("taken cell resized",    taken_resized,       "taken"),
+    ("kind beyond reach",     kind_uncovered,      "reach by kind"),
 ]
 
 
@@ -309,10 +500,10 @@ def run_case(inputs, work, case):
     folder = work / re.sub(r"\W+", "_", title)
     folder.mkdir()
     try:
-        layout, plan, what = build(inputs, folder)
+        layout, plan, what, *taken = build(inputs, folder)
     except (OSError, ValueError, KeyError, IndexError) as problem:
         return False, f"{title:<24} FAIL  copy not made: {problem}", ""
-    code, output = inputs.check(layout, plan)
+    code, output = inputs.check(layout, plan, *taken)
     for path in folder.iterdir():
         path.unlink()
     results = dict(ITEM.findall(output))
@@ -320,6 +511,10 @@ def run_case(inputs, work, case):
     if expected is None:
         good = refused and re.search(r"^error: ", output, re.M) is not None
         reason = "refused with an error" if good else "not refused"
+    elif expected == "pass":
+        good = code == 0 and "SPARE CELLS PASS" in output
+        failed = [item for item, result in results.items() if result == "FAIL"]
+        reason = "passes" if good else f"fails {', '.join(failed) or 'as a whole'}"
     else:
         good = refused and results.get(expected) == "FAIL"
         failed = [item for item, result in results.items() if result == "FAIL"]
