@@ -329,6 +329,134 @@ P11   The comments of                       Low       Fixed. The comments name t
       settings in force.
 ====  ====================================  ========  ======================================  =======================
 
+Review of release 2.1
+=====================
+
+Release 2.1 adds STATUS.SAMPLE_HELD and function revision 2 in ID (interface
+document, sections 5.3 and 11) as a metal-only ECO with spare cells on release
+2.0's routed database (specification, section 12). The requirements, the
+changed specification and interface document, the RTL patch, the ECO script
+with its list of taken spares and the ECO's sign-off configuration were
+reviewed apart from the design work, while the ECO's layout was still being
+routed. The review worked set against clear, read against clear and each reset
+through the RTL, simulated the patched ingress for set against clear, a clear
+and a core reset, and evaluated the ECO's gate netlist against release 2.0's
+on random register states. The flag, its clear, STATUS bit 3 and ID bits 1:0
+came out as the patched RTL gives them, and no other register input or output
+changed beyond the scan inputs that the two new flip-flops take over. That
+evaluation does not replace the equivalence check. The faults below are those
+that the review showed, with figures from the timing report of the ECO stage,
+whose flow analysis reads release 2.0's worst setup as +8.4 ps where sign-off
+gave +6.6 ps.
+
+====  ====================================  ========  ======================================  =======================
+No.   Failing case                          Severity  Fix or reason for none                  Covered by
+====  ====================================  ========  ======================================  =======================
+R1    The clear of SAMPLE_HELD must reach   High      Fixed in the ECO script. The clear is   run eco-2.1, signoff
+      the flag within one core_clk period,            decoded from the write registers'       imb_eco (slack)
+      from the cfg_clk edge that starts               outputs next to them, the cluster's
+      the write to the next core_clk edge.            double-drive OA21 takes the long wire,
+      The write registers stand at the                and two gates remain from the clear to
+      north edge (``u_regs.w_held`` at y =            the flag. The flow's report no longer
+      173 um) and the flag beside the                 lists the path among the ten worst
+      sample port (86, 84 um), 118 um                 core_clk endpoints, so it has at least
+      apart, and cfg_clk reaches the                  +21.6 ps. No multicycle exception may
+      launching register 40 to 54 ps after            relieve this path, because the RTL
+      core_clk reaches the flag. Taken                clears at the first core_clk edge.
+      from the register file's write
+      decode through five spares of drive
+      1, the path missed setup by 114.7 ps
+      at the slow corner in the ECO's
+      first routing, and by 47.5 ps after
+      a first rework.
+R2    The flag is a port register.          Medium    Fixed in the ECO script. The flag's     signoff imb_eco (slack,
+      ``s_axis_tvalid`` reaches it through            copy of ``s_axis_tvalid`` passes the    fast corner), clock
+      two gates with a minimum input delay            cluster's two inverters, and the path   check (port registers
+      of 0 from the mean clock arrival,               holds by +11.2 ps in the flow. The      within 30 ps)
+      and its leaf reaches it 18.7 ps                 flow's worst hold is +9.1 ps again, on
+      after the mean at the fast corner,              a path of release 2.0.
+      where release 2.0's worst port
+      register was 13.1 ps off. The path
+      held by 0.2 ps in the flow. Release
+      2.0's worst hold reads +9.1 ps in
+      the flow and +10.1 ps in sign-off,
+      so such a margin lies within the
+      spread of the two analyses.
+R3    In release 2.0 the buffered           Medium    Fixed in part. The ECO script keeps     signoff imb_eco
+      ``s_axis_tvalid`` (net19180, 85 um              the wire of every net that only gains   (slack), run eco-2.1
+      on M6) has one load, the AND gate               pins and routes the new branch alone,
+      ahead of the ingress clock-gate                 and the paths read +5.9 ps in the
+      enables, which are the block's worst            flow. The tap stands 3 um from the AND
+      setup paths: +6.6 ps in sign-off and            gate, and an inverter is the smallest
+      +8.4 ps in the flow on the same                 load that the mix offers. The ECO's
+      database. The flag's tap adds a                 sign-off timing decides, and the run
+      branch and an inverter to that net.             record must give these paths before
+      With the net's whole wire taken up              and after. A negative slack there
+      and routed again, these paths fell              needs a new plan, not a waiver.
+      to +3.6 ps in the flow.
+R4    The ECO takes the NAND2, AO21, OA21   Medium    Section 11.5 must give the rule for     spare-cell check with
+      and TIEHI of cluster c24 beside the             clusters that an ECO has opened and     the taken list (make
+      write registers. Sites near (122.8,             derive its limit, for example from the  eco-checks)
+      176.7) um at the north edge then lie            wire that a spare of drive 1 can drive
+      42.0 to 42.7 um from an untaken cell            within a core_clk period (R1 needed
+      of those kinds. Section 11.5 of the             the one double-drive cell for the
+      specification still asks for every              clear's long wire). It must also name
+      site within 25 um of a whole                    the north edge by the register file as
+      cluster, and the spare-cell check               the place with the least reserve.
+      passes the layout with a limit per
+      kind of 45 um, which no document
+      derives.
+R5    The two flip-flops join chains 9 and  Medium    Fixed in the ECO script with the        scan check (make
+      11, which then hold 1,379 flip-flops            cluster's buffer on that scan input.    eco-checks), signoff
+      each, and each added QN stage                   The scan trace of the ECO's netlist     imb_eco (slack, shift)
+      inverts its chain. In the ECO's                 passes with chains of 1,378 and 1,379.
+      first routing the new scan input of             The shift simulation through every
+      ``u_ingress.sample_held`` held by               chain must run on that netlist, since
+      -0.7 ps at the fast corner.                     two chains changed length and
+                                                      polarity.
+R6    Software written for release 2.0 may  Medium    The interface document's revision       case held (bench patch
+      write ones to STATUS, which was                 section states the side effect. The     of release 2.1),
+      read-only: a register test that                 integration notes must tell software    read-through
+      writes 0xFFFFFFFF to every address              to write exactly 0x8 to clear the flag
+      (the project's own cases do so at               when it starts and after each read
+      STATUS), or a read-modify-write of              that found it set, never to write back
+      STATUS. In release 2.1 such a write             a value read from STATUS, and to wait
+      clears SAMPLE_HELD. The integration             for BVALID before a STATUS read that
+      notes' section on control software              must see the clear (interface
+      says nothing of the flag.                       document, section 5.3). The cases'
+                                                      register test must expect the flag
+                                                      cleared.
+R7    Software that identifies the block    Low       Section 11 of the interface document    case held (ID read),
+      by comparing ID with 0x494D4201 does            should say that software identifies     read-through
+      not recognise release 2.1. The                  the block by bits 31:8 and takes bits
+      interface document splits ID into               7:0 as the function revision, which is
+      the block code and the function                 at least 1.
+      revision, but does not say which
+      part identifies the block across
+      releases.
+R8    Section 5.3 of the interface          Low       Wording only. The flag is right, since  case to add to held:
+      document says that a clear never                the beat was held back in the open      CONTROL.CLEAR during a
+      sets the flag. In the first core_clk            slot. Section 5.3 should say that       hold, with
+      cycle of a clear the ingress still              beats offered after the clear has       ``s_axis_tvalid``
+      holds the slot open and                         ended the slot do not set it.           raised when the clear
+      ``s_axis_tready`` low for unread                                                        begins
+      snapshots, so a beat offered first
+      in that cycle sets it (simulation of
+      the patched ingress).
+R9    Section 11.5 of the specification     Low       Name run route-2.0, whose floorplan     read-through
+      gives the cluster counts of run                 check gave the counts.
+      @@RUN@@, a placeholder that the
+      edition of release 2.1 keeps.
+R10   The ``[frozen]`` table lists both     Low       No change to the table. The spare-cell  spare-cell check
+      names of each taken flip-flop under             check holds every taken spare at its    (taken), signoff
+      its except, because they join the               spare's place with its master (taken    imb_eco frozen
+      clock tree. The except is not tied              item), and the table's reason should
+      to one keep, so base layers no                  say so.
+      longer hold those two cells' place
+      and master, and the ECO script's own
+      check skips every renamed spare.
+====  ====================================  ========  ======================================  =======================
+
 Runs
 ====
 

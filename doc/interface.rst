@@ -165,17 +165,24 @@ Access rules
 The control interface is AXI4-Lite with 32-bit data and 17-bit byte addresses.
 Address bits 1:0 are ignored. The slave takes one write and one read at a time,
 and the two are independent. A control reset returns the registers to the
-values in the table. The following rules apply to all accesses.
+values in the table. A write takes effect in the ``cfg_clk`` cycle after the
+later of its address and its data is accepted, and ``s_axil_bvalid`` rises at
+the end of that cycle. A register read is served in the cycle after its
+address is accepted, and ``s_axil_rvalid`` rises at the end of that cycle. The
+following rules apply to all accesses.
 
 * Writes honour ``s_axil_wstrb`` per byte.
 * Unused bits read 0, and writes to them are ignored.
-* Writes to read-only registers are ignored with OKAY.
+* Writes to read-only registers and fields are ignored with OKAY.
 * Unmapped addresses in 0x00000 to 0x07FFF read 0 with OKAY, and writes there
   are ignored with OKAY.
 * A write anywhere in 0x08000 to 0x1FFFF returns SLVERR and changes nothing.
-* A read whose address is accepted in the cycle in which a write to the same
-  register takes effect returns the value before the write. A read accepted
-  later returns the written value.
+* A read of a register whose address is accepted no later than the last
+  handshake of a write to it (address or data) is served no later than the
+  cycle in which the write takes effect, and returns the value before the
+  write. A read accepted later returns the written value. STATUS.SAMPLE_HELD
+  is the exception (section 5.3).
+* A write to STATUS changes only SAMPLE_HELD, which is write-one-to-clear.
 
 Register changes reach the core at the next slot start (specification,
 section 3.1).
@@ -189,10 +196,11 @@ n = 0 to 7, j = 0 to 31 and f = 0 to 31.
 ====================  =================  ======  ==========  ==============================================
 Address               Name               Access  Reset       Fields
 ====================  =================  ======  ==========  ==============================================
-0x00000               ID                 RO      0x494D4201  Block identifier
+0x00000               ID                 RO      0x494D4202  Bits 31:8, block code 0x494D42 ("IMB"). Bits
+                                                             7:0, function revision (section 11).
 0x00004               CONTROL            WO      0           Bit 0 CLEAR. Writing 1 starts a clear of all
                                                              memories. Reads return 0.
-0x00008               STATUS             RO                  Section 5.3
+0x00008               STATUS             RO/W1C              Section 5.3
 0x00010               LANE_ENABLE        RW      0           Bit j enables lane j = 8c + n
 0x00014               EMA_SHIFT          RW      0           Bits 3:0, the shift k of the average
 0x00020 + 4c          NOISE_FLOOR[c]     RW      0           Bits 31:0, noise floor N0 of chain c, unsigned
@@ -209,19 +217,74 @@ Status register
 ---------------
 
 STATUS shows the state of the core domain with the fields of the following
-table. A control reset does not change them.
+table. A core reset sets them to the values in the table, and a control reset
+does not change them. A read of STATUS returns every field as it stands after
+the ``core_clk`` edge in the middle of the ``cfg_clk`` cycle in which the read
+is served (section 5.1).
 
-=====  ==============  ================  ==============================================
-Bits   Field           Core reset value  Meaning
-=====  ==============  ================  ==============================================
-0      SLOT_ACTIVE     0                 A slot is open or draining
-1      CLEAR_BUSY      1                 A clear is pending or running, including the
-                                         clear after a core reset
-2      CORE_RESET      1                 The core domain is in reset or in the clear
-                                         that follows it
-15:3                   0                 Reserved
-31:16  FRAMING_ERRORS  0                 Framing error count (section 3)
-=====  ==============  ================  ==============================================
+=====  ==============  ======  ================  ==============================================
+Bits   Field           Access  Core reset value  Meaning
+=====  ==============  ======  ================  ==============================================
+0      SLOT_ACTIVE     RO      0                 A slot is open or draining
+1      CLEAR_BUSY      RO      1                 A clear is pending or running, including the
+                                                 clear after a core reset
+2      CORE_RESET      RO      1                 The core domain is in reset or in the clear
+                                                 that follows it
+3      SAMPLE_HELD     W1C     0                 A beat of an open slot has been held back
+                                                 since the flag was last cleared
+15:4                   RO      0                 Reserved
+31:16  FRAMING_ERRORS  RO      0                 Framing error count (section 3)
+=====  ==============  ======  ================  ==============================================
+
+SAMPLE_HELD is set in every ``core_clk`` cycle in which a beat is held back,
+that is, in which ``s_axis_tvalid`` is high and ``s_axis_tready`` is low while
+a slot is open. In an open slot the ready is low only for unread snapshots
+(section 7.1), so the flag shows that the block has held back the front end,
+as it does when the update stream is held back long enough (section 7.2).
+The drain at the end of a slot, a core reset and beats offered while the
+block is idle never set it, nor do beats offered after a clear has ended the
+slot. In the first ``core_clk`` cycle of a clear the slot is still open, and
+a beat held back there for unread snapshots sets the flag. A hold during which the front end offers no
+beat does not set it either, and no sample is lost in a hold.
+
+The flag stays set until a core reset or a write to STATUS with
+``s_axil_wstrb[0]`` high and ``s_axil_wdata[3]`` at 1 clears it. Every other
+write leaves it as it is, and so do a clear and a control reset. A write that
+takes effect while the control reset is asserted clears nothing, because the
+register file forces its write data to 0 during the reset. The flag may
+therefore show a hold from before a control reset, and software should clear
+it when it starts.
+
+Software clears the flag by writing exactly 0x00000008 to STATUS, once when
+it starts and after each read that found the flag set. It must never write
+back a value read from STATUS, and a register test that writes all ones to
+every address clears the flag. A read that must see the clear is issued
+after ``s_axil_bvalid`` of the clearing write.
+
+A write of 1 clears the flag at the ``core_clk`` edge in the middle of the
+``cfg_clk`` cycle in which the write takes effect, before ``s_axil_bvalid``
+rises. The clear acts once, at that edge. A beat held back in the
+``core_clk`` cycle that ends at that edge sets the flag again, because a set
+and a clear at one edge leave it set. A beat held back later sets it as usual.
+A STATUS read served in the cycle in which the clear takes effect already
+sees the flag after the clear, unlike a read of another register (section
+5.1). The following table gives the outcome for a clear that takes effect in
+``cfg_clk`` cycle N.
+
+=============================================  ===================================================
+Event                                          SAMPLE_HELD
+=============================================  ===================================================
+Beat held back before cycle N                  Cleared in the middle of cycle N
+Beat held back in the first ``core_clk``       Set after the middle of cycle N, since the set
+cycle of N                                     wins
+Beat held back in the second ``core_clk``      Cleared in the middle of cycle N, set again at the
+cycle of N, or later                           end of the cycle in which the beat is held
+STATUS read accepted before the write's last   Value before the clear
+handshake (address or data)
+STATUS read accepted in the same cycle as the  Value after the clear, which is 1 only if a beat
+write's last handshake, or later               was held back from the first ``core_clk`` cycle of
+                                               N up to the edge at which the read samples STATUS
+=============================================  ===================================================
 
 Matrix read-back
 ================
@@ -281,7 +344,9 @@ Unread snapshots  Before a beat that could close a      When those snapshots hav
                   unread, at the earliest its d = 31
 ================  ====================================  ======================================================
 
-A control reset alone does not lower ``s_axis_tready``.
+A control reset alone does not lower ``s_axis_tready``. A beat that the front
+end offers while the ready is low for unread snapshots sets
+STATUS.SAMPLE_HELD (section 5.3).
 
 Update port
 -----------
@@ -330,12 +395,14 @@ Core alone     All fields, slots, contexts, energy       A clear of all 17 macro
                abandoned, and the egress FIFO is         then idle.
                emptied. ``s_axis_tready`` and
                ``upd_valid`` are low. The framing error
-               count is cleared. STATUS shows
-               CORE_RESET and CLEAR_BUSY, and window
-               reads return SLVERR. The registers keep
-               their values and register accesses work.
+               count and SAMPLE_HELD are cleared.
+               STATUS shows CORE_RESET and CLEAR_BUSY,
+               and window reads return SLVERR. The
+               registers keep their values and register
+               accesses work.
 Control alone  The registers go to their reset values,   The next field_start that finds the block idle starts a slot
-               with all lanes disabled.                  with the registers as they are then.
+               with all lanes disabled, and STATUS       with the registers as they are then.
+               keeps its fields.
                ``s_axil_awready``, ``s_axil_wready``,
                ``s_axil_arready``, ``s_axil_bvalid``
                and ``s_axil_rvalid`` are low, and a
@@ -479,7 +546,26 @@ No.  Case                                    Outcome
 15   Core reset during traffic               Section 8.3. Messages in the egress FIFO are lost.
 16   Control reset during a slot             Section 8.3.
 17   Reset during a cross-domain read-back   Section 9, in each step.
-18   STATUS read while the core changes it   The old or the new value.
+18   STATUS read while the core changes it   The old or the new value, as the field stands at the
+                                             edge at which the read samples STATUS (section 5.3).
+19   Beat held back at the edge at which a   SAMPLE_HELD stays set (section 5.3).
+     write of 1 clears SAMPLE_HELD
+20   STATUS read and a write of 1 to         A read accepted before the write's last handshake
+     SAMPLE_HELD                             returns the flag before the clear. A read accepted in
+                                             the same cycle or later returns it after the clear
+                                             (section 5.3).
+21   Write of 1 to SAMPLE_HELD during a      OKAY, with no effect. The core reset has cleared the
+     core reset or in the first cycle after  flag, and no slot opens before the clear that follows
+     it                                      the reset has ended.
+22   Write of 1 to SAMPLE_HELD in the first  Accepted one cycle later (section 8.5). It clears the
+     cycle after a control reset             flag with OKAY. A write that takes effect while the
+                                             control reset is asserted clears nothing and has no
+                                             response.
+23   Write to STATUS with bit 3 at 0, or     OKAY, and SAMPLE_HELD is unchanged.
+     with ``s_axil_wstrb[0]`` low
+24   Write with bit 3 at 1 to another        The write has its own effect only, and SAMPLE_HELD is
+     register, CONTROL included              unchanged. Byte addresses 0x00009 to 0x0000B are
+                                             STATUS, since address bits 1:0 are ignored.
 ===  ======================================  ========================================================
 
 Revisions
@@ -516,3 +602,27 @@ of this document corrects the read-back latency of section 6: a read of the
 share word that the update engine holds answers in 3 ``cfg_clk`` cycles, as
 it has in every release, where earlier editions gave 4 for every read with
 the macro free.
+
+Release 2.1 keeps the ports, formats, values and timing of release 2.0 and
+adds STATUS.SAMPLE_HELD (section 5.3). In earlier releases bit 3 of STATUS
+was reserved, read as 0 and ignored writes. In release 2.1 it reads 1 after a
+held beat, and a write of 1 clears it. Software that writes STATUS with bit 3
+set, for example to test that STATUS is read-only, therefore clears the flag.
+This edition of the document also states when a write takes effect and when a
+register read is served (section 5.1), which holds for every release.
+
+Bits 7:0 of ID give the function revision, as the following table gives.
+Releases 1.2 and 2.0 give values at the ports that differ from those of
+releases 1.0 and 1.1 (table above), yet still read 0x01. Software cannot tell
+releases 1.0 to 2.0 apart by the ID, and release 2.1 is the first that it can
+tell from all earlier ones. Software identifies the block by bits 31:8 of ID
+and takes bits 7:0 as the function revision, which is at least 1, so that a
+later revision is still recognized as the block.
+
+==========  ========  ==========================================================
+Release     ID[7:0]   Function at the ports
+==========  ========  ==========================================================
+1.0, 1.1    0x01      First function
+1.2, 2.0    0x01      Values of release 1.2, with the average floor
+2.1         0x02      Values of release 1.2, and STATUS.SAMPLE_HELD
+==========  ========  ==========================================================

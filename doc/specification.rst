@@ -54,7 +54,7 @@ estimates for LAGS = 4 before scan insertion. They add up to about 76,000 cells.
 Unit           Module                          Function                                  Cells
 =============  ==============================  ========================================  =====
 Ingress        ``imb_ingress``                 Stream slave, field and slot tracking,    0.4k
-                                               sample register
+                                               sample register, SAMPLE_HELD flag
 Lane (32)      ``imb_lane``, ``imb_lag``       Sample copy, chip sequencer, LAGS lag     48k
                                                accumulators, snapshot
 Energy         ``imb_energy``                  Two lanes per cycle, 4 × LAGS squarers,   6.5k
@@ -86,7 +86,12 @@ accepted beat of an open slot. The sample register is split into eight port
 registers, one for each lane group (below), each holding its chain's 48 bits.
 Outside a slot the sample register does not load, and only the field_start
 detection keeps running. The unit drives
-``s_axis_tready`` from a flip-flop and keeps the framing error count.
+``s_axis_tready`` from a flip-flop and keeps the framing error count and the
+SAMPLE_HELD flag of STATUS, whose rules the interface document gives in
+section 5.3. In an open slot ``s_axis_tready`` is low only for the snapshot
+hold of section 6, so the flag's set term needs only ``s_axis_tvalid``, the
+ready flip-flop and the slot state. The flag's flip-flop has the synchronous
+core reset, and its clear comes from the register unit (section 2.8).
 
 Lanes and lags
 --------------
@@ -240,8 +245,47 @@ Registers
 
 The register unit is the AXI4-Lite slave and register file, clocked by
 ``cfg_clk``. Its outputs form the configuration bus, which the core latches at
-each slot start. It also runs the control side of the read-back handshake and
-sends the clear request to the core.
+each slot start. It also runs the control side of the read-back handshake,
+sends the clear request to the core and builds STATUS from the core's state
+signals. ID is a constant, whose bits 7:0 give the function revision
+(interface document, section 11).
+
+The unit exchanges the signals of the following table with the core units.
+Each of them crosses between the clocks on an ordinary path, timed within one
+``core_clk`` period because the rising edges of the two clocks are aligned
+(section 9.1), and none has a synchronizer.
+
+=========================  =====  ==================  ==================  =========  ==============================
+Signal                     Width  From                To                  Clock      Use
+=========================  =====  ==================  ==================  =========  ==============================
+``cfg_*``                         Registers           Lanes, update       cfg_clk    Configuration bus, latched at
+                                                      engine                         slot start (section 3.1)
+``clear_request``          1      Registers           Update engine       cfg_clk    CONTROL.CLEAR, from a
+                                                                                     flip-flop, high for one cycle
+``rb_req``, ``rb_addr``    1, 15  Registers           Update engine       cfg_clk    Read-back request
+``rb_ack``, ``rb_data``    1, 32  Update engine       Registers           core_clk   Read-back answer
+``core_in_reset``          1      Update engine       Registers           core_clk   STATUS.CORE_RESET, and the
+                                                                                     abort of window reads
+``clear_busy``             1      Update engine       Registers           core_clk   STATUS.CLEAR_BUSY, and the
+                                                                                     abort of window reads
+``slot_active``            1      Ingress             Registers           core_clk   STATUS.SLOT_ACTIVE
+``framing_errors``         16     Ingress             Registers           core_clk   STATUS.FRAMING_ERRORS
+``sample_held``            1      Ingress             Registers           core_clk   STATUS.SAMPLE_HELD
+``held_clear``             1      Registers           Ingress             cfg_clk    Clear of SAMPLE_HELD
+``cfg_rst``                1      Control reset       Ingress             cfg_clk    The open slot takes no further
+                                  synchronizer                                       field
+=========================  =====  ==================  ==================  =========  ==============================
+
+A signal from ``cfg_clk`` holds its value for a whole ``cfg_clk`` cycle, so
+the core sees it at two ``core_clk`` edges. The update engine takes
+``clear_request`` only while no clear is pending or running, so the second
+sight has no effect. ``held_clear`` is decoded from the registers of the write
+channel without a flip-flop of its own, and is high in the cycle in which a
+write of 1 to STATUS bit 3 takes effect. The ingress compares it with its
+value one ``core_clk`` cycle earlier, so that the clear acts only at the
+first edge, in the middle of the ``cfg_clk`` cycle. STATUS is read through a
+multiplexer on the core's flip-flops, so a read takes the state that they
+hold after the middle edge.
 
 Common wrappers
 ---------------
@@ -575,8 +619,9 @@ snapshots then stay unread, and ``s_axis_tready`` falls before any beat that
 could close a window over an unread snapshot. The earliest such beat is d = 31
 of the next field (offset 0, lag 0), so the hold is taken at that beat whatever
 the offsets are. Windows count accepted beats, so a pause of the stream loses no
-sample. The rules seen at the ports are given in the interface document,
-section 7.
+sample. A beat that the front end offers during the hold sets
+STATUS.SAMPLE_HELD (section 2.2). The rules seen at the ports are given in the
+interface document, section 7.
 
 Clear
 =====
@@ -743,6 +788,17 @@ connects its clock pin to a leaf of the tree and stitches it into the
 shortest chain (integration notes, section Metal-only ECO), after which it
 counts as functional.
 
+A spare that an ECO takes keeps its master, place and orientation and leaves
+the ``spare_`` names, and it is listed in ``eco/spares_taken.txt`` with its
+new name and its use. A tie that feeds a taken cell is listed under its own
+name. Release 2.1 takes 22 cells and 4 ties from clusters c17, c21, c24,
+c27, c32, c44 and c79 (section 12). Once clusters are opened, the reach rule
+is held for each kind of the mix: every standard-cell site must lie within
+45 um (Manhattan) of an untaken spare of each kind, ties included (section
+11.5). The spare-cell check reads the list and fails on a taken spare that
+is not listed, on a listed spare that is still tied or open, and on an
+unlisted spare that is connected.
+
 Spare and decap cells block M1 only, and signals route on M2 and above, so
 neither takes routing tracks. A cluster that stands where the global route
 is short of tracks, as at the centre band's west mouth (clusters near
@@ -793,8 +849,9 @@ Clocks
 divided by 2 outside the block from the same source, so each rising edge of
 ``cfg_clk`` coincides with one of ``core_clk``. The clocks are related, and
 paths between the domains are timed as synchronous paths of one ``core_clk``
-period, without synchronizers on data. The clock uncertainty is 20 ps for setup
-and 8 ps for hold. The block has no asynchronous clocks.
+period, without synchronizers on data. Section 2.8 lists the signals that
+cross. The clock uncertainty is 20 ps for setup and 8 ps for hold. The block
+has no asynchronous clocks.
 
 Clock trees
 -----------
@@ -977,7 +1034,7 @@ than p from a lattice point, so the 12 um and 20 um pitches leave 13 um and
 and for the shift from the lattice point to a free spot. Lattice points on
 a macro or its halo get no cluster, and the sites that they would have
 covered are reached by clusters added next to them. The following table
-gives the counts of run @@RUN@@.
+gives the counts of run route-2.0.
 
 ==============================  ===========  ========  ============
 Region                          Sites (um²)  Clusters  Area each
@@ -993,6 +1050,21 @@ standard cells, and the farthest site lies 23.9 um from a whole cluster
 (floorplan check, run route-2.0). Most clusters added for reach stand along
 the core's west and south edges and beside the shares macro and the spine,
 where lattice points fell on macros or halos or too far from the edge.
+
+A fix opens the clusters that it takes from, and the whole-cluster rule then
+fails next to them. The rule for opened clusters is therefore set by kind,
+at 45 um, so that any one cluster can give up every cell of a kind. On
+release 2.0 the worst site after emptying one cluster of one kind lies
+44.4 um from the next cell of that kind (XOR2 and the flip-flop), at the
+north edge above clusters c24, c36, c48 and c60, each of which is the only
+cluster within reach of the sites above it. Emptying two neighbouring
+clusters of one kind can leave sites 64 to 67 um away, so a later fix must
+spread its cells. After release 2.1 the worst site lies 42.7 um from an
+untaken ``OA21``, at (122.8, 176.7) um above c24, whose ``NAND2``, ``AO21``
+and ``OA21`` the clear of STATUS.SAMPLE_HELD takes next to the write
+registers (run eco-2.1). The untaken ``NAND2``, ``AO21`` and ``TIEHI``
+nearest to that site lie 42.0 to 42.4 um from it, and every other kind
+stays within 24.1 um.
 
 The dense lattice gives the centre band about three times the clusters per
 area of the lane region. A fix in the update engine, the register file or
@@ -1049,7 +1121,10 @@ the review of section 3 of the design review. Release 1.2 left the frozen
 RTL as it was and built its one change, the average floor, as an ECO on
 release 1.1's routed database (section 2.5.1). Release 2.0 merges that
 change into ``rtl/`` and rebuilds the block in full, so its RTL is release
-1.2's.
+1.2's. Release 2.1 leaves release 2.0's RTL as it is and holds its change,
+STATUS.SAMPLE_HELD and function revision 2 in ID, in a patch in ``eco/``
+that is applied to a copy. The change is made as a metal-only ECO with the
+spare cells of section 8.4 on release 2.0's routed database.
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the
@@ -1104,4 +1179,15 @@ Release  Section   Change
                    before routing, and fill of filler cells only. Ports,
                    pins, outline, macros, function, throughput and latency
                    are those of release 1.2.
+2.1      2.2, 2.8  STATUS bit 3, SAMPLE_HELD, records a beat of an open
+                   slot held back by ``s_axis_tready``, and a write of 1
+                   clears it (interface document, section 5.3). The
+                   ingress adds the flag and a register of the clear's
+                   previous value, and the register unit adds the clear
+                   and the read of bit 3.
+2.1      2.8       ID gives function revision 2 in bits 7:0, where releases
+                   1.0 to 2.0 give 1.
+2.1      12        Made as a metal-only ECO with spare cells on release
+                   2.0's layout. Ports, pins, outline, macros, throughput
+                   and latency are those of release 2.0.
 =======  ========  ==========================================================
