@@ -71,11 +71,15 @@ POWER_DIR    = $(CHECKS_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_SCOPE  = power_window/bench/dut
 # The power runs take their own SRAM models, which hold the read data of an
 # idle macro as the silicon does (checks/power_sram.v).
+# A patched copy's netlist runs with the copy's testbench, which reads the
+# cases beside it.
+CHECK_BENCH ?= tb/imb_tb.sv
+CHECK_CASES  = $(patsubst %tb/imb_tb.sv,%tests/cases,$(CHECK_BENCH))
 POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) \
-               checks/power_window.sv tb/imb_tb.sv $(CHECK_NETLIST) \
+               checks/power_window.sv $(CHECK_BENCH) $(CHECK_NETLIST) \
                $(CHECK_KIT_MODELS) $(CHECK_CELLS_DIR)/*.v checks/power_sram.v
-POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv tb/imb_tb.sv checks/power_sram.v \
-               $(CHECK_CELLS_DIR)/stamp $(wildcard tests/cases/*/*.hex)
+POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv $(CHECK_BENCH) checks/power_sram.v \
+               $(CHECK_CELLS_DIR)/stamp $(wildcard $(CHECK_CASES)/*/*.hex)
 
 # The first run finds the window and the testbench verdict. The second
 # records activity from the window's opening edge, in ticks of 1 ps (the
