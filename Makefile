@@ -93,9 +93,10 @@ eco-equiv: $(ECO_SRC)/design.json
 ECO_VIEWS_DIR ?= build/views-eco
 
 .PHONY: eco-views
-eco-views:
+eco-views: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory views views-check views-check-test VIEWS_FROM=$(ECO_PNR_WORK) \
-	    VIEWS_ODB=$(ECO_PNR_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RUN_NAME=views-2.1
+	    VIEWS_ODB=$(ECO_PNR_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RUN_NAME=views-2.1 \
+	    CHECK_BENCH=$(ECO_SRC)/tb/imb_tb.sv
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -285,7 +286,8 @@ own-checks:
 ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_PNR_WORK)/final.v CHECK_SPEF=$(ECO_PNR_WORK)/final.spef \
                    CHECK_DEF=$(ECO_PNR_WORK)/final.def CLOCK_DEF=$(ECO_PNR_WORK)/final.def \
                    SCAN_NETLIST=$(ECO_PNR_WORK)/final.v SPARE_DEF=$(ECO_PNR_WORK)/final.def \
-                   SPARE_TAKEN=eco/spares_taken.txt CHECKS_DIR=build/checks-eco
+                   SPARE_TAKEN=eco/spares_taken.txt CHECK_BENCH=$(ECO_SRC)/tb/imb_tb.sv \
+                   CHECKS_DIR=build/checks-eco
 
 .PHONY: eco-checks
 eco-checks:

@@ -136,6 +136,13 @@ a complete configuration between slots. A clear is started by writing 1 to
 CONTROL.CLEAR, and its end is seen when STATUS.CLEAR_BUSY falls. Window reads
 during a clear or a core reset return SLVERR.
 
+From release 2.1, STATUS.SAMPLE_HELD shows that the block has held back the
+front end in an open slot since the flag was last cleared (interface
+document, section 5.3). Software clears it by writing exactly 0x00000008 to
+STATUS when it starts and after each read that found it set, and never
+writes back a value read from STATUS. The block is identified by bits 31:8
+of ID, and bits 7:0 give the function revision (2 from release 2.1).
+
 Port budgets
 ============
 
@@ -242,9 +249,10 @@ A spare is used as follows:
    output net cut free of those loads.
 4. The spare is renamed out of the ``spare_`` names (``eco_cNN_NAME``, for
    example), because the own checks leave every ``spare_`` cell out of the
-   functional counts and require it to be tied. The floorplan check's mix
-   rule then finds that cluster short of the taken cell, and must be given
-   the list of taken spares, which it does not read yet.
+   functional counts and require it to be tied. The taken cells are listed
+   in ``eco/spares_taken.txt``, which the spare-cell check reads; it then
+   holds the rest of each opened cluster as before, and the reach of each
+   cell kind to 45 um (specification, section 11.5).
 5. The touched nets are routed again incrementally, and the timing of both
    modes at both corners, the routing checks and the equivalence of the new
    netlist with the changed RTL are run again.
@@ -271,6 +279,36 @@ layers too. The decap cells stay as they are: a metal-only ECO can take
 neither their sites nor those of the fillers. At the centre band's west
 mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
 every track of a few edges, so a fix there may need a detour.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 plus one metal-only ECO on its routed database.
+Ports, pins, outline, macros, grid, throughput and latency are unchanged.
+What integration sees change is the following:
+
+- ID reads 0x494D4202, and STATUS bit 3 is SAMPLE_HELD, cleared by a write
+  of 1 (interface document, sections 5.2, 5.3 and 11). A write of 1s to
+  STATUS, which release 2.0 ignored, now clears the flag.
+- 22 spare cells and 4 tie cells of clusters c17, c21, c24, c27, c32, c44
+  and c79 are taken and renamed (``eco_held_*``, ``eco_status_*``,
+  ``eco_read_*``, ``eco_id_nor`` and the two flip-flops
+  ``u_ingress.sample_held`` and ``u_ingress.held_clear_seen``), as
+  ``eco/spares_taken.txt`` lists. 1,161 spare cells stay, and every site
+  lies within 45 um of an untaken cell of each kind, 42.7 um at worst above
+  cluster c24 at the north edge.
+- The two flip-flops hang on ungated ``core_clk`` leaves and join scan
+  chains 9 and 11, which then hold 1,379 flip-flops each, the other chains
+  1,378 or 1,379.
+- Only the masks of the routing layers change (run eco-2.1), and every cell
+  keeps its place and layers up to M1.
+- The worst setup slack at the slow corner is +2.6 ps, on the same port
+  budget paths from ``s_axis_tvalid`` as in release 2.0 (+6.6 ps): the flag
+  takes a branch of that input's 85 um wire, and the register that the
+  input budgets count from moved by 1.8 ps (run eco-2.1). Hold stays at
+  +10.1 ps.
+- The hand-off views of release 2.1 are written from the ECO's layout by
+  ``make eco-views``, and ``make views`` still writes release 2.0's.
 
 Release 2.0
 ===========
