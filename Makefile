@@ -113,11 +113,17 @@ signoff-early: $(PNR_WORK)/3_place.def
 doc/imb_layout.png: $(ECO_PNR_WORK)/final.png
 	convert $< -colors 128 PNG8:$@
 
-# The run record's picture of the ECO's area, its cells filled in red
+# The run record's picture of the ECO's area, its cells filled in red and
+# ringed, since a cell is a few pixels wide
 runs/eco-2.1-area.png: $(ECO_PNR_WORK)/eco_area.png $(ECO_PNR_WORK)/eco_boxes.txt
 	mapfile -t boxes < $(ECO_PNR_WORK)/eco_boxes.txt; \
-	    arguments=(-fill 'rgba(255,0,0,0.7)' -stroke red -strokewidth 2); \
+	    arguments=(-fill 'rgba(255,0,0,0.9)' -stroke red -strokewidth 2); \
 	    for box in "$${boxes[@]}"; do arguments+=(-draw "$$box"); done; \
+	    arguments+=(-fill none -stroke yellow -strokewidth 3); \
+	    for box in "$${boxes[@]}"; do \
+	        read -r x0 y0 x1 y1 <<< "$$(echo $$box | tr -c '0-9\n' ' ')"; \
+	        arguments+=(-draw "circle $$(((x0 + x1) / 2)),$$(((y0 + y1) / 2)) $$(((x0 + x1) / 2 + 12)),$$(((y0 + y1) / 2))"); \
+	    done; \
 	    convert $< "$${arguments[@]}" -resize 500x -colors 64 PNG8:$@
 
 # The run record's picture of the spare clusters (red) and decap (green)
