@@ -297,7 +297,23 @@ ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_PNR_WORK)/final.v CHECK_SPEF=$(ECO_PNR_WO
 
 .PHONY: eco-checks
 eco-checks:
-	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-spares eco-equiv $(ECO_FINAL_CHECKS)
+	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-spares eco-equiv check-gds-layers \
+	    check-gds-layers-test $(ECO_FINAL_CHECKS)
+
+# Layer-by-layer XOR of release 2.0's GDS against the ECO's, which may
+# differ on routing layers alone, and the check once on each damaged copy
+GDS_OLD       ?= $(PNR_WORK)/final.gds
+GDS_NEW       ?= $(ECO_PNR_WORK)/final.gds
+GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+GDS_ARGS       = --old $(GDS_OLD) --new $(GDS_NEW) --top imb --layer-map $(GDS_LAYER_MAP) --threads 4
+
+.PHONY: check-gds-layers check-gds-layers-test
+check-gds-layers:
+	python3 checks/gds_layers.py $(GDS_ARGS)
+
+check-gds-layers-test:
+	mkdir -p build/checks-gds
+	python3 checks/gds_layers_test.py $(GDS_ARGS) --work build/checks-gds
 
 # The trial ECO's netlist against the RTL. The spare-cell check reads no
 # list of taken spares yet, so on the trial it must fail where the taken
