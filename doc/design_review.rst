@@ -384,25 +384,25 @@ R2    The flag is a port register.          Medium    Fixed in the ECO script. T
       spread of the two analyses.
 R3    In release 2.0 the buffered           Medium    Fixed in part. The ECO script keeps     signoff imb_eco
       ``s_axis_tvalid`` (net19180, 85 um              the wire of every net that only gains   (slack), run eco-2.1
-      on M6) has one load, the AND gate               pins and routes the new branch alone,
-      ahead of the ingress clock-gate                 and the paths read +5.9 ps in the
-      enables, which are the block's worst            flow. The tap stands 3 um from the AND
-      setup paths: +6.6 ps in sign-off and            gate, and an inverter is the smallest
-      +8.4 ps in the flow on the same                 load that the mix offers. The ECO's
-      database. The flag's tap adds a                 sign-off timing decides, and the run
-      branch and an inverter to that net.             record must give these paths before
-      With the net's whole wire taken up              and after. A negative slack there
-      and routed again, these paths fell              needs a new plan, not a waiver.
+      on M6) has one load, the AND gate               pins and routes the new branch alone.
+      ahead of the ingress clock-gate                 Sign-off reads +2.6 ps on these paths
+      enables, which are the block's worst            (run eco-2.1), 4.0 ps below release
+      setup paths: +6.6 ps in sign-off and            2.0: 2.2 ps from the tap's 1.5 fF on
+      +8.4 ps in the flow on the same                 the input's wire, and 1.8 ps because
+      database. The flag's tap adds a                 the register that the input budgets
+      branch and an inverter to that net.             count from changed. The run record
+      With the net's whole wire taken up              gives both paths.
+      and routed again, these paths fell
       to +3.6 ps in the flow.
-R4    The ECO takes the NAND2, AO21, OA21   Medium    Section 11.5 must give the rule for     spare-cell check with
-      and TIEHI of cluster c24 beside the             clusters that an ECO has opened and     the taken list (make
-      write registers. Sites near (122.8,             derive its limit, for example from the  eco-checks)
-      176.7) um at the north edge then lie            wire that a spare of drive 1 can drive
-      42.0 to 42.7 um from an untaken cell            within a core_clk period (R1 needed
-      of those kinds. Section 11.5 of the             the one double-drive cell for the
-      specification still asks for every              clear's long wire). It must also name
-      site within 25 um of a whole                    the north edge by the register file as
-      cluster, and the spare-cell check               the place with the least reserve.
+R4    The ECO takes the NAND2, AO21, OA21   Medium    Fixed. Section 11.5 gives the rule for  spare-cell check with
+      and TIEHI of cluster c24 beside the             opened clusters, every site within 45   the taken list (make
+      write registers. Sites near (122.8,             um of an untaken cell of each kind,     eco-checks)
+      176.7) um at the north edge then lie            derived so that any one cluster can
+      42.0 to 42.7 um from an untaken cell            give up every cell of a kind (44.4 um
+      of those kinds. Section 11.5 of the             at worst on release 2.0), and names
+      specification still asks for every              the north edge above c24 as the place
+      site within 25 um of a whole                    with the least reserve (42.7 um after
+      cluster, and the spare-cell check               release 2.1).
       passes the layout with a limit per
       kind of 45 um, which no document
       derives.
@@ -414,44 +414,43 @@ R5    The two flip-flops join chains 9 and  Medium    Fixed in the ECO script wi
       ``u_ingress.sample_held`` held by               chain must run on that netlist, since
       -0.7 ps at the fast corner.                     two chains changed length and
                                                       polarity.
-R6    Software written for release 2.0 may  Medium    The interface document's revision       case held (bench patch
-      write ones to STATUS, which was                 section states the side effect. The     of release 2.1),
-      read-only: a register test that                 integration notes must tell software    read-through
-      writes 0xFFFFFFFF to every address              to write exactly 0x8 to clear the flag
-      (the project's own cases do so at               when it starts and after each read
-      STATUS), or a read-modify-write of              that found it set, never to write back
-      STATUS. In release 2.1 such a write             a value read from STATUS, and to wait
-      clears SAMPLE_HELD. The integration             for BVALID before a STATUS read that
-      notes' section on control software              must see the clear (interface
-      says nothing of the flag.                       document, section 5.3). The cases'
-                                                      register test must expect the flag
-                                                      cleared.
-R7    Software that identifies the block    Low       Section 11 of the interface document    case held (ID read),
-      by comparing ID with 0x494D4201 does            should say that software identifies     read-through
+R6    Software written for release 2.0 may  Medium    Fixed. The interface document           case held (bench patch
+      write ones to STATUS, which was                 (sections 5.3 and 11) and the           of release 2.1),
+      read-only: a register test that                 integration notes' section on control   read-through
+      writes 0xFFFFFFFF to every address              software tell software to write
+      (the project's own cases do so at               exactly 0x8 to clear the flag when it
+      STATUS), or a read-modify-write of              starts and after each read that found
+      STATUS. In release 2.1 such a write             it set, never to write back a value
+      clears SAMPLE_HELD. The integration             read from STATUS, and to read after
+      notes' section on control software              BVALID. The patched model and cases
+      says nothing of the flag.                       expect the flag cleared by the
+                                                      register test's write of all ones.
+R7    Software that identifies the block    Low       Fixed. Section 11 of the interface      case held (ID read),
+      by comparing ID with 0x494D4201 does            document says that software identifies  read-through
       not recognise release 2.1. The                  the block by bits 31:8 and takes bits
       interface document splits ID into               7:0 as the function revision, which is
       the block code and the function                 at least 1.
       revision, but does not say which
       part identifies the block across
       releases.
-R8    Section 5.3 of the interface          Low       Wording only. The flag is right, since  case to add to held:
-      document says that a clear never                the beat was held back in the open      CONTROL.CLEAR during a
-      sets the flag. In the first core_clk            slot. Section 5.3 should say that       hold, with
-      cycle of a clear the ingress still              beats offered after the clear has       ``s_axis_tvalid``
-      holds the slot open and                         ended the slot do not set it.           raised when the clear
+R8    Section 5.3 of the interface          Low       Fixed in section 5.3: beats offered     case to add to held:
+      document says that a clear never                after the clear has ended the slot do   CONTROL.CLEAR during a
+      sets the flag. In the first core_clk            not set the flag, and a beat held back  hold, with
+      cycle of a clear the ingress still              in the clear's first core_clk cycle     ``s_axis_tvalid``
+      holds the slot open and                         does.                                   raised when the clear
       ``s_axis_tready`` low for unread                                                        begins
       snapshots, so a beat offered first
       in that cycle sets it (simulation of
       the patched ingress).
-R9    Section 11.5 of the specification     Low       Name run route-2.0, whose floorplan     read-through
-      gives the cluster counts of run                 check gave the counts.
-      @@RUN@@, a placeholder that the
+R9    Section 11.5 of the specification     Low       Fixed. Section 11.5 names run           read-through
+      gives the cluster counts of run                 route-2.0, whose floorplan check gave
+      @@RUN@@, a placeholder that the                 the counts.
       edition of release 2.1 keeps.
 R10   The ``[frozen]`` table lists both     Low       No change to the table. The spare-cell  spare-cell check
       names of each taken flip-flop under             check holds every taken spare at its    (taken), signoff
       its except, because they join the               spare's place with its master (taken    imb_eco frozen
-      clock tree. The except is not tied              item), and the table's reason should
-      to one keep, so base layers no                  say so.
+      clock tree. The except is not tied              item), and the table's reason now says
+      to one keep, so base layers no                  so.
       longer hold those two cells' place
       and master, and the ECO script's own
       check skips every renamed spare.

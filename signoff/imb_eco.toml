@@ -92,5 +92,5 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
 except = ["spare_c17_flop0", "u_ingress.held_clear_seen$_SDFF_PP0_",
           "spare_c79_flop0", "u_ingress.sample_held$_SDFF_PP0_"]
-reason = "the two spare flip-flops taken by the ECO are renamed and join ungated core_clk leaves of the frozen clock tree"
+reason = "the two spare flip-flops taken by the ECO are renamed and join ungated core_clk leaves of the frozen clock tree; the spare-cell check holds them, like every taken spare, at their spare places with their masters"
 
