@@ -132,8 +132,12 @@ of each run shows both::
    release-2.0:  0.6417 ^ s_axis_tvalid (in)  13.2643 rebuffer22195/Y  0.0066 slack (MET)
    eco-2.1:      0.6435 ^ s_axis_tvalid (in)  14.7885 rebuffer22195/Y  0.0026 slack (MET)
 
-Every path into and out of the two new flip-flops holds at the fast corner
-in both modes, since the worst hold of each mode is that of release 2.0.
+The clear's path from the write registers holds +93.5 ps of setup at the
+flag and +135.8 ps at ``u_ingress.held_clear_seen`` (slow corner). Every
+path into and out of the two new flip-flops holds at the fast corner in both
+modes, since the worst hold of each mode is that of release 2.0. The nearest
+are the new scan inputs (+10.7 ps at ``held_clear_seen``, +15.8 ps at
+``sample_held``) and ``s_axis_tvalid`` into the flag (+11.1 ps).
 The own checks of the routed block on the ECO's layout (``make
 eco-checks``) pass for scan trace and shift (16 chains, 1,378 and 1,379
 flip-flops, chains 9 and 11 now inverted), clock trees, gated-flop and SLVT
