@@ -12,7 +12,12 @@ CHECK_DEF       ?=
 CHECK_SPEF      ?=
 CHECK_SEED      ?= 1
 
-check_json      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]]))' $(1))
+# A patched copy is checked with its own design file, whose paths count
+# from the project's root, and its own testbench, which reads the cases
+# beside it.
+CHECK_DESIGN    ?= design.json
+CHECK_BENCH     ?= tb/imb_tb.sv
+check_json      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[2]))[sys.argv[1]]))' $(1) $(CHECK_DESIGN))
 CHECK_RTL      := $(call check_json,files)
 CHECK_MACROS   := $(call check_json,macros)
 
@@ -71,9 +76,6 @@ POWER_DIR    = $(CHECKS_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_SCOPE  = power_window/bench/dut
 # The power runs take their own SRAM models, which hold the read data of an
 # idle macro as the silicon does (checks/power_sram.v).
-# A patched copy's netlist runs with the copy's testbench, which reads the
-# cases beside it.
-CHECK_BENCH ?= tb/imb_tb.sv
 CHECK_CASES  = $(patsubst %tb/imb_tb.sv,%tests/cases,$(CHECK_BENCH))
 POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) \
                checks/power_window.sv $(CHECK_BENCH) $(CHECK_NETLIST) \
@@ -194,7 +196,7 @@ check-shares:
 
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_SIM = poppy sim --seed $(CHECK_SEED) $(CHECK_RTL) $(CHECK_MACRO_MODELS) \
-             tb/models/ICGx1_ASAP7_75t_R.v tb/xcheck_tb.sv
+             tb/models/ICGx1_ASAP7_75t_R.v $(dir $(CHECK_BENCH))xcheck_tb.sv
 
 check-xcheck:
 	mkdir -p $(XCHECK_DIR)
