@@ -96,7 +96,7 @@ ECO_VIEWS_DIR ?= build/views-eco
 eco-views: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory views views-check views-check-test VIEWS_FROM=$(ECO_PNR_WORK) \
 	    VIEWS_ODB=$(ECO_PNR_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_RUN_NAME=views-2.1 \
-	    CHECK_BENCH=$(ECO_SRC)/tb/imb_tb.sv
+	    CHECK_BENCH=$(ECO_SRC)/tb/imb_tb.sv CHECK_DESIGN=$(ECO_SRC)/design.json
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -293,6 +293,7 @@ ECO_FINAL_CHECKS = CHECK_NETLIST=$(ECO_PNR_WORK)/final.v CHECK_SPEF=$(ECO_PNR_WO
                    CHECK_DEF=$(ECO_PNR_WORK)/final.def CLOCK_DEF=$(ECO_PNR_WORK)/final.def \
                    SCAN_NETLIST=$(ECO_PNR_WORK)/final.v SPARE_DEF=$(ECO_PNR_WORK)/final.def \
                    SPARE_TAKEN=eco/spares_taken.txt CHECK_BENCH=$(ECO_SRC)/tb/imb_tb.sv \
+                   CHECK_DESIGN=$(ECO_SRC)/design.json \
                    CHECKS_DIR=build/checks-eco
 
 .PHONY: eco-checks
