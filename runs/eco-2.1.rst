@@ -143,5 +143,7 @@ eco-checks``) pass for scan trace and shift (16 chains, 1,378 and 1,379
 flip-flops, chains 9 and 11 now inverted), clock trees, gated-flop and SLVT
 shares, the four-state reset run and the spare cells with the taken list.
 The power check failed on its first run, because it ran release 2.0's
-testbench, which reads ID as 0x494D4201, on the ECO's netlist. It now runs
-the patched copy's testbench.
+testbench, which reads ID as 0x494D4201, on the ECO's netlist, and the
+four-state reset run of that pass simulated release 2.0's RTL. Both now take
+the patched copy's RTL and testbench, and pass (idle 4.63% and quarter load
+33.55% of a full load of 74.004 mW).
