@@ -433,12 +433,12 @@ R7    Software that identifies the block    Low       Fixed. Section 11 of the i
       revision, but does not say which
       part identifies the block across
       releases.
-R8    Section 5.3 of the interface          Low       Fixed in section 5.3: beats offered     case to add to held:
-      document says that a clear never                after the clear has ended the slot do   CONTROL.CLEAR during a
-      sets the flag. In the first core_clk            not set the flag, and a beat held back  hold, with
-      cycle of a clear the ingress still              in the clear's first core_clk cycle     ``s_axis_tvalid``
-      holds the slot open and                         does.                                   raised when the clear
-      ``s_axis_tready`` low for unread                                                        begins
+R8    Section 5.3 of the interface          Low       Fixed in section 5.3: beats offered     case held (bench patch
+      document says that a clear never                after the clear has ended the slot do   of release 2.1), run
+      sets the flag. In the first core_clk            not set the flag, and a beat held back  eco-2.1
+      cycle of a clear the ingress still              in the clear's first core_clk cycle
+      holds the slot open and                         does.
+      ``s_axis_tready`` low for unread
       snapshots, so a beat offered first
       in that cycle sets it (simulation of
       the patched ingress).
@@ -521,4 +521,18 @@ rebuild       From release 2.0, in the run of backpressure with ``+then=rebuild`
 openers       From release 2.0, in the run of fields with ``+then=openers``:
               back-to-back constant fields whose lag sums are exactly 64, share
               and SINR reads with ``upd_ready`` held low.
+held          From release 2.1, in the run of quarter with ``+then=held``: ID
+              0x494D4202, and SAMPLE_HELD under traffic at full rate, beats while
+              idle, a hold with no beat offered and a drain, which leave it clear,
+              and under beats held for unread snapshots in the last field of a slot
+              and in the second field of a slot behind a full egress FIFO. A beat
+              first offered in each cycle around the start of a CONTROL.CLEAR that
+              ends a held slot sets it up to the clear's first ``core_clk`` cycle
+              and not later. Writes of STATUS with bit 3 at 0 or byte 0 not strobed,
+              writes of 1 to other registers, a CONTROL.CLEAR and a control reset
+              keep it, a core reset clears it, and STATUS is read and written in the
+              first cycle after each reset. Writes of 1 meet a read, a held beat,
+              each reset at its minimum length in each of the six cycles after the
+              write, the first cycle of the synchronized control reset and each
+              cycle around the end of a hold.
 ============  ======================================================================

@@ -243,8 +243,11 @@ a slot is open. In an open slot the ready is low only for unread snapshots
 as it does when the update stream is held back long enough (section 7.2).
 The drain at the end of a slot, a core reset and beats offered while the
 block is idle never set it, nor do beats offered after a clear has ended the
-slot. In the first ``core_clk`` cycle of a clear the slot is still open, and
-a beat held back there for unread snapshots sets the flag. A hold during which the front end offers no
+slot. A clear begins at the ``core_clk`` edge in the middle of the
+``cfg_clk`` cycle after the one in which the write of CONTROL.CLEAR takes
+effect, and it ends the open slot at the next ``core_clk`` edge. In that
+first ``core_clk`` cycle of the clear the slot is still open, and a beat held
+back there for unread snapshots sets the flag. A hold during which the front end offers no
 beat does not set it either, and no sample is lost in a hold.
 
 The flag stays set until a core reset or a write to STATUS with
@@ -379,7 +382,9 @@ flip-flops have a synchronous reset from the synchronizer output, or hold
 data that a reset valid bit qualifies. There is no asynchronous reset inside
 the block. The outputs that a reset holds low are low at most 4 cycles of its
 clock after its pin falls, and a transfer accepted before that is abandoned
-with the rest of the work of that domain.
+with the rest of the work of that domain. A write that has taken effect
+before the synchronized reset asserts keeps its effect, and one that would
+take effect in the reset's first cycle has none (section 5.3).
 
 Reset of each domain
 --------------------

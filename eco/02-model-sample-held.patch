@@ -1,6 +1,6 @@
 diff -ru a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 01:56:59.198981382 +0000
-+++ b/model/gen_cases.py	2026-12-25 02:05:49.189426102 +0000
+--- a/model/gen_cases.py	2026-12-25 02:46:41.558708729 +0000
++++ b/model/gen_cases.py	2026-12-25 02:49:57.428836943 +0000
 @@ -33,7 +33,9 @@
  # c [63:32] and d [31:0]. WRITE_READ is followed by one word holding the read
  # address in [95:64] and the two values the read may return. A FIELD of
@@ -20,7 +20,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  OP_FIGURES = 0x40
  
  # FIELD flags
-@@ -72,12 +75,19 @@
+@@ -72,15 +75,24 @@
  FIELD_LATENCY = 0x08
  FIELD_LATENCY_CHECK = 0x10
  FIELD_CONSTANT = 0x20
@@ -33,6 +33,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  ACCESS_ALLOW_ABORT = 0x04
  ACCESS_PROMPT = 0x08
 +ACCESS_HELD = 0x10
++ACCESS_CLEAR_OPEN = 0x20
 +
 +# WAIT_HELD flags
 +HELD_OPEN = 0x01
@@ -40,7 +41,11 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  # Reset and segment flags
  RESET_BLOCKING = 0x01
-@@ -283,6 +293,11 @@
++RESET_KEEP_ACCESS = 0x02
+ SEGMENT_CUT = 0x01
+ 
+ # READY modes
+@@ -283,6 +295,11 @@
          self.history_reads = []
          self.extension_words = {}
          self.phase = 0
@@ -52,7 +57,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
      def emit(self, op, flags=0, a=0, b=0, c=0, d=0):
          command = Command(op, flags, a, b, c, d)
-@@ -310,6 +325,8 @@
+@@ -310,6 +327,8 @@
          # idle update port before it moves to the next segment.
          if drain:
              self.emit(OP_WAIT_UPD_IDLE, b=64)
@@ -61,7 +66,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          command = self.emit(OP_SEGMENT)
          self.segments.append({"command": command, "start": len(self.model.messages),
                                "cut": False})
-@@ -323,6 +340,7 @@
+@@ -323,6 +342,7 @@
      def core_reset(self, cycles=4, blocking=False):
          self.emit(OP_CORE_RESET, RESET_BLOCKING if blocking else 0, a=cycles)
          self.model.core_reset()
@@ -69,7 +74,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.unwaited_starts = []
          self.cut()
          self.segment()
-@@ -339,6 +357,7 @@
+@@ -339,6 +359,7 @@
          self.emit(OP_CFG_RESET, 0, a=cfg_cycles)
          self.model.core_reset()
          self.model.cfg_reset()
@@ -77,7 +82,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.unwaited_starts = []
          self.pending_axi = False
          self.cut()
-@@ -353,6 +372,13 @@
+@@ -353,6 +374,13 @@
          assert all(seq <= self.waited_seq for seq in self.start_bit_seqs)
          assert self.beat_seq - 1 - self.waited_seq >= 10
  
@@ -91,7 +96,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      def wait_reset(self):
          self.emit(OP_WAIT_RESET)
  
-@@ -377,8 +403,15 @@
+@@ -377,8 +405,15 @@
  
      def field(self, payload=None, field_index=0, rx=(0, 0, 0, 0), count=m.FIELD_BEATS,
                start=True, pre_gap=0, mark=None, figure=False, latency=False,
@@ -109,7 +114,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          if level is not None:
              pool_start = 0
              constant = m.pack_beat([[sample, sample] for sample in level])
-@@ -386,12 +419,37 @@
+@@ -386,12 +421,37 @@
              pool_start = m.FIELD_BEATS * payload
          tuser = m.make_tuser(1, field_index, rx) if start else 0
          new_field = None
@@ -147,7 +152,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
              seq = self.beat_seq
              self.beat_seq += 1
              if index == 0 and start:
-@@ -409,8 +467,11 @@
+@@ -409,8 +469,11 @@
          flags |= FIELD_LATENCY if latency else 0
          flags |= FIELD_LATENCY_CHECK if check_latency else 0
          flags |= FIELD_CONSTANT if level is not None else 0
@@ -160,7 +165,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          if level is not None:
              self.extension_words[id(command)] = sum(
                  (((q & 0xFFF) << 12) | (i & 0xFFF)) << (24 * chain)
-@@ -418,11 +479,15 @@
+@@ -418,11 +481,15 @@
          if latency or check_latency:
              assert new_field is not None
              self.latency_fields.append((command, new_field))
@@ -178,7 +183,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
      def tail(self, payload, count=TAIL_BEATS):
          self.beats(count, pool_start=m.FIELD_BEATS * ((payload + 1) % POOL_PAYLOADS))
-@@ -434,6 +499,7 @@
+@@ -434,6 +501,7 @@
  
      def wait_stream(self):
          self.emit(OP_WAIT_STREAM)
@@ -186,7 +191,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.waited_seq = self.beat_seq - 1
          self.mark_seq = self.waited_seq
          self.unwaited_starts = []
-@@ -445,7 +511,12 @@
+@@ -445,7 +513,12 @@
          self.emit(OP_GAPS, a=probability, b=longest)
  
      def ready(self, mode, probability=0, burst=0, spacing=0):
@@ -199,17 +204,27 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
      def axi_timing(self, random_timing):
          self.emit(OP_AXI_TIMING, a=1 if random_timing else 0)
-@@ -458,12 +529,18 @@
+@@ -457,13 +530,27 @@
+     def write(self, address, data, strobe=0xF, blocking=True, allow_abort=False, in_reset=False):
          """A write issued while the core is in reset is taken before any later slot starts."""
          assert not self.unwaited_starts, "register write could race a slot start"
++        flags = self._clear_flags(address, data, strobe)
          response = self.model.axi_write(address, data, strobe)
+-        flags = 0 if blocking else ACCESS_NONBLOCKING
 +        self._held_written(address, data, strobe)
-         flags = 0 if blocking else ACCESS_NONBLOCKING
++        flags |= 0 if blocking else ACCESS_NONBLOCKING
          flags |= ACCESS_ALLOW_ABORT if allow_abort else 0
          self.emit(OP_WRITE, flags, a=(response << 4) | strobe, b=address, c=data)
          if not blocking and not in_reset:
              self.pending_axi = True
  
++    def _clear_flags(self, address, data, strobe):
++        # A beat held back before a clear has ended the open slot sets the flag
++        if ((address & 0x1FFFC) == m.REG_CONTROL and strobe & 1 and data & 1
++                and self.model.slot is not None):
++            return ACCESS_CLEAR_OPEN
++        return 0
++
 +    def _held_written(self, address, data, strobe):
 +        # Beats not yet accepted may still be held back after the clear
 +        if (address & 0x1FFFC) == m.REG_STATUS and strobe & 1 and data & m.STATUS_SAMPLE_HELD:
@@ -218,7 +233,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      def read(self, address, expect=None, mask=FULL_MASK, response=None, blocking=True,
               allow_error=False, allow_abort=False, prompt=False):
          if expect is None:
-@@ -474,6 +551,10 @@
+@@ -474,6 +561,10 @@
          flags |= ACCESS_ALLOW_ERROR if allow_error else 0
          flags |= ACCESS_ALLOW_ABORT if allow_abort else 0
          flags |= ACCESS_PROMPT if prompt else 0
@@ -229,7 +244,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.emit(OP_READ, flags, a=response, b=address, c=expect & mask, d=mask)
  
      def read_window_in_reset(self, address, blocking=False):
-@@ -482,14 +563,22 @@
+@@ -482,14 +573,23 @@
      def read_either(self, address, first, second):
          self.emit(OP_READ_EITHER, b=address, c=first, d=second)
  
@@ -243,18 +258,20 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          read_address = address if read_address is None else read_address
          assert not self.unwaited_starts, "register write could race a slot start"
          first, _ = self.model.axi_read(read_address)
++        flags = self._clear_flags(address, data, 0xF)
          response = self.model.axi_write(address, data)
 +        self._held_written(address, data, 0xF)
 +        if held:
 +            self.model.held_beat()
 +            self.held_uncertain = False
          second, _ = self.model.axi_read(read_address)
-         flags = ACCESS_ALLOW_ERROR if allow_error else 0
+-        flags = ACCESS_ALLOW_ERROR if allow_error else 0
++        flags |= ACCESS_ALLOW_ERROR if allow_error else 0
 +        flags |= ACCESS_HELD if read_address == m.REG_STATUS else 0
          command = self.emit(OP_WRITE_READ, flags, a=(response << 4) | 0xF, b=address, c=data)
          self.extension_words[id(command)] = (read_address << 64) | (first << 32) | second
          return command
-@@ -523,6 +612,8 @@
+@@ -523,6 +623,8 @@
      def wait_drain(self):
          # A slot whose messages have all left had its first beat accepted
          self.emit(OP_WAIT_DRAIN, b=len(self.model.messages))
@@ -263,7 +280,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.unwaited_starts = [s for s in self.unwaited_starts
                                  if s[1].last_message_index is None]
  
-@@ -1783,6 +1874,218 @@
+@@ -1783,6 +1885,291 @@
      return LAGS * sum(((value * weight) >> 6) ** 2 for value in level[chain])
  
  
@@ -400,6 +417,14 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    program.cycles(16)
 +    program.read(m.REG_STATUS)
 +
++    # A beat first offered in each cycle around the start of a clear that
++    # ends a held slot
++    program.log()
++    program.write(m.REG_LANE_ENABLE, HELD_LANES)
++    for delay in HELD_CLEAR_DELAYS:
++        held_beat_at_clear(program, delay)
++    program.write(m.REG_LANE_ENABLE, FULL_MASK)
++
 +    # A core reset in mid-slot clears the flag. STATUS is read and the flag
 +    # cleared in the first cycle after it, while a beat is held by the clear
 +    # that follows the reset.
@@ -426,6 +451,14 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    program.write(m.REG_STATUS, m.STATUS_SAMPLE_HELD, blocking=False, in_reset=True)
 +    program.wait_axi()
 +    program.read(m.REG_STATUS)
++
++    # A clear that takes effect in the first cycle of the synchronized control
++    # reset, with the pin falling in either half of a cfg_clk cycle, and one
++    # that takes effect in the cycle before
++    program.log()
++    held_slot(program, HELD_FIELDS, lanes=HELD_LANES)
++    for phase, delay, clears in HELD_RESET_WRITES:
++        held_write_at_cfg_reset(program, phase, delay, clears)
 +
 +    # Each reset at its least length in each cycle of a clear
 +    program.log()
@@ -464,6 +497,63 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +
 +HELD_RELEASE = range(8, 13)
 +
++# Edges are counted from a command that follows a blocking access, which
++# runs in the first half of a cfg_clk cycle. A write issued there has its
++# handshake at edge 2, the core takes the CLEAR at edge 5, and the slot ends
++# at edge 6. A beat pushed after a delay of d cycles is first offered at edge
++# d + 1, so up to HELD_CLEAR_OPEN it is held in the open slot.
++HELD_CLEAR_DELAYS = range(4, 8)
++HELD_CLEAR_OPEN = 5
++
++# Phase, delay and outcome of a clear at the start of a control reset. The
++# pin falls phase cycles after a blocking read, and the write is issued delay
++# cycles after that. The synchronized reset asserts at the second cfg_clk
++# edge after the pin falls. The first two writes are taken at that edge and
++# take effect in the reset, and the third is taken one edge earlier.
++HELD_RESET_WRITES = ((0, 2, False), (1, 1, False), (0, 0, True))
++
++
++def held_beat_at_clear(program, delay):
++    """Beat 31 of a held slot's last field, first offered delay cycles after CLEAR."""
++    program.ready(READY_LOW)
++    for index in range(HELD_FIELDS):
++        last = index == HELD_FIELDS - 1
++        program.field(6 + index, index, HELD_RX, count=31 if last else m.FIELD_BEATS)
++    program.wait_stream()
++    program.write(m.REG_STATUS, m.STATUS_SAMPLE_HELD)
++    program.check_tready(False, 80)
++    program.cycles(40)
++    program.read(m.REG_STATUS)
++
++    # The beat is pushed after the clear, so the model is told of the hold first
++    if delay <= HELD_CLEAR_OPEN:
++        program.model.held_beat()
++    program.write(m.REG_CONTROL, 1, blocking=False)
++    program.cycles(delay)
++    program.beats(1, pool_start=(5 + HELD_FIELDS) * m.FIELD_BEATS + 31)
++    program.ready(READY_HIGH)
++    program.wait_axi()
++    program.cut()
++    program.segment(drain=True)
++    program.wait_stream()
++    program.read(m.REG_STATUS)
++
++
++def held_write_at_cfg_reset(program, phase, delay, clears):
++    """A clear whose write the master keeps up as a control reset begins."""
++    program.read(m.REG_STATUS)
++    program.cycles(phase)
++    program.emit(OP_CFG_RESET, RESET_KEEP_ACCESS, a=4)
++    program.model.cfg_reset()
++    program.cycles(delay)
++    program.emit(OP_WRITE, ACCESS_NONBLOCKING | ACCESS_ALLOW_ABORT, a=(m.OKAY << 4) | 0xF,
++                 b=m.REG_STATUS, c=m.STATUS_SAMPLE_HELD)
++    if clears:
++        program.model.axi_write(m.REG_STATUS, m.STATUS_SAMPLE_HELD)
++    program.wait_reset()
++    program.wait_axi()
++    program.read(m.REG_STATUS)
++
 +
 +def held_clear_in_cfg_reset(program, offset):
 +    """A clear that a control reset may cut off; the bench judges the flag."""
@@ -482,7 +572,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  RUNS = {
      "workload": (case_workload, 101),
      "idle": (case_idle, 102),
-@@ -1799,6 +2102,7 @@
+@@ -1799,6 +2186,7 @@
      "windows": (case_windows, 113),
      "rebuild": (case_rebuild, 114),
      "openers": (case_openers, 115),
@@ -491,8 +581,8 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  
 diff -ru a/model/imb_model.py b/model/imb_model.py
---- a/model/imb_model.py	2026-12-25 01:56:59.199114160 +0000
-+++ b/model/imb_model.py	2026-12-25 01:58:42.098716743 +0000
+--- a/model/imb_model.py	2026-12-25 02:46:41.561684160 +0000
++++ b/model/imb_model.py	2026-12-25 02:46:41.580533900 +0000
 @@ -32,7 +32,7 @@
  # Register map
  # ============================================================================
@@ -562,8 +652,8 @@ diff -ru a/model/imb_model.py b/model/imb_model.py
          config = SlotConfig(self.registers)
          self.slot = Slot(config)
 diff -ru a/model/test_gen_cases.py b/model/test_gen_cases.py
---- a/model/test_gen_cases.py	2026-12-25 01:56:59.199175205 +0000
-+++ b/model/test_gen_cases.py	2026-12-25 02:03:33.405269552 +0000
+--- a/model/test_gen_cases.py	2026-12-25 02:46:41.567302409 +0000
++++ b/model/test_gen_cases.py	2026-12-25 02:49:50.794390799 +0000
 @@ -12,7 +12,9 @@
  
  # The allowance was 450,000 bytes until the top, windows and rebuild runs
@@ -571,14 +661,14 @@ diff -ru a/model/test_gen_cases.py b/model/test_gen_cases.py
 -# have, and the existing runs were kept as they were.
 +# have, and the existing runs were kept as they were. It was raised from
 +# 500,000 bytes for the held run, whose slots under upd_ready low and reset
-+# trials add about 40,000 bytes.
++# trials add about 44,000 bytes.
  def test_cases_stay_small():
      total = sum(p.stat().st_size for p in gen_cases.CASES.rglob("*.hex"))
 -    assert total < 500_000
 +    assert total < 550_000
 diff -ru a/model/test_imb_model.py b/model/test_imb_model.py
---- a/model/test_imb_model.py	2026-12-25 01:56:59.199222544 +0000
-+++ b/model/test_imb_model.py	2026-12-25 01:58:53.355821792 +0000
+--- a/model/test_imb_model.py	2026-12-25 02:46:41.564328381 +0000
++++ b/model/test_imb_model.py	2026-12-25 02:46:41.581075305 +0000
 @@ -430,6 +430,97 @@
      assert model.axi_read(0x18400) == (0, m.OKAY)
  
