@@ -32,9 +32,9 @@ Verilator and the simulator            0 errors
 Patched bench on release 2.0's RTL,    0 of 12 pass in each (ID in every run,
 Verilator and the simulator            SAMPLE_HELD in clear and slots); held alone
                                        stops at the 20-error limit
-Sign-off function checks of           design, bench, coverage and mutants pass
-imb_eco (``--only design,bench,
-coverage,mutants``)
+Sign-off function checks of            design, bench, coverage and mutants pass
+imb_eco (``--only`` design, bench,
+coverage, mutants)
 =====================================  ==============================================
 
 The following table sets the function figures beside release 2.0's.
