@@ -300,8 +300,9 @@ What integration sees change is the following:
 - The two flip-flops hang on ungated ``core_clk`` leaves and join scan
   chains 9 and 11, which then hold 1,379 flip-flops each, the other chains
   1,378 or 1,379.
-- Only the masks of the routing layers change (run eco-2.1), and every cell
-  keeps its place and layers up to M1.
+- Only the masks of M2 to M7 and V1 to V6 change. M1, V0, M8, M9 and every
+  base layer are those of release 2.0, and every cell and macro keeps its
+  place (GDS layer check, run eco-2.1).
 - The worst setup slack at the slow corner is +2.6 ps, on the same port
   budget paths from ``s_axis_tvalid`` as in release 2.0 (+6.6 ps): the flag
   takes a branch of that input's 85 um wire, and the register that the

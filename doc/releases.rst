@@ -12,7 +12,7 @@ Interference Map Builder: Releases
 Releases
 ========
 
-The imb block has been released four times, and every release is signed
+The imb block has been released five times, and every release is signed
 off. Each release is rebuilt by ``make signoff`` in a fresh clone checked out
 at its commit, with an empty build folder, followed by the views target that
 the following table gives. The record of each release names its runs, the
@@ -32,6 +32,9 @@ Release  Commit          Views               Record                    Contents
                                                                        spare-cell clusters and decap cells
                                                                        in the floorplan and placement, one
                                                                        sign-off configuration
+2.1      @@COMMIT@@         ``make eco-views``  ``runs/release-2.1.rst``  Release 2.0 plus a metal-only ECO on
+                                                                       spare cells: STATUS.SAMPLE_HELD and
+                                                                       function revision 2 in ID
 =======  ==============  ==================  ========================  ======================================
 
 Release 1.2 is release 1.1 plus the ECO. Its ``make signoff`` rebuilds
@@ -44,6 +47,11 @@ stands in later commits, so release 1.2 is rebuilt only at its own commit::
     git checkout 479e7b5
     make signoff
     make eco-views
+
+Release 2.1 is built the same way, from release 2.0's frozen sources and
+layout, which its ``make signoff`` rebuilds first, with ``eco/`` applied to a
+copy and the ECO stage run on release 2.0's final database. Its commit
+still builds release 2.0 itself (``make views`` and configuration ``imb``).
 
 The commits after 9088fb2 up to the ECO's first commit hold only records and
 documents. Those after 479e7b5 up to release 2.0's merge add records,
@@ -276,11 +284,83 @@ Quarter load / full load        at most 35%         34.48%                  33.5
 CI time                         about 30 minutes    41 minutes              23 minutes
 ==============================  ==================  ======================  ==============================
 
+Release 2.1
+===========
+
+Changes
+-------
+
+Release 2.1 adds STATUS.SAMPLE_HELD and function revision 2 in ID
+(interface document, sections 5.3 and 11). The sources of release 2.0 are
+frozen. The change is the patch ``eco/01-rtl-sample-held.patch``, with the
+model, cases and testbench patched beside it (case held), and it is made on
+release 2.0's routed database as ``make`` rebuilds it, byte for byte equal
+to release 2.0's. The ECO stage (``flow/eco_spares.tcl``) takes 22 spare
+cells and 4 tie cells, which ``eco/spares_taken.txt`` lists, reconnects
+pins and routes 71 nets again. No cell is added, removed, moved or resized,
+the fill stays, and only the masks of M2 to M7 and V1 to V6 change. The
+configuration ``imb_eco`` signs off the ECO's layout with a frozen start at
+release 2.0's routed DEF, and ``imb`` still signs off release 2.0's.
+
+The change takes two spare flip-flops where one was planned. The clear of
+STATUS comes from ``cfg_clk`` and lasts two ``core_clk`` cycles, and a set in
+the first must win, so the core keeps the clear's previous value. The
+spare-cell check reads the list of taken spares and holds a reach rule by
+kind, 45 um, which replaces the whole-cluster rule of 25 um once clusters
+are opened. CI gains the patched copy's function and the ECO with its
+routed-block sign-off and equivalence.
+
+Runs
+----
+
+The release rests on the runs of ``runs/release-2.1.rst``, of which the
+following table gives the main ones.
+
+==================  ============================================  ===================================
+Run                 What was run                                  Result
+==================  ============================================  ===================================
+eco-2.1             Four routings of the ECO stage, the           22 spares and 4 ties taken, 0
+                    sign-off's frozen, routing, equiv, slack and  router violations, equivalent,
+                    structure checks, the ECO checks              setup +2.6 ps
+tests-2.1           Patched bench in both simulators, function    12 of 12 runs, 778/778 lines,
+                    checks of imb_eco, 23 hand faults             mutants 100%, every fault caught
+signoff-clean-2.1   ``make signoff SIGNOFF_ARGS=--record`` in a   @@CLEAN@@
+                    fresh clone of ab7c043 with an empty build
+                    folder
+release-2.1         ``signoff run --release`` of both             @@RELEASE@@
+                    configurations
+ci-2.1              ``.ci/run`` in a fresh clone with an empty    @@CI@@
+                    HOME, nothing else running
+==================  ============================================  ===================================
+
+Main figures
+------------
+
+The following table sets the main figures of release 2.1 beside those of
+release 2.0. The README gives every target.
+
+==============================  ==================  ======================  ==============================
+Figure                          Limit or goal       Release 2.0             Release 2.1
+==============================  ==================  ======================  ==============================
+Routed cells                    unchanged by ECO    89,202                  89,202, 22 renamed
+Spare cells, count / reach      1%, 25 / 45 um      1,183 / 23.9 um         1,161 / 42.7 um by kind
+Setup slack, func, slow         0                   +6.6 ps                 +2.6 ps
+Hold slack, func, fast          0                   +10.1 ps                +10.1 ps
+core_clk insertion / skew       380 / 60 ps         348 / 46.5 ps (slow)    348 / 46.5 ps (slow)
+Scan chains                     within 10%          1,378 to 1,379          1,378 to 1,379
+Idle / full load                at most 15%         4.63%                   4.63%
+Quarter load / full load        at most 35%         33.54%                  33.55%
+Full load                                           73.997 mW               74.004 mW
+CI time                         about 30 minutes    23 minutes              @@CITIME@@
+==============================  ==================  ======================  ==============================
+
 Open items
 ==========
 
 Each open item stands in ``signoff/pending`` with its figure. None is a
-sign-off check. The figures below are those of release 2.0.
+sign-off check. The figures below are those of release 2.0, and release 2.1
+keeps them: quarter load is 33.55% there, and the ECO adds no global-route
+overflow. The item of the taken spares is closed by release 2.1.
 
 - Quarter load is 33.54% of full load, under the limit of 35% but over
   release 1.1's goal of 32% (34.48% in releases 1.1 and 1.2). Three
@@ -299,9 +379,6 @@ sign-off check. The figures below are those of release 2.0.
 - The droop at the clock edges is bounded to 10% of VDD, and the 121.7 pF of
   decap placed would alone hold it to 18%. The rest rests on capacitance
   that no analysis of the block covers (pending item decap-droop).
-- The floorplan check reads no list of spares taken by an ECO, which the
-  first metal-only ECO must add (pending item spare-taken, run
-  eco-spare-trial).
 - Six of the seven mutant draws stay below 100%, for 11 survivors reasoned
   equivalent and three that no check taken from the documents can catch
   (pending item mutant-draws, run mutants-2.0).
@@ -375,7 +452,8 @@ No.  Run                     Weakness
                              port paths from s_axis_tvalid into the ingress clock gates.
 20   route-2.0               The worst site lies 23.9 um from a whole spare cluster,
                              against the 25 um limit, so one cluster opened by an ECO puts
-                             nearby sites out of reach (run eco-spare-trial).
+                             nearby sites out of reach (run eco-spare-trial). Release 2.1
+                             holds a rule by kind instead (weakness 28).
 21   route-2.0               The decap's capacitance is the cells' own, from the kit's
                              transistor netlists at TT, without the rails' metal; its
                              effect on the droop at the clock edges was not analysed.
@@ -391,4 +469,25 @@ No.  Run                     Weakness
                              power check of run signoff-clean-2.0, made at a clean commit.
 25   views-2.0               The kit gives the decap cells no Liberty view, so the power
                              figures leave out their leakage (the spare cells' is in).
+26   eco-2.1                 Setup closes at +2.6 ps, 4.0 ps below release 2.0, on the same
+                             port paths from s_axis_tvalid: 2.2 ps for the flag's tap on
+                             that input's wire, and 1.8 ps because a different register
+                             is nearest the mean clock arrival that the input budgets
+                             count from.
+27   eco-2.1                 The ECO's mapping was found by hand, by evaluating the routed
+                             netlist's decode nets over all word addresses, and is written
+                             out pin by pin in the ECO script. The equivalence checker and
+                             the sign-off's equiv and rtl checks prove it, but a later ECO
+                             needs the same work.
+28   eco-2.1                 Sites at the north edge above cluster c24 lie 42.0 to 42.7 um
+                             from an untaken NAND2, AO21, OA21 and TIEHI, near the 45 um
+                             rule, so a later fix by the write registers must take those
+                             kinds from c23 or c36.
+29   tests-2.1               The default mutant draw put no mutant in the changed lines,
+                             so 23 hand faults stand in for them there, and no other
+                             draw was made for release 2.1.
+30   tests-2.1               The held case times its beats and writes by the bench's
+                             command timing, which a probe confirmed in Verilator only;
+                             the bench's own account of the flag comes from the observed
+                             handshakes, so a shift fails rather than passes.
 ===  ======================  =============================================================

@@ -147,3 +147,23 @@ testbench, which reads ID as 0x494D4201, on the ECO's netlist, and the
 four-state reset run of that pass simulated release 2.0's RTL. Both now take
 the patched copy's RTL and testbench, and pass (idle 4.63% and quarter load
 33.55% of a full load of 74.004 mW).
+
+4. Masks
+========
+
+The GDS layer check (``checks/gds_layers.py``, ``make check-gds-layers``)
+compares release 2.0's GDS with the ECO's layer by layer, each flattened,
+and the places of the SRAM macros, which the merged GDS holds as empty
+cells. It took 108 s at four threads. The following table gives the layers
+that differ, with the area of their XOR. M1, V0, M8, M9, V7, V8, every label
+and pin layer and every base layer are equal, as are the macros' places::
+
+   M2  2.889 um2    V1  0.070 um2    M3  1.809 um2    V2  0.123 um2
+   M4  4.116 um2    V3  0.074 um2    M5  2.342 um2    V4  0.070 um2
+   M6  6.078 um2    V5  0.078 um2    M7  5.825 um2    V6  0.078 um2
+   GDS LAYERS PASS  12 routing layers differ, no base layer
+
+Its test (``make check-gds-layers-test``) fails the check on a box added on
+the gate layer, a box on the active layer, a label on the well-pin layer, a
+layer outside the kit's map and a moved macro, and passes a box on M3.
+
