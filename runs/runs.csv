@@ -76,3 +76,11 @@ eco-spare-trial,eco,2,,,8.4,,9.1,,0,eco-spare-trial.rst
 signoff-clean-2.0,signoff,2,89202,14729.6,6.6,0,10.1,5,0,signoff-clean-2.0.rst
 ci-2.0,ci,2,,,,,,,,release-2.0.rst
 release-2.0,signoff,2,89202,14729.6,6.6,0,10.1,5,0,release-2.0.rst
+eco-2.1-run1,eco,2,89202,14729.6,-114.7,-114.7,-0.7,5,0,eco-2.1.rst
+eco-2.1-run2,eco,2,89202,14729.6,-47.5,-47.5,0.2,5,0,eco-2.1.rst
+eco-2.1-run3,eco,2,89202,14729.6,3.6,0,9.1,5,0,eco-2.1.rst
+eco-2.1,eco,2,89202,14729.6,5.9,0,9.1,5,0,eco-2.1.rst
+eco-2.1-signoff,signoff,2,89202,14729.6,2.6,0,10.1,5,0,eco-2.1.rst
+tests-2.1,function,2,,,,,,,,tests-2.1.rst
+ci-2.1-first,ci,2,,,,,,,,release-2.1.rst
+signoff-clean-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,signoff-clean-2.1.rst
