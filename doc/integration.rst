@@ -181,27 +181,28 @@ Hand-off views
 
 ``make views`` builds the views of the following table into
 ``build/views`` from the routed database, and ``make views-check`` holds
-them to each other. They are built, not committed. The sizes are those that
-``make views`` built from release 2.0's layout (run views-2.0).
+them to each other. They are built, not committed. The sizes are in bytes,
+those that ``make views`` built from release 2.0's layout (run views-2.0)
+and ``make eco-views`` from release 2.1's (run views-2.1).
 
-=========================  ===============  ==============================================================
-File                       Size (bytes)     Content
-=========================  ===============  ==============================================================
-``imb.gds``                142,056,942      Full layout, the same file that sign-off reads. The 17 SRAM
-                                            macros are placed as cells without shapes, because the
-                                            platform has no layout of them
-``imb.lef``                73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
-                                            obstructions over M1 to M9
-``imb_slow.lib``           1,200,246        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,212,003        Timing model at the fast corner, written in a session of its own
-``imb.v``                  11,852,693       Routed netlist with the scan chains
-``imb_lvs.v``              28,738,014       Routed netlist with the physical cells and supply pins, for
-                                            chip-level LVS
-``imb_nominal.spef``       143,199,696      Parasitics of the platform's one RC set, for both corners
-``imb_func.sdc``           224,292          Constraints of the ``func`` mode, standing alone
-``imb_shift.sdc``          119,119          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,693            Power of the idle, quarter-load and full-load runs
-=========================  ===============  ==============================================================
+=========================  ===============  ===============  ==============================================================
+File                       Release 2.0      Release 2.1      Content
+=========================  ===============  ===============  ==============================================================
+``imb.gds``                142,056,942      142,118,676      Full layout, the same file that sign-off reads. The 17 SRAM
+                                                             macros are placed as cells without shapes, because the
+                                                             platform has no layout of them
+``imb.lef``                73,069           73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
+                                                             obstructions over M1 to M9
+``imb_slow.lib``           1,200,246        1,200,171        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,212,003        1,212,034        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,852,693       11,853,845       Routed netlist with the scan chains
+``imb_lvs.v``              28,738,014       28,739,166       Routed netlist with the physical cells and supply pins, for
+                                                             chip-level LVS
+``imb_nominal.spef``       143,199,696      143,261,011      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           224,292          224,292          Constraints of the ``func`` mode, standing alone
+``imb_shift.sdc``          119,119          119,119          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``       9,693            9,693            Power of the idle, quarter-load and full-load runs
+=========================  ===============  ===============  ==============================================================
 
 The ASAP7 kit gives one RC set and no interconnect corners, so the block has
 one nominal extraction, which is read with the slow and with the fast
@@ -209,7 +210,7 @@ libraries alike. The timing models are written from constraints without port
 drivers, so that no driver is counted into their arcs, and they leave out
 the exceptions that end at ``scan_out``. The SRAM macros have typical-only
 timing views, so figures that rest on them are estimates. The committed copy
-of the power report is ``doc/power_report.rst``.
+of the power report, that of release 2.1, is ``doc/power_report.rst``.
 
 Metal-only ECO
 ==============
