@@ -205,7 +205,7 @@ worst-paths-test:
 # the routed block once it is routed, the patched copy's function, and the
 # ECO. The two routed-block sign-offs take eight jobs each and run side by
 # side, since the function's sign-offs have ended by then: one took 11 GB
-# and 17 minutes (run ci-2.1). Each step runs even when an earlier one
+# and 17 minutes (run ci-2.1-first). Each step runs even when an earlier one
 # failed, so that one run shows every failure, and the layout steps need
 # synthesis and stop with it.
 CI_LANE_FUNCTION     = model-test cases-check signoff-ci
