@@ -84,3 +84,6 @@ eco-2.1-signoff,signoff,2,89202,14729.6,2.6,0,10.1,5,0,eco-2.1.rst
 tests-2.1,function,2,,,,,,,,tests-2.1.rst
 ci-2.1-first,ci,2,,,,,,,,release-2.1.rst
 signoff-clean-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,signoff-clean-2.1.rst
+views-2.1,views,2,89202,14729.6,,,,,,release-2.1.rst
+release-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,release-2.1.rst
+release-2.1-imb,signoff,2,89202,14729.6,6.6,0,10.1,5,0,release-2.1.rst
