@@ -81,7 +81,7 @@ eco-synth: $(ECO_SRC)/design.json
 
 # The ECO's routed netlist against the copy's RTL. The netlist is named by
 # absolute path so that no layout rule is asked to remake it.
-ECO_EQ_DIR ?= build/eqcheck-eco
+ECO_EQ_DIR ?= build/equiv-eco
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_SRC)/design.json

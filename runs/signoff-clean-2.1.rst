@@ -42,7 +42,7 @@ Record                          lock had nothing to compare in the clone, and
 
 Release 2.0's routed DEF has the MD5 fac21b6799b3761beaef1c4c63e4155b, the
 same as release 2.0's, and the ECO's routed DEF has the MD5
-2ec1994fc692e1..., the same as that of run eco-2.1, so both layouts are
+2ec1994fc692e1357657f5410221c3e5, the same as that of run eco-2.1, so both layouts are
 rebuilt byte for byte from the committed files. The imb figures in
 ``runs/signoff.csv`` are unchanged from release 2.0.
 
