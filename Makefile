@@ -203,17 +203,18 @@ worst-paths-test:
 # The steps run in six lanes side by side: the function, the layout with
 # its sign-off, the early sign-off once the block is placed, the checks of
 # the routed block once it is routed, the patched copy's function, and the
-# ECO. The two routed-block sign-offs take eight jobs each and run side by
-# side, since the function's sign-offs have ended by then: one took 11 GB
-# and 17 minutes (run ci-2.1-first). Each step runs even when an earlier one
-# failed, so that one run shows every failure, and the layout steps need
-# synthesis and stop with it.
+# ECO. The two routed-block sign-offs take eight jobs each and run one
+# after the other: side by side, one of them was killed for want of memory
+# (run ci-2.1-parallel). Each step runs even when an earlier one failed, so
+# that one run shows every failure, and the layout steps need synthesis and
+# stop with it.
 CI_LANE_FUNCTION     = model-test cases-check signoff-ci
 CI_LANE_LAYOUT       = synth pnr-place pnr-check pnr-final signoff-ci-layout
 CI_LANE_EARLY        = after:pnr-place signoff-early
 CI_LANE_ROUTED       = after:pnr-final equiv equiv-routed checks-final
 CI_LANE_ECO_FUNCTION = eco-src eco-model-test signoff-ci-eco
-CI_LANE_ECO_LAYOUT   = after:eco-src eco-synth after:pnr-final eco-final eco-equiv signoff-ci-eco-layout
+CI_LANE_ECO_LAYOUT   = after:eco-src eco-synth after:pnr-final eco-final eco-equiv after:signoff-ci-layout \
+                       signoff-ci-eco-layout
 CI_SIGNOFF_DIR  ?= build/signoff
 CI_SIGNOFF_JOBS ?= 4
 CI_LAYOUT_JOBS  ?= 8
