@@ -32,7 +32,7 @@ Release  Commit          Views               Record                    Contents
                                                                        spare-cell clusters and decap cells
                                                                        in the floorplan and placement, one
                                                                        sign-off configuration
-2.1      @@COMMIT@@         ``make eco-views``  ``runs/release-2.1.rst``  Release 2.0 plus a metal-only ECO on
+2.1      a3f14c8         ``make eco-views``  ``runs/release-2.1.rst``  Release 2.0 plus a metal-only ECO on
                                                                        spare cells: STATUS.SAMPLE_HELD and
                                                                        function revision 2 in ID
 =======  ==============  ==================  ========================  ======================================
@@ -324,13 +324,15 @@ eco-2.1             Four routings of the ECO stage, the           22 spares and 
                     structure checks, the ECO checks              setup +2.6 ps
 tests-2.1           Patched bench in both simulators, function    12 of 12 runs, 778/778 lines,
                     checks of imb_eco, 23 hand faults             mutants 100%, every fault caught
-signoff-clean-2.1   ``make signoff SIGNOFF_ARGS=--record`` in a   @@CLEAN@@
-                    fresh clone of ab7c043 with an empty build
-                    folder
-release-2.1         ``signoff run --release`` of both             @@RELEASE@@
-                    configurations
-ci-2.1              ``.ci/run`` in a fresh clone with an empty    @@CI@@
-                    HOME, nothing else running
+signoff-clean-2.1   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 58 minutes, every own
+                    fresh clone of ab7c043 with an empty build    check passes on both layouts,
+                    folder                                        SIGNOFF PASS for imb (27 checks)
+                                                                  and imb_eco (28)
+release-2.1         ``signoff run --release`` of both             SIGNOFF PASS for imb_eco (30
+                    configurations, at a3f14c8 and 23df9fc        checks) and imb (29), lock and
+                                                                  record included
+ci-2.1              ``.ci/run`` in a fresh clone of cd9850a with  19 of 19 steps in 1,952 s (33
+                    an empty HOME, nothing else running           minutes)
 ==================  ============================================  ===================================
 
 Main figures
@@ -351,7 +353,7 @@ Scan chains                     within 10%          1,378 to 1,379          1,37
 Idle / full load                at most 15%         4.63%                   4.63%
 Quarter load / full load        at most 35%         33.54%                  33.55%
 Full load                                           73.997 mW               74.004 mW
-CI time                         about 30 minutes    23 minutes              @@CITIME@@
+CI time                         about 30 minutes    23 minutes              33 minutes
 ==============================  ==================  ======================  ==============================
 
 Open items

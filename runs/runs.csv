@@ -87,3 +87,5 @@ signoff-clean-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,signoff-clean-2.1.rst
 views-2.1,views,2,89202,14729.6,,,,,,release-2.1.rst
 release-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,release-2.1.rst
 release-2.1-imb,signoff,2,89202,14729.6,6.6,0,10.1,5,0,release-2.1.rst
+ci-2.1-parallel,ci,2,,,,,,,,release-2.1.rst
+ci-2.1,ci,2,,,,,,,,release-2.1.rst
