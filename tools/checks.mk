@@ -383,3 +383,28 @@ power-report-test: check-power
 	test ! -e $(POWER_REPORT_TEST_DIR)/no_unit.rst
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# ----------------------------------------------------------------------------
+# Failing setup endpoints by register class
+# ----------------------------------------------------------------------------
+
+# Every setup endpoint of a routed netlist below CLASS_BOUND (ps) at the
+# slow corner, with the parasitics of a sign-off run, grouped by class
+CLASS_NETLIST ?= $(PNR_WORK)/final.v
+CLASS_SPEF    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+CLASS_SDC     ?= constraints/func_1600.sdc
+CLASS_DIR     ?= build/checks/classes
+CLASS_BOUND   ?= 0
+CLASS_TITLE   ?= Failing setup endpoints by class
+
+.PHONY: slack-classes
+slack-classes:
+	mkdir -p $(CLASS_DIR)
+	CLASS_LIBS="$(call check_corner_libs,SS)" CLASS_LEFS="$(CHECK_LEFS)" CLASS_NETLIST=$(CLASS_NETLIST) \
+	CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) CLASS_BOUND=$(CLASS_BOUND) \
+	CLASS_OUTPUT=$(CLASS_DIR)/ends.tsv \
+	    openroad -no_splash -no_init -threads 1 -exit checks/slack_classes.tcl > $(CLASS_DIR)/session.log 2>&1 \
+	    || { tail -5 $(CLASS_DIR)/session.log; exit 1; }
+	grep -q "CLASSES DONE" $(CLASS_DIR)/session.log
+	python3 checks/slack_classes.py --ends $(CLASS_DIR)/ends.tsv --title "$(CLASS_TITLE)" \
+	    --output $(CLASS_DIR)/classes.rst

@@ -11,7 +11,7 @@ LAYOUT_EXE      ?= openroad
 PNR_THREADS     ?= 8
 PNR_WORK        ?= build/pnr
 PNR_NETLIST     ?= $(SYNTH_DIR)/imb_synth.v
-PNR_SDC         ?= constraints/func.sdc
+PNR_SDC         ?= $(BUILD_SDC)
 PNR_RESULTS      = $(PNR_WORK)/results/asap7/imb/base
 PNR_ECO_RESULTS  = $(PNR_WORK)/results/asap7/imb/eco
 PNR_FLOW_ARGS   ?=
@@ -146,77 +146,6 @@ $(PNR_WORK)/plan.png: $(PNR_WORK)/final.def flow/plan_picture.tcl
 	    arguments+=(-fill none -stroke red -strokewidth 2); \
 	    for shapes in "$${spares[@]}"; do arguments+=(-draw "$$shapes"); done; \
 	    convert $(PNR_WORK)/plan_cells.png "$${arguments[@]}" $@
-
-# Trial metal-only ECO on the routed block with one spare cluster (no
-# release): its database, DEF and netlist go to SPARE_TRIAL_DIR.
-SPARE_TRIAL_DIR     ?= build/spare-trial
-SPARE_TRIAL_CLUSTER ?= spare_c32
-
-.PHONY: spare-trial
-spare-trial: $(PNR_ECO_RESULTS)/6_final.gds flow/spare_trial.tcl
-	mkdir -p $(SPARE_TRIAL_DIR)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=spare_trial \
-	  TRIAL_DIR=$(abspath $(SPARE_TRIAL_DIR)) TRIAL_CLUSTER=$(SPARE_TRIAL_CLUSTER) > $(SPARE_TRIAL_DIR)/trial.log 2>&1 \
-	  || { tail -20 $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
-	grep "FLW-099" $(SPARE_TRIAL_DIR)/trial.log
-
-# ----------------------------------------------------------------------------
-# Metal-only ECO of release 2.1 on release 2.0's routed database
-# ----------------------------------------------------------------------------
-
-# The ECO stage starts from the final database of release 2.0 as make
-# rebuilds it and writes the filled database of a work folder of its own,
-# whose final report and GDS merge then run as usual. It is redone when the
-# digest of its inputs changes, not their dates.
-ECO_PNR_WORK     ?= build/eco/pnr
-ECO_PNR_RESULTS   = $(ECO_PNR_WORK)/results/asap7/imb/base
-ECO_START         = $(PNR_ECO_RESULTS)/6_final
-ECO_STAGE_INPUTS  = $(ECO_START).odb $(ECO_START).sdc flow/eco_spares.tcl flow/config.mk
-ECO_ORFS          = $(ORFS) WORK_HOME=$(abspath $(ECO_PNR_WORK))
-
-.PHONY: eco-pnr eco-final
-eco-pnr: $(ECO_PNR_RESULTS)/6_1_fill.odb
-eco-final: $(ECO_PNR_WORK)/final.def $(ECO_PNR_WORK)/final.gds $(ECO_PNR_WORK)/final.v \
-           $(ECO_PNR_WORK)/final.spef $(ECO_PNR_WORK)/final_timing.rpt $(ECO_PNR_WORK)/final.png
-
-$(ECO_START).odb $(ECO_START).sdc: $(PNR_ECO_RESULTS)/6_final.gds ;
-
-$(ECO_PNR_WORK)/inputs.md5: FORCE $(ECO_START).odb
-	@mkdir -p $(@D)
-	@md5sum $(ECO_STAGE_INPUTS) | cmp -s - $@ || md5sum $(ECO_STAGE_INPUTS) > $@
-
-$(ECO_PNR_RESULTS)/6_1_fill.odb: $(ECO_PNR_WORK)/inputs.md5
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=6_eco_spares \
-	  ECO_START_ODB=$(abspath $(ECO_START)).odb ECO_START_SDC=$(abspath $(ECO_START)).sdc \
-	  ECO_RESULTS_DIR=$(abspath $(ECO_PNR_RESULTS))
-
-$(ECO_PNR_RESULTS)/6_final.gds: $(ECO_PNR_RESULTS)/6_1_fill.odb $(FINAL_SOURCES)
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-$(ECO_PNR_WORK)/final.def: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $(ECO_PNR_RESULTS)/6_final.def $@
-
-$(ECO_PNR_WORK)/final.gds: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $< $@
-
-$(ECO_PNR_WORK)/final.v $(ECO_PNR_WORK)/final.spef: $(ECO_PNR_WORK)/final.%: $(ECO_PNR_RESULTS)/6_final.gds
-	cp $(ECO_PNR_RESULTS)/6_final.$* $@
-
-$(ECO_PNR_WORK)/final_timing.rpt: $(ECO_PNR_RESULTS)/6_final.gds flow/report_timing.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
-	  RUN_LOG_NAME_STEM=6_final_timing ODB_FILE=$(abspath $(ECO_PNR_RESULTS))/6_final.odb > $@
-
-$(ECO_PNR_WORK)/final.png: $(ECO_PNR_WORK)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) PICTURE_ROUTED=1 \
-	  $(ECO_ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/picture.tcl) \
-	  RUN_LOG_NAME_STEM=6_final_picture
-
-# The area that the ECO changed, with the boxes of its cells in pixels
-$(ECO_PNR_WORK)/eco_area.png $(ECO_PNR_WORK)/eco_boxes.txt &: $(ECO_PNR_WORK)/final.def flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(ECO_PNR_WORK))/eco_area.png \
-	  BOXES_FILE=$(abspath $(ECO_PNR_WORK))/eco_boxes.txt ECO_CELLS='eco_* u_ingress.sample_held* u_ingress.held_clear_seen*' \
-	  $(ECO_ORFS) run OPENROAD_EXE=$(LAYOUT_EXE) RUN_SCRIPT=$(abspath flow/eco_picture.tcl) \
-	  RUN_LOG_NAME_STEM=eco_picture
 
 pnr-check: $(PNR_WORK)/3_place.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk

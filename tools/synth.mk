@@ -40,7 +40,9 @@ SYNTH_LEFS     = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # Synthesis
 # ----------------------------------------------------------------------------
 
-FUNC_SDC_PARTS = constraints/func.sdc $(filter-out constraints/func.sdc constraints/shift.sdc,$(wildcard constraints/*.sdc))
+# The netlist and layout are built for the 1.6 GHz grade.
+BUILD_SDC     ?= constraints/func_1600.sdc
+FUNC_SDC_PARTS = $(BUILD_SDC) $(filter constraints/ports_%.sdc constraints/clocks.sdc,$(wildcard constraints/*.sdc))
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/imb_synth.v $(SYNTH_DIR)/imb_synth.sdc
@@ -53,7 +55,7 @@ $(SYNTH_DIR)/lags: FORCE
 $(SYNTH_DIR)/imb_synth.v: $(RTL_FILES) $(FUNC_SDC_PARTS) tools/synth.tcl design.json $(SYNTH_DIR)/lags
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) LAGS=$(LAGS) SYNTH_THREADS=$(SYNTH_THREADS) \
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(BUILD_SDC) \
 	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_WIRE_RC=$(ASAP7_DIR)/setRC.tcl \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -70,7 +72,7 @@ $(SYNTH_DIR)/imb_synth.sdc: $(FUNC_SDC_PARTS)
 	         while ((getline line < part) > 0) print line; \
 	         close(part); next } \
 	     /^set constraints_dir / { next } \
-	     { print }' constraints/func.sdc > $@
+	     { print }' $(BUILD_SDC) > $@
 
 # ----------------------------------------------------------------------------
 # Equivalence
