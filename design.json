@@ -35,7 +35,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=quarter",
+      "+test=quarter +then=held",
       "+test=random +seed=1",
       "+test=random +seed=2 +then=top",
       "+test=backpressure +seed=3",

@@ -10,6 +10,10 @@ set core_clk_period 5000
 set cfg_clk_period  5000
 source [file join $constraints_dir clocks.sdc]
 
+# Bounds on untimed ports
+# One bound serves both grades, so it is the faster grade's core period.
+set bound_period 625
+
 # Mode
 # Shift mode holds scan_en high throughout.
 set_case_analysis 1 [get_ports scan_en]
@@ -35,9 +39,9 @@ set functional_in  [get_ports -filter "direction == input"  {s_axis_* upd_* s_ax
 set functional_out [get_ports -filter "direction == output" {s_axis_* upd_* s_axil_*}]
 # The stream and control ports carry no transfers while the chains shift,
 # so they are bounded like the resets rather than timed to a clock.
-set_max_delay 680 -ignore_clock_latency -from $functional_in
+set_max_delay $bound_period -ignore_clock_latency -from $functional_in
 # Outputs of the same ports, for the same reason.
-set_max_delay 680 -ignore_clock_latency -to $functional_out
+set_max_delay $bound_period -ignore_clock_latency -to $functional_out
 # No hold check on functional inputs during shift.
 set_false_path -hold -from $functional_in
 # No hold check on functional outputs during shift.

@@ -13,7 +13,7 @@ export PLATFORM               = asap7
 export DESIGN_NAME            = imb
 export DESIGN_NICKNAME        = imb
 export SYNTH_NETLIST_FILES   ?= $(PROJECT_DIR)/build/synth/imb_synth.v
-export IMB_SDC_FILE          ?= $(PROJECT_DIR)/constraints/func.sdc
+export IMB_SDC_FILE          ?= $(PROJECT_DIR)/constraints/func_1600.sdc
 export SDC_FILE               = $(FLOW_DIR)/flow.sdc
 
 export NUM_CORES             ?= 8

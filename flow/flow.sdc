@@ -6,9 +6,16 @@
 # constraints' own relative sources are not found, so it reads them by path.
 set constraints_dir [file dirname $::env(IMB_SDC_FILE)]
 
+# Grade
+# The layout is built for the 1.6 GHz grade, which also meets 1.47 GHz.
+set core_clk_period 625
+set cfg_clk_period  1250
+set stream_budget   248
+set update_budget   313
+set control_budget  690
+set bound_period    625
+
 # Clocks
-set core_clk_period 680
-set cfg_clk_period  1360
 source [file join $constraints_dir clocks.sdc]
 
 # Drivers and loads
@@ -32,6 +39,6 @@ set scan_out_pins [get_ports scan_out*]
 set_input_delay  {*}$outside -min 0 $scan_in_pins
 set_output_delay {*}$outside -min 0 $scan_out_pins
 # Chain inputs carry data only in shift, so setup is bounded like the resets.
-set_max_delay 680 -ignore_clock_latency -from $scan_in_pins
+set_max_delay $bound_period -ignore_clock_latency -from $scan_in_pins
 # Chain outputs are read only in shift, so they are bounded the same way.
-set_max_delay 680 -ignore_clock_latency -to $scan_out_pins
+set_max_delay $bound_period -ignore_clock_latency -to $scan_out_pins

@@ -32,7 +32,7 @@ def close_beat(lags):
 # Register map
 # ============================================================================
 
-ID_VALUE = 0x494D4201
+ID_VALUE = 0x494D4202
 
 REG_ID = 0x000
 REG_CONTROL = 0x004
@@ -55,6 +55,7 @@ ADDRESS_END = 0x20000
 STATUS_SLOT_ACTIVE = 1 << 0
 STATUS_CLEAR_BUSY = 1 << 1
 STATUS_CORE_RESET = 1 << 2
+STATUS_SAMPLE_HELD = 1 << 3
 
 OKAY = 0
 SLVERR = 2
@@ -252,6 +253,7 @@ class ImbModel:
         self.messages = []
         self.watch = {}
         self.framing_errors = 0
+        self.sample_held = False
         self._zero_memories()
         self.previous_beams = [0] * CODES
         self.slot = None
@@ -296,6 +298,7 @@ class ImbModel:
     def core_reset(self):
         self.slot = None
         self.framing_errors = 0
+        self.sample_held = False
         self.previous_beams = [0] * CODES
         self._zero_memories()
 
@@ -324,6 +327,10 @@ class ImbModel:
             if (strobe & 1) and (data & 1):
                 self.clear()
             return OKAY
+        if address == REG_STATUS:
+            if (strobe & 1) and (data & STATUS_SAMPLE_HELD):
+                self.sample_held = False
+            return OKAY
         mask = REGISTER_MASKS.get(address)
         if mask is None:
             return OKAY
@@ -339,6 +346,8 @@ class ImbModel:
         value = self.framing_errors << 16
         if self.slot is not None:
             value |= STATUS_SLOT_ACTIVE
+        if self.sample_held:
+            value |= STATUS_SAMPLE_HELD
         return value
 
     def axi_read(self, address):
@@ -421,6 +430,14 @@ class ImbModel:
             self.slot = None
             event = "slot_end" if event == "data" else event
         return event
+
+    def held_beat(self):
+        """A beat offered while s_axis_tready is low; only an open slot's beat sets SAMPLE_HELD."""
+        # The model ends a slot with its beat CLOSE_BEAT, so a slot that drains,
+        # a clear, a core reset and an idle block all find it closed.
+        if self.slot is not None:
+            self.sample_held = True
+        return self.sample_held
 
     def _start_slot(self):
         config = SlotConfig(self.registers)

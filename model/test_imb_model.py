@@ -430,6 +430,97 @@ def test_register_access_rules():
     assert model.axi_read(0x18400) == (0, m.OKAY)
 
 
+
+# ============================================================================
+# Sample held
+# ============================================================================
+
+def held_status(model):
+    return model.axi_read(m.REG_STATUS)[0] & m.STATUS_SAMPLE_HELD
+
+
+def test_identifier_gives_revision_2():
+    assert m.ImbModel().axi_read(m.REG_ID) == (0x494D4202, m.OKAY)
+
+
+def test_held_beat_sets_only_in_an_open_slot():
+    rng = random.Random(9)
+    model = m.ImbModel()
+    configure(model)
+
+    # Idle block
+    model.held_beat()
+    assert held_status(model) == 0
+
+    # Open slot, first field
+    send_field(model, random_beats(rng, 31))
+    model.held_beat()
+    assert model.axi_read(m.REG_STATUS) == (m.STATUS_SLOT_ACTIVE | m.STATUS_SAMPLE_HELD, m.OKAY)
+
+    # Slot end and drain
+    model.axi_write(m.REG_STATUS, m.STATUS_SAMPLE_HELD)
+    send_field(model, random_beats(rng, model.close + 1 - 31), start=False)
+    assert model.slot is None
+    model.held_beat()
+    assert held_status(model) == 0
+
+    # Clear and core reset
+    send_field(model, random_beats(rng, 40))
+    model.axi_write(m.REG_CONTROL, 1)
+    model.held_beat()
+    assert held_status(model) == 0
+    send_field(model, random_beats(rng, 40))
+    model.core_reset()
+    model.held_beat()
+    assert held_status(model) == 0
+
+
+def test_held_beat_in_last_field_and_after_control_reset():
+    rng = random.Random(10)
+    model = m.ImbModel()
+    configure(model)
+    send_field(model, random_beats(rng, 32))
+    send_field(model, random_beats(rng, 35))
+    model.cfg_reset()
+    model.held_beat()
+    assert held_status(model) == m.STATUS_SAMPLE_HELD
+    send_field(model, random_beats(rng, model.close + 1 - 35), start=False)
+    assert model.slot is None and len(model.messages) == 64
+    model.cfg_reset()
+    assert held_status(model) == m.STATUS_SAMPLE_HELD
+
+
+@pytest.mark.parametrize("address, data, strobe, cleared", [
+    (m.REG_STATUS, m.STATUS_SAMPLE_HELD, 0x1, True),
+    (m.REG_STATUS, 0xFFFFFFFF, 0xF, True),
+    (m.REG_STATUS, 0xFFFFFFF7, 0xF, False),
+    (m.REG_STATUS, 0x00000000, 0xF, False),
+    (m.REG_STATUS, 0xFFFFFFFF, 0xE, False),
+    (m.REG_CONTROL, m.STATUS_SAMPLE_HELD, 0xF, False),
+    (m.REG_ID, 0xFFFFFFFF, 0xF, False),
+    (m.REG_LANE_ENABLE, 0xFFFFFFFF, 0xF, False),
+    (0x0000C, 0xFFFFFFFF, 0xF, False),
+])
+def test_held_write_one_to_clear(address, data, strobe, cleared):
+    model = m.ImbModel()
+    configure(model)
+    send_field(model, random_beats(random.Random(11), 31))
+    model.held_beat()
+    assert model.axi_write(address, data, strobe) == m.OKAY
+    assert held_status(model) == (0 if cleared else m.STATUS_SAMPLE_HELD)
+    assert model.axi_read(m.REG_STATUS)[0] & ~m.STATUS_SAMPLE_HELD == m.STATUS_SLOT_ACTIVE
+
+
+def test_held_set_after_clear_wins():
+    model = m.ImbModel()
+    configure(model)
+    send_field(model, random_beats(random.Random(12), 31))
+    model.held_beat()
+    model.axi_write(m.REG_STATUS, m.STATUS_SAMPLE_HELD)
+    model.held_beat()
+    assert held_status(model) == m.STATUS_SAMPLE_HELD
+
+
 def test_windows_read_entries():
     model = m.ImbModel()
     model.power[3][17][30] = 1234

@@ -101,6 +101,8 @@ module imb
   logic                            clear_active;
   logic                            slot_drained;
   logic                            slot_active;
+  logic                            sample_held;
+  logic                            held_clear;
   logic [15:0]                     framing_errors;
 
   // Ingress to lanes and update engine
@@ -144,6 +146,7 @@ module imb
     .clear_active   (clear_active),
     .slot_drained   (slot_drained),
     .snapshot_hold  (snapshot_hold),
+    .held_clear     (held_clear),
     .group_enable   (group_enable),
     .sample_valid   (sample_valid),
     .sample_beat    (sample_beat),
@@ -156,6 +159,7 @@ module imb
     .rx_beam        (rx_beam),
     .field_close    (field_close),
     .slot_active    (slot_active),
+    .sample_held    (sample_held),
     .framing_errors (framing_errors)
   );
 
@@ -308,7 +312,9 @@ module imb
     .core_in_reset   (core_in_reset),
     .clear_busy      (clear_busy),
     .slot_active     (slot_active),
-    .framing_errors  (framing_errors)
+    .sample_held     (sample_held),
+    .framing_errors  (framing_errors),
+    .held_clear      (held_clear)
   );
 
 endmodule

@@ -22,6 +22,7 @@ module imb_ingress
   input  logic                        clear_active,
   input  logic                        slot_drained,
   input  logic                        snapshot_hold,
+  input  logic                        held_clear,
 
   // Lane groups with an enabled lane, four lanes of one chain each
   input  logic [FEED_GROUPS-1:0]      group_enable,
@@ -40,6 +41,7 @@ module imb_ingress
   output logic [CHAINS*BEAM_W-1:0]    rx_beam,
   output logic                        field_close,
   output logic                        slot_active,
+  output logic                        sample_held,
   output logic [15:0]                 framing_errors
 );
 
@@ -310,6 +312,35 @@ module imb_ingress
     assign sample_data[CHAIN_BITS*group +: CHAIN_BITS] = feed_data;
     assign sample_sum[2*SNAP_W*group +: 2*SNAP_W]      = feed_sum;
     assign sample_diff[2*SNAP_W*group +: 2*SNAP_W]     = feed_diff;
+  end
+
+  // --------------------------------------------------------------------------
+  // Sample held (STATUS bit 3)
+  // --------------------------------------------------------------------------
+
+  // Set in each cycle in which a beat of an open slot is held back. An open
+  // slot is never draining, and its ready is low only after the snapshot
+  // hold lowered it, so the held beat is held for unread snapshots. The clear
+  // comes from a write of STATUS in cfg_clk and spans two core_clk cycles: it
+  // acts in the first, and a set in the same cycle wins.
+  logic held_set;
+  logic held_clear_seen;
+  logic held_clear_now;
+
+  assign held_set       = s_axis_tvalid & ~s_axis_tready & slot_open;
+  assign held_clear_now = held_clear & ~held_clear_seen;
+
+  always_ff @(posedge clk) begin
+    held_clear_seen <= held_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_held <= 1'b0;
+    end
+    else begin
+      sample_held <= held_set | (sample_held & ~held_clear_now);
+    end
   end
 
   // --------------------------------------------------------------------------

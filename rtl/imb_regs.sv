@@ -52,10 +52,14 @@ module imb_regs
   input  logic                            core_in_reset,
   input  logic                            clear_busy,
   input  logic                            slot_active,
-  input  logic [15:0]                     framing_errors
+  input  logic                            sample_held,
+  input  logic [15:0]                     framing_errors,
+
+  // SAMPLE_HELD clear, a write of 1 to STATUS bit 3
+  output logic                            held_clear
 );
 
-  localparam logic [AXIL_DATA_W-1:0] ID_VALUE = 32'h494D_4201;
+  localparam logic [AXIL_DATA_W-1:0] ID_VALUE = 32'h494D_4202;
   localparam int                     STRB_W   = AXIL_DATA_W / 8;
 
   // --------------------------------------------------------------------------
@@ -389,6 +393,10 @@ module imb_regs
     end
   end
 
+  // SAMPLE_HELD clear, write-one-to-clear. The write value is forced to zero
+  // during reset, so a write in a control reset clears nothing.
+  assign held_clear = write_now & (write_region == REGION_STATUS) & w_strb[0] & write_value[3];
+
   // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
@@ -460,7 +468,7 @@ module imb_regs
   always_comb begin
     case (read_region)
       REGION_ID:          register_value = ID_VALUE;
-      REGION_STATUS:      register_value = {framing_errors, 13'd0, core_in_reset, clear_busy, slot_active};
+      REGION_STATUS:      register_value = {framing_errors, 12'd0, sample_held, core_in_reset, clear_busy, slot_active};
       REGION_LANE_ENABLE: register_value = lane_enable;
       REGION_EMA_SHIFT:   register_value = AXIL_DATA_W'(ema_shift);
       REGION_NOISE_FLOOR: register_value = noise_floor[ar_addr[3:2]];

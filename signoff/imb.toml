@@ -1,5 +1,5 @@
 # ============================================================================
-# imb.toml : sign-off configuration of the imb block
+# imb.toml : sign-off of the imb block at 1.47 GHz
 # ============================================================================
 
 include = "signoff/imb.limits.toml"
