@@ -12,6 +12,17 @@ CHECK_DEF       ?=
 CHECK_SPEF      ?=
 CHECK_SEED      ?= 1
 
+# Grade whose clocks the power and clock checks take: 1600 (1.6 GHz, the
+# grade the layout is built for) or 1470 (1.47 GHz)
+CHECK_GRADE     ?= 1600
+GRADE_SDC_1600   = constraints/func_1600.sdc
+GRADE_SDC_1470   = constraints/func.sdc
+GRADE_PERIOD_1600 = 0.625
+GRADE_PERIOD_1470 = 0.68
+GRADE_LIMITS_1600 = signoff/imb_1600.limits.toml
+GRADE_LIMITS_1470 = signoff/imb.limits.toml
+GRADE_SDC        = $(or $(GRADE_SDC_$(CHECK_GRADE)),$(error CHECK_GRADE is $(CHECK_GRADE), not 1600 or 1470))
+
 # A patched copy is checked with its own design file, whose paths count
 # from the project's root, and its own testbench, which reads the cases
 # beside it.
@@ -72,12 +83,12 @@ checks: check-shares check-xcheck check-power check-scan
 check_built  = $(abspath $(1))
 
 POWER_RUNS   = idle quarter workload
-POWER_DIR    = $(CHECKS_DIR)/power/$(subst /,_,$(basename $(CHECK_NETLIST)))
+POWER_DIR    = $(CHECKS_DIR)/power-$(CHECK_GRADE)/$(subst /,_,$(basename $(CHECK_NETLIST)))
 POWER_SCOPE  = power_window/bench/dut
 # The power runs take their own SRAM models, which hold the read data of an
 # idle macro as the silicon does (checks/power_sram.v).
 CHECK_CASES  = $(patsubst %tb/imb_tb.sv,%tests/cases,$(CHECK_BENCH))
-POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) \
+POWER_SIM    = poppy sim --top power_window -nospecify -initreg random:$(CHECK_SEED) +period_ns=$(GRADE_PERIOD_$(CHECK_GRADE)) \
                checks/power_window.sv $(CHECK_BENCH) $(CHECK_NETLIST) \
                $(CHECK_KIT_MODELS) $(CHECK_CELLS_DIR)/*.v checks/power_sram.v
 POWER_INPUTS = $(call check_built,$(CHECK_NETLIST)) checks/power_window.sv $(CHECK_BENCH) checks/power_sram.v \
@@ -103,7 +114,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.log
 # where given, its layout (CHECK_DEF), whose net names are exactly those of
 # the parasitics file.
 POWER_JUDGE = python3 checks/power_ratios.py --netlist $(CHECK_NETLIST) \
-    --sdc constraints/func.sdc --scope $(POWER_SCOPE) \
+    --sdc $(GRADE_SDC) --scope $(POWER_SCOPE) \
     $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
     $(if $(CHECK_DEF),--def $(CHECK_DEF) --rc $(CHECK_RC)) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
@@ -125,7 +136,7 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log $(POWER_DIR)/$(
 POWER_REPORT    ?= $(CHECKS_DIR)/power_report.rst
 POWER_RUN_NAME  ?=
 POWER_SHARES     = $(POWER_DIR)/shares.rpt
-POWER_LIMITS     = signoff/imb.limits.toml
+POWER_LIMITS     = $(GRADE_LIMITS_$(CHECK_GRADE))
 POWER_DOCUMENT   = python3 checks/power_doc.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
     $(foreach lib,$(CHECK_TYPICAL_LIBS),--lib $(lib)) --limits $(POWER_LIMITS) \
     $(POWER_BASELINE_ARGS)
@@ -150,8 +161,8 @@ power-report:
 # The latest layout of the flow, unless one is named
 CLOCK_DEF       ?= $(firstword $(wildcard build/pnr/final.def build/pnr/5_route.def \
                                           build/pnr/4_cts.def build/pnr/3_place.def))
-CLOCK_SDC       ?= constraints/func.sdc
-CLOCK_DIR        = $(CHECKS_DIR)/clocks/$(subst /,_,$(basename $(CLOCK_DEF)))$(if $(CHECK_SPEF),_extracted)
+CLOCK_SDC       ?= $(GRADE_SDC)
+CLOCK_DIR        = $(CHECKS_DIR)/clocks-$(CHECK_GRADE)/$(subst /,_,$(basename $(CLOCK_DEF)))$(if $(CHECK_SPEF),_extracted)
 CLOCK_CORNERS    = slow typical fast
 CLOCK_LIBS_slow    = $(call check_corner_libs,SS)
 CLOCK_LIBS_typical = $(call check_corner_libs,TT)

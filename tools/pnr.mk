@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/scan_swap.tcl flow/macros.tcl \
                     flow/lane_bands.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/spare_mix.txt flow/pdn.tcl
-PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/band_cells.tcl flow/place_repair.tcl
+PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/pin_places.tcl flow/band_cells.tcl flow/place_repair.tcl
 CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
                     flow/port_buffers.tcl
 GRT_SOURCES       = flow/pre_grt.tcl flow/decap_cells.tcl
