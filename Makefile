@@ -171,9 +171,9 @@ signoff-ci-layout:
 	signoff run $(FAST_SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_JOBS) \
 	    --out $(CI_SIGNOFF_DIR)/ci-layout
 
-# Own checks on the routed block: power ratios, gated flops and SLVT share,
-# clock trees at three corners, scan shift, the four-state reset run, and
-# each check once on its bad input
+# Own checks on the routed block: power ratios and clock trees at three
+# corners with the 1.6 GHz clocks, gated flops and SLVT share, scan shift,
+# the four-state reset run, and each check once on its bad input
 FINAL_CHECKS = CHECK_NETLIST=$(PNR_WORK)/final.v CHECK_SPEF=$(PNR_WORK)/final.spef \
                CHECK_DEF=$(PNR_WORK)/final.def CLOCK_DEF=$(PNR_WORK)/final.def \
                SCAN_NETLIST=$(PNR_WORK)/final.v
@@ -181,7 +181,18 @@ FINAL_CHECKS = CHECK_NETLIST=$(PNR_WORK)/final.v CHECK_SPEF=$(PNR_WORK)/final.sp
 .PHONY: checks-final own-checks
 checks-final:
 	$(MAKE) --no-print-directory -k -j 3 checks check-clocks check-tests check-spares check-spares-test \
-	    $(FINAL_CHECKS)
+	    check-pins check-pins-test $(FINAL_CHECKS)
+
+# Pins of the routed block at release 2.1's places, and the check once on
+# each damaged copy
+PIN_DEF ?= $(PNR_WORK)/final.def
+
+.PHONY: check-pins check-pins-test
+check-pins: $(PIN_DEF)
+	python3 checks/pin_places.py --def $(PIN_DEF) --places flow/pin_places.tcl
+
+check-pins-test: $(PIN_DEF)
+	python3 checks/pin_places_test.py --def $(PIN_DEF) --places flow/pin_places.tcl --work $(CHECKS_DIR)/pins
 
 # Spare-cell clusters of the routed block against the floorplan stage's
 # places and the cluster mix, and the check once on each damaged copy
@@ -202,7 +213,12 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 # Utilization, keep-outs, pins and chains of the placed block, then the
 # checks on the routed block
 own-checks:
-	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final
+	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final checks-slow-grade
+
+# Power ratios and clock trees of the routed block at the 1.47 GHz clocks
+.PHONY: checks-slow-grade
+checks-slow-grade:
+	$(MAKE) --no-print-directory -k -j 2 check-power check-clocks CHECK_GRADE=1470 $(FINAL_CHECKS)
 
 .PHONY: help
 help:

@@ -22,17 +22,47 @@ def register_class(pin):
     return name
 
 
+def stage_lines(path):
+    """Endpoint lines from the section of failing endpoints of a stage report."""
+    text = path.read_text()
+    head = "== failing endpoints (slow, setup)"
+    if head not in text:
+        raise SystemExit("error: {} has no section '{}'".format(path, head))
+    section = text.split(head, 1)[1].split("\n== ", 1)[0]
+    lines = []
+    worst = None
+    for line in section.splitlines():
+        fields = line.split()
+        if len(fields) < 3 or fields[0] in ("Startpoint", "No") or line.startswith("-"):
+            continue
+        if len(fields) != 5:
+            raise SystemExit("error: line can't be read: {}".format(line))
+        start, end = fields[0], fields[2]
+        try:
+            slack = float(fields[-1])
+        except ValueError:
+            raise SystemExit("error: line can't be read: {}".format(line))
+        worst = slack if worst is None else min(worst, slack)
+        lines.append("\t".join(["end", str(slack), start, end, "0", "-", "-", "0"]))
+    return ["worst\t{}".format(worst if worst is not None else 0.0)] + lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Group failing endpoints by register class.")
-    parser.add_argument("--ends", type=Path, required=True)
+    parser.add_argument("--ends", type=Path, help="endpoint list of the timing session")
+    parser.add_argument("--stage-report", type=Path, help="a layout stage's timing report")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", type=Path, required=True)
     arguments = parser.parse_args()
 
+    if bool(arguments.ends) == bool(arguments.stage_report):
+        parser.error("give either --ends or --stage-report")
+    lines = stage_lines(arguments.stage_report) if arguments.stage_report else \
+        arguments.ends.read_text().splitlines()
     worst = None
     classes = defaultdict(lambda: {"count": 0, "worst": None, "cells": 0, "starts": defaultdict(int)})
     count = 0
-    for number, line in enumerate(arguments.ends.read_text().splitlines(), 1):
+    for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         if fields[0] == "worst" and len(fields) == 2:
             worst = float(fields[1])

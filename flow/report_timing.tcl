@@ -70,6 +70,10 @@ puts "\n== 10 worst endpoints (slow, setup)"
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -format summary -digits 1
 
+puts "\n== failing endpoints (slow, setup)"
+report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 20000 -endpoint_path_count 1 \
+  -format summary -digits 1
+
 puts "\n== 10 worst endpoints (fast, hold)"
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -format summary -digits 1
