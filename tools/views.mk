@@ -15,6 +15,8 @@ VIEWS_DEF       = $(VIEWS_FROM)/final.def
 VIEWS_RULES     = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS   = slow fast
 VIEWS_MODES     = func shift
+# Functional constraints of the grade whose views these are
+VIEWS_FUNC_SDC ?= constraints/func_1600.sdc
 VIEWS_LIBS_slow = $(call check_corner_libs,SS)
 VIEWS_LIBS_fast = $(call check_corner_libs,FF)
 
@@ -22,7 +24,9 @@ VIEWS_LIBS_fast = $(call check_corner_libs,FF)
 # side.
 VIEWS_THREADS  ?= 2
 
-# The power report of the three workload runs stands beside the views.
+# The power report of the three workload runs stands beside the views, at
+# the grade's clock.
+VIEWS_GRADE       ?= 1600
 VIEWS_POWER_REPORT = $(VIEWS_DIR)/power_report.rst
 VIEWS_RUN_NAME    ?= views
 VIEWS_EXTRA       ?= $(VIEWS_POWER_REPORT)
@@ -37,8 +41,20 @@ VIEWS_FILES  = $(VIEWS_DIR)/imb.gds $(VIEWS_LAYOUT) $(VIEWS_SDCS) $(VIEWS_MODELS
 views_session = $(PNR_EXE) -threads $(VIEWS_THREADS) -exit $(1) > $(2) 2>&1 \
                 || { tail -20 $(2); exit 1; }
 
-.PHONY: views views-check views-check-test
+.PHONY: views views-check views-check-test views-slow-grade
 views: $(VIEWS_FILES) $(VIEWS_EXTRA)
+
+# The 1.47 GHz grade's timing views, constraints and power report, beside
+# the layout views of the one layout
+VIEWS_SLOW_GRADE_DIR ?= build/views-1470
+
+views-slow-grade: $(VIEWS_SPEF)
+	$(MAKE) --no-print-directory VIEWS_DIR=$(VIEWS_SLOW_GRADE_DIR) VIEWS_WORK=$(VIEWS_SLOW_GRADE_DIR)-work \
+	    VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_FUNC_SDC=constraints/func.sdc VIEWS_GRADE=1470 \
+	    VIEWS_RUN_NAME=$(VIEWS_RUN_NAME)-1470 \
+	    $(VIEWS_SLOW_GRADE_DIR)/imb_func.sdc $(VIEWS_SLOW_GRADE_DIR)/imb_shift.sdc \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLOW_GRADE_DIR)/imb_$(corner).lib) \
+	    $(VIEWS_SLOW_GRADE_DIR)/power_report.rst
 
 # ----------------------------------------------------------------------------
 # Views
@@ -54,8 +70,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DEF) flow/views_layout.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RULES=$(VIEWS_RULES) \
 	    $(call views_session,flow/views_layout.tcl,$(VIEWS_WORK)/layout.log)
 
-$(VIEWS_DIR)/imb_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) flow/views_sdc.tcl $(VIEWS_SPEF)
-	VIEWS_MODE=$* VIEWS_SDC=$< VIEWS_OUTPUT=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(VIEWS_ODB) \
+$(VIEWS_DIR)/imb_func.sdc: $(VIEWS_FUNC_SDC)
+$(VIEWS_DIR)/imb_shift.sdc: constraints/shift.sdc
+$(VIEWS_SDCS): $(VIEWS_DIR)/imb_%.sdc: $(wildcard constraints/*.sdc) flow/views_sdc.tcl $(VIEWS_SPEF)
+	VIEWS_MODE=$* VIEWS_SDC=$(if $(filter func,$*),$(VIEWS_FUNC_SDC),constraints/$*.sdc) VIEWS_OUTPUT=$@ VIEWS_WORK=$(VIEWS_WORK) VIEWS_ODB=$(VIEWS_ODB) \
 	VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast)" \
 	VIEWS_SPEF=$(VIEWS_SPEF) \
 	    $(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
@@ -69,7 +87,7 @@ $(VIEWS_DIR)/imb_%.lib: $(VIEWS_DIR)/imb_func.sdc $(VIEWS_SPEF) flow/views_model
 # parasitics, then the report
 $(VIEWS_POWER_REPORT): $(VIEWS_FROM)/final.v $(VIEWS_FROM)/final.spef $(VIEWS_FROM)/final.def checks/power_doc.py
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory power-report CHECK_NETLIST=$(VIEWS_FROM)/final.v \
+	$(MAKE) --no-print-directory power-report CHECK_GRADE=$(VIEWS_GRADE) CHECK_NETLIST=$(VIEWS_FROM)/final.v \
 	    CHECK_SPEF=$(VIEWS_FROM)/final.spef CHECK_DEF=$(VIEWS_FROM)/final.def \
 	    POWER_RUN_NAME=$(VIEWS_RUN_NAME) POWER_REPORT=$@
 
