@@ -94,7 +94,7 @@ def main():
                   "     - {:.1f}".format(entry["worst"]), "     - {}".format(entry["cells"]),
                   "     - ``{}``".format(entry["start"])]
     arguments.output.write_text("\n".join(lines) + "\n")
-    print("{} failing endpoints in {} classes, worst {:.1f} ps".format(count, len(rows), worst))
+    print("{} endpoints in {} classes, worst {:.1f} ps".format(count, len(rows), worst))
     return 0
 
 

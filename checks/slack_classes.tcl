@@ -25,13 +25,13 @@ set ::clock_tree_built 1
 read_sdc [required CLASS_SDC]
 set_propagated_clock [all_clocks]
 
-# Endpoints below the bound, one path each. The worst slack is read first,
-# since any later search frees the path ends.
+# Endpoints below the bound (in the libraries' unit, ps), one path each.
+# The worst slack is read first, since any later search frees the path ends.
 set out [open [required CLASS_OUTPUT] w]
 puts $out "worst\t[format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
 set bound [expr {[info exists ::env(CLASS_BOUND)] ? $::env(CLASS_BOUND) : 0.0}]
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-              -slack_max [expr {$bound * 1e-12}] -sort_by_slack]
+              -slack_max $bound -sort_by_slack]
 foreach end $ends {
     set points [get_property $end points]
     set cells 0

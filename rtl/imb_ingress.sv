@@ -96,6 +96,7 @@ module imb_ingress
   logic slot_end;
   logic close_now;
   logic load;
+  logic port_load;
 
   assign accept      = s_axis_tvalid & s_axis_tready;
   assign marked      = s_axis_tuser[0];
@@ -105,6 +106,7 @@ module imb_ingress
   assign slot_end    = accept & last_beat & ~(marked & start_allowed);
   assign close_now   = accept & (last_beat | previous_close);
   assign load        = accept & (slot_open | marked);
+  assign port_load   = s_axis_tvalid & (slot_open | marked);
 
   // Next state
   logic slot_open_next;
@@ -158,12 +160,19 @@ module imb_ingress
 
   assign slot_active = slot_open | draining;
 
+  // These gates open on registered terms only, because the sample stream
+  // arrives too late for a gate enable. Each register then holds its value
+  // unless the beat loads it.
+  logic start_open;
+
+  assign start_open = s_axis_tready & (~slot_open | start_allowed);
+
   // Beat position in the newest field
   logic beat_clk;
 
   imb_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (s_axis_tready),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -172,7 +181,7 @@ module imb_ingress
     if (field_begin) begin
       beat <= '0;
     end
-    else begin
+    else if (load) begin
       beat <= beat_next;
     end
   end
@@ -185,13 +194,15 @@ module imb_ingress
 
   imb_clock_gate u_close_gate (
     .clk         (clk),
-    .enable      (close_load),
+    .enable      (s_axis_tready & start_allowed),
     .test_enable (scan_en),
     .gated_clk   (close_clk)
   );
 
   always_ff @(posedge close_clk) begin
-    close_at <= CLOSE_W'(BEAT_W'(CLOSE_BEAT) - beat_next);
+    if (close_load) begin
+      close_at <= CLOSE_W'(BEAT_W'(CLOSE_BEAT) - beat_next);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -228,14 +239,16 @@ module imb_ingress
 
   imb_clock_gate u_context_gate (
     .clk         (clk),
-    .enable      (field_begin),
+    .enable      (start_open),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
   );
 
   always_ff @(posedge context_clk) begin
-    field_index <= s_axis_tuser[FIELD_W:1];
-    rx_beam     <= s_axis_tuser[FIELD_W+1 +: CHAINS*BEAM_W];
+    if (field_begin) begin
+      field_index <= s_axis_tuser[FIELD_W:1];
+      rx_beam     <= s_axis_tuser[FIELD_W+1 +: CHAINS*BEAM_W];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -273,16 +286,21 @@ module imb_ingress
     logic [2*SNAP_W-1:0]   feed_diff;
 
     // The lanes take the new enables with slot_start, so a slot's first two
-    // beats load every group's port register.
+    // beats load every group's port register. Outside a slot the gate runs
+    // while ready is high, since any beat may open the slot. Ready is part of
+    // the gate enable, so the hold select leaves it out to save a level on
+    // the valid's path to some 400 registers.
     imb_clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (load & (~slot_open | slot_start | group_enable[group])),
+      .enable      (s_axis_tready & (~slot_open | slot_start | group_enable[group])),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-      port_data <= s_axis_tdata[CHAIN_BITS*CHAIN +: CHAIN_BITS];
+      if (port_load) begin
+        port_data <= s_axis_tdata[CHAIN_BITS*CHAIN +: CHAIN_BITS];
+      end
     end
 
     // Sum and difference of the low and high sample, I then Q

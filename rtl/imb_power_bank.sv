@@ -134,4 +134,11 @@ module imb_power_bank
     .ce_in   (access)
   );
 
+  // The macro has one port, so no read may be asked for in a write cycle
+  always_ff @(posedge clk) begin
+    if (!rst && access && write) begin
+      assert (!(read_engine || keep_word || read_back));
+    end
+  end
+
 endmodule

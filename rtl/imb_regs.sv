@@ -393,9 +393,32 @@ module imb_regs
     end
   end
 
-  // SAMPLE_HELD clear, write-one-to-clear. The write value is forced to zero
-  // during reset, so a write in a control reset clears nothing.
-  assign held_clear = write_now & (write_region == REGION_STATUS) & w_strb[0] & write_value[3];
+  // SAMPLE_HELD clear, write-one-to-clear. The flip-flop takes the decode of
+  // the write registers' next state on the edge that loads them, so the clear
+  // still rises in the cycle in which the write takes effect, and its path to
+  // core_clk starts at a flip-flop. A write in a control reset clears nothing.
+  // The first cycle of a reset is not known a cycle ahead, so the reset term
+  // follows the flip-flop.
+  logic status_next;
+  logic held_bit_next;
+  logic held_strb_next;
+  logic held_clear_next;
+  logic held_clear_q;
+
+  assign status_next     = aw_fire ? (decode(s_axil_awaddr[AXIL_ADDR_W-1:2]) == REGION_STATUS) : (write_region == REGION_STATUS);
+  assign held_bit_next   = w_fire ? s_axil_wdata[3] : w_data[3];
+  assign held_strb_next  = w_fire ? s_axil_wstrb[0] : w_strb[0];
+  assign held_clear_next = aw_held_next & w_held_next & status_next & held_strb_next & held_bit_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_clear_q <= 1'b0;
+    end else begin
+      held_clear_q <= held_clear_next;
+    end
+  end
+
+  assign held_clear = held_clear_q & ~rst;
 
   // --------------------------------------------------------------------------
   // Read channel

@@ -103,4 +103,11 @@ module imb_sinr_bank
     .ce_in   (access)
   );
 
+  // The macro has one port, so no read may be asked for in a write cycle
+  always_ff @(posedge clk) begin
+    if (!rst && access && write) begin
+      assert (!(keep_word || read_back));
+    end
+  end
+
 endmodule
