@@ -45,6 +45,32 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
+# Latency at another size
+# ----------------------------------------------------------------------------
+
+# The workload run of the bench on a copy of the RTL whose LAGS default is
+# LAGS_CHECK, with the workload case generated for that size. The other
+# cases assume the size built, so only the workload runs.
+LAGS_CHECK ?= 5
+LAGS_DIR    = build/lags$(LAGS_CHECK)
+
+.PHONY: lags-latency
+lags-latency:
+	rm -rf $(LAGS_DIR)
+	mkdir -p $(LAGS_DIR)/rtl $(LAGS_DIR)/tb
+	cp $(RTL_LIST) $(LAGS_DIR)/rtl/
+	sed -i 's/parameter int LAGS = 2$$/parameter int LAGS = $(LAGS_CHECK)/' $(LAGS_DIR)/rtl/imb.sv
+	grep -q "parameter int LAGS = $(LAGS_CHECK)$$" $(LAGS_DIR)/rtl/imb.sv
+	cp tb/imb_tb.sv $(LAGS_DIR)/tb/
+	$(PYTHON) model/gen_cases.py --lags $(LAGS_CHECK) --run workload --out $(LAGS_DIR)/tests/cases
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module imb_tb -Mdir $(LAGS_DIR)/obj \
+	    $(addprefix $(LAGS_DIR)/rtl/,$(notdir $(RTL_LIST))) $(wildcard tb/models/*.v) $(LAGS_DIR)/tb/imb_tb.sv \
+	    > $(LAGS_DIR)/build.log 2>&1 || { tail -20 $(LAGS_DIR)/build.log; exit 1; }
+	$(LAGS_DIR)/obj/Vimb_tb +test=workload +period_ns=0.625 > $(LAGS_DIR)/run.log 2>&1; \
+	    status=$$?; grep "FIGURE\|BENCH" $(LAGS_DIR)/run.log; \
+	    [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(LAGS_DIR)/run.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

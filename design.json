@@ -40,7 +40,7 @@
       "+test=random +seed=2 +then=top",
       "+test=backpressure +seed=3",
       "+test=backpressure +seed=4 +then=rebuild",
-      "+test=resets",
+      "+test=resets +then=pipeline",
       "+test=clear +seed=5 +then=floor",
       "+test=readback +seed=6 +then=windows",
       "+test=fields +then=openers",

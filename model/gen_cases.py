@@ -2170,6 +2170,108 @@ def held_clear_in_cfg_reset(program, offset):
     program.model.axi_write(m.REG_STATUS, m.STATUS_SAMPLE_HELD)
 
 
+# ============================================================================
+# Lane pipeline
+# ============================================================================
+
+# Lane enable classes, ordered so that pair 0 turns on from one slot to the next
+PIPELINE_ENABLES = (1 << 13, FULL_MASK, 0, 0xCCCCCCCC, 0x55555555, 1, 0xAAAAAAAA)
+
+# Every offset on two lanes, an odd and an even one in each lane pair. Lanes 0
+# and 1 (offsets 15 and 14) close their last lag on beat CLOSE_BEAT and are
+# read first, so their snapshots are read right after they are written.
+PIPELINE_OFFSETS = [(15 - lane) % 16 for lane in range(m.LANES)]
+
+# A core reset asserts a few cycles after its command. These delays from beat
+# d = 36 put it on each stage of the beats around CLOSE_BEAT, from the port
+# register to the first snapshot read.
+PIPELINE_RESET_DELAYS = range(0, 10)
+
+# A clear acts on a cfg_clk edge about six cycles after its command, so only
+# every other cycle can be reached from one mark. A gap of one cycle between
+# the mark (d = 32) and CLOSE_BEAT reaches the others.
+PIPELINE_CLEAR_DELAYS = range(0, 12, 2)
+PIPELINE_CLEAR_GAPS = (0, 1)
+
+
+def pipeline_config(lane_enable):
+    config = workload_config(lane_enable)
+    config["offsets"] = list(PIPELINE_OFFSETS)
+    return config
+
+
+def pipeline_slot(program, payload, mark, gap=0):
+    """Two fields back to back, the second opening windows as the first closes."""
+    program.field(payload, WORKLOAD_INDEX, WORKLOAD_RX)
+    program.field(payload + 1, WORKLOAD_INDEX, WORKLOAD_RX, count=mark + 1, mark=mark)
+    program.beats(m.FIELD_BEATS - mark - 1, pool_start=m.FIELD_BEATS * (payload + 1) + mark + 1,
+                  pre_gap=gap)
+    program.tail(payload + 1)
+
+
+def pipeline_check(program, payload, pairs):
+    program.field(payload, WORKLOAD_INDEX, WORKLOAD_RX)
+    program.tail(payload)
+    program.wait_stream()
+    program.wait_drain()
+    read_pairs(program, pairs)
+
+
+def case_pipeline(program, rng):
+    prologue(program)
+    program.configure(pipeline_config(FULL_MASK))
+
+    # Slots of each lane enable class
+    program.log()
+    for index, lane_enable in enumerate(PIPELINE_ENABLES):
+        program.configure(pipeline_config(lane_enable))
+        payload = 6 + index % 6
+        program.field(payload, WORKLOAD_INDEX, WORKLOAD_RX, mark=0)
+        program.field(payload + 1, WORKLOAD_INDEX, WORKLOAD_RX)
+        program.tail(payload + 1)
+        program.wait_stream()
+        program.wait_drain()
+    read_pairs(program, [(0, 1, 3), (5, 16, 17)])
+
+    # Core reset on each stage of the close
+    program.log()
+    for delay in PIPELINE_RESET_DELAYS:
+        lane_enable = PIPELINE_ENABLES[delay % len(PIPELINE_ENABLES)]
+        program.configure(pipeline_config(lane_enable))
+        payload = 6 + delay % 6
+        pipeline_slot(program, payload, mark=4)
+        program.wait_mark()
+        program.cycles(delay)
+        program.core_reset(4)
+        pipeline_check(program, 12 - delay % 6, [(delay % 8, WORKLOAD_ROW[delay % 8], 17)])
+
+    # Core reset in a gap of the stream, with every window half full
+    program.configure(pipeline_config(FULL_MASK))
+    program.field(8, WORKLOAD_INDEX, WORKLOAD_RX, count=20)
+    program.wait_stream()
+    program.cycles(8)
+    program.core_reset(4)
+    pipeline_check(program, 9, [(1, 4, 3)])
+
+    # Clear on each stage of the close, the stream running until it acts
+    program.log()
+    for gap in PIPELINE_CLEAR_GAPS:
+        for delay in PIPELINE_CLEAR_DELAYS:
+            step = delay + gap
+            lane_enable = PIPELINE_ENABLES[(step + 3) % len(PIPELINE_ENABLES)]
+            program.configure(pipeline_config(lane_enable))
+            pipeline_slot(program, 6 + (step + 2) % 6, mark=0, gap=gap)
+            program.wait_mark()
+            program.cycles(delay)
+            program.write(m.REG_CONTROL, 1, blocking=False)
+            program.wait_axi()
+            program.flush()
+            program.cut()
+            program.segment(drain=True)
+            program.wait_tready()
+            pipeline_check(program, 11 - step % 6, [(step % 8, WORKLOAD_ROW[step % 8], 18)])
+
+
 RUNS = {
     "workload": (case_workload, 101),
     "idle": (case_idle, 102),
@@ -2187,6 +2289,7 @@ RUNS = {
     "rebuild": (case_rebuild, 114),
     "openers": (case_openers, 115),
     "held": (case_held, 116),
+    "pipeline": (case_pipeline, 117),
 }
 
 
@@ -2194,13 +2297,18 @@ RUNS = {
 # Main
 # ============================================================================
 
-def generate(folder):
+def generate(folder, names=None, lags=None):
+    global LAGS
+    if lags is not None:
+        LAGS = lags
     folder.mkdir(parents=True, exist_ok=True)
     pool = build_pool()
     write_hex(folder / "payload.hex", pool, 48)
     summary = {}
     for name, (case, seed) in RUNS.items():
-        program = Program(name, pool)
+        if names and name not in names:
+            continue
+        program = Program(name, pool, lags=LAGS)
         case(program, random.Random(seed))
         files = program.finish()
         run_folder = folder / name
@@ -2232,7 +2340,11 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--lags", type=int, choices=range(2, 6), help="another size than the one built")
+    parser.add_argument("--run", action="append", choices=sorted(RUNS), help="only this run's case")
     arguments = parser.parse_args()
+    if (arguments.lags or arguments.run) and (arguments.check or arguments.out == CASES):
+        parser.error("--lags and --run write to a scratch --out only")
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as scratch:
@@ -2243,7 +2355,7 @@ def main():
         print("cases {}".format("differ" if differences else "match"))
         return 1 if differences else 0
 
-    summary = generate(arguments.out)
+    summary = generate(arguments.out, arguments.run, arguments.lags)
     for name, (commands, messages) in summary.items():
         print("{:14s} {:6d} commands {:6d} messages".format(name, commands, messages))
     return 0

@@ -14,7 +14,8 @@ def test_committed_cases_are_current(tmp_path):
 # added 38,575 bytes. Those runs need the commands and messages that they
 # have, and the existing runs were kept as they were. It was raised from
 # 500,000 bytes for the held run, whose slots under upd_ready low and reset
-# trials add about 44,000 bytes.
+# trials add about 44,000 bytes. The pipeline run, with its resets and clears
+# on each stage of a window's close, added 33,926 bytes and a limit of 590,000.
 def test_cases_stay_small():
     total = sum(p.stat().st_size for p in gen_cases.CASES.rglob("*.hex"))
-    assert total < 550_000
+    assert total < 590_000

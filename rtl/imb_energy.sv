@@ -49,9 +49,9 @@ module imb_energy
   // Read sequencer
   // --------------------------------------------------------------------------
 
-  // Reading starts two cycles after the close, once the lanes have written
+  // Reading starts three cycles after the close, once the lanes have written
   // the snapshots of that beat.
-  logic              close_delay;
+  logic [1:0]        close_delay;
   logic              reading;
   logic [PAIR_W-1:0] pair;
   logic              read;
@@ -63,13 +63,13 @@ module imb_energy
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      close_delay   <= 1'b0;
+      close_delay   <= '0;
       reading       <= 1'b0;
       snapshot_hold <= 1'b0;
     end
     else begin
-      close_delay   <= field_close;
-      reading       <= close_delay | (reading & ~last_read);
+      close_delay   <= {close_delay[0], field_close};
+      reading       <= close_delay[1] | (reading & ~last_read);
       snapshot_hold <= field_close | (snapshot_hold & ~last_read);
     end
   end
@@ -166,38 +166,69 @@ module imb_energy
     assign pair_on[index] = lane_enable[2*index] | lane_enable[2*index+1];
   end
 
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      select_on <= 1'b0;
-    end
-    else if (read) begin
-      select_on <= pair_on[pair];
-    end
-  end
-
-  imb_clock_gate u_select_gate (
-    .clk         (clk),
-    .enable      (read & pair_on[pair]),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
-
   // The multiplexers' select stays on the last enabled pair while a disabled
   // pair is read. Stepping it through every pair toggled the whole
   // multiplexer tree in each read, about 0.46 mW whatever the lane enables.
-  logic [PAIR_W-1:0] held_pair;
+  // The flag and select of the pair to be read are registered a cycle ahead,
+  // at each read for the next pair and at the close for the first one. The
+  // lane enables cannot change from the close to the last read, since a slot
+  // starts only when the block is idle.
+  logic              ahead_enable;
+  logic              ahead_clk;
+  logic [PAIR_W-1:0] next_pair;
+  logic              read_on;
   logic [PAIR_W-1:0] select_pair;
+  logic [PAIR_W-1:0] held_pair;
 
-  assign select_pair = pair_on[pair] ? pair : held_pair;
+  assign next_pair    = pair + 1'b1;
+  assign ahead_enable = flush | read | field_close;
+
+  imb_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (ahead_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    if (flush) begin
+      read_on     <= 1'b0;
+      select_pair <= '0;
+    end
+    else if (field_close) begin
+      read_on     <= pair_on[pair];
+      select_pair <= pair_on[pair] ? pair : held_pair;
+    end
+    else begin
+      read_on     <= pair_on[next_pair];
+      select_pair <= pair_on[next_pair] ? next_pair : select_pair;
+    end
+  end
 
   always_ff @(posedge pair_clk) begin
     if (flush) begin
       held_pair <= '0;
     end
-    else if (pair_on[pair]) begin
-      held_pair <= pair;
+    else begin
+      held_pair <= select_pair;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      select_on <= 1'b0;
+    end
+    else if (read) begin
+      select_on <= read_on;
+    end
+  end
+
+  imb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read & read_on),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
 
   always_ff @(posedge select_clk) begin
     select_snapshot[0] <= even_snapshot[select_pair];

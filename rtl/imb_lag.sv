@@ -25,12 +25,16 @@ module imb_lag
   input  logic [2*SNAP_W-1:0]    sample_sum,
   input  logic [2*SNAP_W-1:0]    sample_diff,
 
+  // High sample of an opening beat, {Q, I}, held by the lane for one cycle
+  output logic                   opener_load,
+  input  logic [2*SAMPLE_W-1:0]  opener_sample,
+
   // Sums of the last closed window, {Q, I}
   output logic [2*SNAP_W-1:0]    snapshot
 );
 
   // --------------------------------------------------------------------------
-  // Chip decode, one cycle ahead of the sums
+  // Chip decode, one cycle ahead of the terms
   // --------------------------------------------------------------------------
 
   // Two samples under chips of equal sign add as +-(lo + hi), and under
@@ -92,25 +96,22 @@ module imb_lag
     end
   end
 
+  assign opener_load = opener_use;
+
   // --------------------------------------------------------------------------
-  // Accumulators, part 0 I and part 1 Q
+  // Chip-signed terms, part 0 I and part 1 Q
   // --------------------------------------------------------------------------
 
-  // pending_carry holds the +1 of a negated high sample that opened a window
-  // in the beat where the low sample closed the previous one.
-  logic [ACC_W-1:0] acc [2];
-  logic [ACC_W-1:0] acc_next [2];
-  logic [ACC_W-1:0] sum [2];
-  logic             pending_carry;
+  // The chosen operand is a 13-bit value, so the term inverted by the sign
+  // keeps its 13 bits and is sign-extended in the add.
+  logic [SNAP_W-1:0] term [2];
 
-  for (genvar part = 0; part < 2; part++) begin : g_part
+  for (genvar part = 0; part < 2; part++) begin : g_term
     logic [SAMPLE_W-1:0] lo;
     logic [SAMPLE_W-1:0] hi;
     logic [SNAP_W-1:0]   pair_sum;
     logic [SNAP_W-1:0]   pair_diff;
     logic [SNAP_W-1:0]   chosen;
-    logic [ACC_W-1:0]    term;
-    logic [ACC_W-1:0]    opener;
 
     assign lo        = sample_lo[SAMPLE_W*part +: SAMPLE_W];
     assign hi        = sample_hi[SAMPLE_W*part +: SAMPLE_W];
@@ -122,17 +123,81 @@ module imb_lag
                   | ({SNAP_W{select_lo}} & {lo[SAMPLE_W-1], lo})
                   | ({SNAP_W{select_hi}} & {hi[SAMPLE_W-1], hi});
 
-    assign term   = {{(ACC_W-SNAP_W){chosen[SNAP_W-1]}}, chosen} ^ {ACC_W{term_carry}};
-    assign opener = {ACC_W{opener_use}} & ({{(ACC_W-SAMPLE_W){hi[SAMPLE_W-1]}}, hi} ^ {ACC_W{opener_negative}});
+    assign term[part] = chosen ^ {SNAP_W{term_carry}};
+  end
 
-    assign sum[part] = acc[part] + term + ACC_W'(term_carry) + ACC_W'(pending_carry);
+  // Term stage, cleared after its beat
+  logic              term_select;
+  logic              term_enable;
+  logic              term_clk;
+  logic [SNAP_W-1:0] term_q [2];
+  logic              term_carry_q;
+  logic              add_q;
+  logic              lo_close_q;
+  logic              hi_close_q;
+  logic              opener_use_q;
+  logic              opener_carry_q;
+
+  assign term_select = select_sum | select_diff | select_lo | select_hi;
+  assign term_enable = flush | term_select | add_q;
+
+  imb_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (term_enable),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    if (flush) begin
+      term_q[0]         <= '0;
+      term_q[1]         <= '0;
+      term_carry_q      <= 1'b0;
+      add_q             <= 1'b0;
+      lo_close_q        <= 1'b0;
+      hi_close_q        <= 1'b0;
+      opener_use_q      <= 1'b0;
+      opener_carry_q    <= 1'b0;
+    end
+    else begin
+      term_q[0]         <= term[0];
+      term_q[1]         <= term[1];
+      term_carry_q      <= term_carry;
+      add_q             <= term_select;
+      lo_close_q        <= lo_close;
+      hi_close_q        <= hi_close;
+      opener_use_q      <= opener_use;
+      opener_carry_q    <= opener_use & opener_negative;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulators
+  // --------------------------------------------------------------------------
+
+  // pending_carry holds the +1 of a negated high sample that opened a window
+  // in the beat where the low sample closed the previous one.
+  logic [ACC_W-1:0] acc [2];
+  logic [ACC_W-1:0] acc_next [2];
+  logic [ACC_W-1:0] sum [2];
+  logic             pending_carry;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [SAMPLE_W-1:0] hi;
+    logic [ACC_W-1:0]    opener;
+
+    assign hi     = opener_sample[SAMPLE_W*part +: SAMPLE_W];
+    assign opener = {ACC_W{opener_use_q}} & ({{(ACC_W-SAMPLE_W){hi[SAMPLE_W-1]}}, hi} ^ {ACC_W{opener_carry_q}});
+
+    assign sum[part] = acc[part] + {{(ACC_W-SNAP_W){term_q[part][SNAP_W-1]}}, term_q[part]}
+                     + ACC_W'(term_carry_q) + ACC_W'(pending_carry);
 
     always_comb begin
       acc_next[part] = sum[part];
-      if (lo_close) begin
+      if (lo_close_q) begin
         acc_next[part] = opener;
       end
-      else if (hi_close) begin
+      else if (hi_close_q) begin
         acc_next[part] = '0;
       end
     end
@@ -141,7 +206,7 @@ module imb_lag
   logic acc_enable;
   logic acc_clk;
 
-  assign acc_enable = flush | select_sum | select_diff | select_lo | select_hi;
+  assign acc_enable = flush | add_q;
 
   imb_clock_gate u_acc_gate (
     .clk         (clk),
@@ -159,7 +224,7 @@ module imb_lag
     else begin
       acc[0]        <= acc_next[0];
       acc[1]        <= acc_next[1];
-      pending_carry <= opener_use & opener_negative;
+      pending_carry <= opener_carry_q;
     end
   end
 
@@ -170,7 +235,7 @@ module imb_lag
   logic snapshot_enable;
   logic snapshot_clk;
 
-  assign snapshot_enable = lo_close | hi_close;
+  assign snapshot_enable = lo_close_q | hi_close_q;
 
   imb_clock_gate u_snapshot_gate (
     .clk         (clk),
