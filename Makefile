@@ -45,6 +45,38 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module imb $(RTL_LIST) $(wildcard tb/models/*.v)
 
 # ----------------------------------------------------------------------------
+# Bank assertions on a forced collision
+# ----------------------------------------------------------------------------
+
+# Each bank wrapper asserts that no read falls in a write cycle. In a copy of
+# the RTL each bank's read request is also raised in its write cycles, and
+# the workload run must then stop on that wrapper's assertion.
+ASSERT_DIR      = build/bank-assert
+ASSERT_BANKS    = power sinr share
+ASSERT_FORCE_power = s/\.keep_word        (power_slot_read\[code\])/.keep_word        (power_slot_read[code] | power_write[code])/
+ASSERT_FORCE_sinr  = s/\.keep_word        (sinr_slot_read\[code\])/.keep_word        (sinr_slot_read[code] | sinr_write[code])/
+ASSERT_FORCE_share = s/\.keep_word        (stage_read\[1\])/.keep_word        (stage_read[1] | share_write)/
+
+.PHONY: bank-assert-test
+bank-assert-test:
+	rm -rf $(ASSERT_DIR)
+	for bank in $(ASSERT_BANKS); do \
+	    dir=$(ASSERT_DIR)/$$bank; mkdir -p $$dir/rtl; cp $(RTL_LIST) $$dir/rtl/; \
+	    case $$bank in power) force='$(ASSERT_FORCE_power)';; sinr) force='$(ASSERT_FORCE_sinr)';; \
+	                   share) force='$(ASSERT_FORCE_share)';; esac; \
+	    sed -i "$$force" $$dir/rtl/imb_update.sv; \
+	    if cmp -s rtl/imb_update.sv $$dir/rtl/imb_update.sv; then echo "error: no collision forced on $$bank"; exit 1; fi; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module imb_tb -Mdir $$dir/obj \
+	        $$(for file in $(notdir $(RTL_LIST)); do echo $$dir/rtl/$$file; done) $(wildcard tb/models/*.v) tb/imb_tb.sv \
+	        > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	    $$dir/obj/Vimb_tb +test=workload +period_ns=0.625 > $$dir/run.log 2>&1; \
+	    if grep -q "Assertion failed in .*u_$$bank" $$dir/run.log && ! grep -q "^BENCH PASS" $$dir/run.log; then \
+	        echo "$$bank: $$(grep -m1 'Assertion failed' $$dir/run.log)"; \
+	    else echo "error: the $$bank bank's assertion did not fire"; exit 1; fi; \
+	done
+	@echo "BANK ASSERTIONS FIRE"
+
+# ----------------------------------------------------------------------------
 # Latency at another size
 # ----------------------------------------------------------------------------
 

@@ -456,6 +456,58 @@ R10   The ``[frozen]`` table lists both     Low       No change to the table. Th
       check skips every renamed spare.
 ====  ====================================  ========  ======================================  =======================
 
+Review of the speed-grade plan
+==============================
+
+Release 3.0 closes the block at 625 ps (1.6 GHz) and signs the same layout
+off at 680 ps as well (specification, sections 1 and 9.1). The plan of the
+speed grade, with the requirements and the 1.6 GHz limits, was reviewed
+before the work, and the review found the five faults below. Each row gives
+what release 3.0 does and the test or run that covers it.
+
+====  ====================================  ========  ======================================  =======================
+No.   Failing case                          Severity  Fix or reason for none                  Covered by
+====  ====================================  ========  ======================================  =======================
+S1    A stage between stages 5 and 6 of     High      No stage is added between a bank's      workload and random at
+      the update engine moves slot s's                read and its write. Laid out for 625    both grades (field
+      SINR write from s + 9 to s + 10, the            ps, the update engine's classes meet    cycles 32, every
+      cycle in which slot s + 8 reads the             by +13.9 ps or more (run                update against the
+      same single-port bank, 32 conflicts             timing-2.1-625), so the access table    model), bank
+      per field with all lanes on. Three              and the share word's forwarding stay    assertions in every
+      added stages put a share write-back             as in release 2.1 (specification,       run, each seen to fire
+      and the next group's read in one                section 5.3). Each bank wrapper         on a forced collision
+      cycle, 34 cycles per field with four            asserts that no read falls in a write   (run pnr-3.0)
+      distinct receive beams.                         cycle.
+S2    Only the 20 worst paths of release    High      Fixed. Release 2.1's layout was timed   runs timing-2.1-625,
+      1.1 were listed. Every path under 55            at 625 ps first: 209 endpoints in 22    pnr-3.0-a0 to a2
+      ps at 680 ps fails at 625 ps, the               classes, each with its depth and
+      stage-6 aggregate-change registers              cause. The ingress gate enables, the
+      (about −22 ps) and the clear's write            lane accumulation and the energy
+      data into the power macros among                select were changed in the RTL. The
+      them.                                           others meet in a layout built for 625
+                                                      ps, the aggregate-change registers by
+                                                      +11.3 ps and the clear's write data
+                                                      by more than +25 ps.
+S3    Four or five added cycles give 64 to  Medium    Fixed. One cycle is added, the lanes'   workload (60 at LAGS
+      66 cycles of latency at LAGS 4 and              term stage, so the latency is           2), ``make
+      5, over the bound of 64.                        CLOSE_BEAT + 21: 60, 61, 61 and 62 at   lags-latency`` (62 at
+                                                      LAGS 2 to 5 (specification, section     LAGS 5), synthesis at
+                                                      2.10). No macro read is registered.     LAGS 5 (133,696
+                                                                                              cells), run pnr-3.0
+S4    Registering ``held_clear`` in         Medium    Fixed. Its flip-flop is loaded with     held (run of quarter)
+      ``cfg_clk`` moves the SAMPLE_HELD               the decode of the write registers'      at both grades
+      clear one ``cfg_clk`` cycle later,              next state on the edge that loads
+      so a STATUS read accepted with the              them, so it rises in the cycle of the
+      write's last handshake returns 1.               write, and the clear still acts at
+                                                      the middle edge (specification,
+                                                      section 2.8).
+S5    The lock held release 2.0's RTL,      High      Fixed. The lock holds the two limit     lock, design and bench
+      constraints, flow and design file at            files and release 2.1's bench and       of both configurations
+      680 ps, so any RTL change or 625 ps             cases. Each grade has its own           after the fold-in (run
+      constraints failed the lock check.              functional constraints and design       fold-3.0)
+                                                      file.
+====  ====================================  ========  ======================================  =======================
+
 Runs
 ====
 
@@ -535,4 +587,11 @@ held          From release 2.1, in the run of quarter with ``+then=held``: ID
               each reset at its minimum length in each of the six cycles after the
               write, the first cycle of the synchronized control reset and each
               cycle around the end of a hold.
+pipeline      From release 3.0, in the run of resets with ``+then=pipeline``: lanes
+              with offsets 0 to 15, read right after their snapshot write, slots
+              whose lane enables step through one lane, all, none, alternate pairs,
+              alternate lanes and the odd lanes, a core reset swept over every
+              cycle from before a field's last beat to seven cycles after its
+              close, a core reset in a stream gap with every window half full, and
+              a clear swept over twelve points with a one-cycle stream gap.
 ============  ======================================================================

@@ -21,33 +21,33 @@ from flip-flops, and each input reaches a flip-flop through shallow logic.
 ==================  ===  =====  ============  ==========  ============================================
 Name                Dir  Width  Clock         Budget      Description
 ==================  ===  =====  ============  ==========  ============================================
-``core_clk``        in   1                                Core clock, 680 ps
+``core_clk``        in   1                                Core clock, 625 ps or 680 ps (below)
 ``cfg_clk``         in   1                                Control clock, ``core_clk`` divided by 2
-``core_rst_n``      in   1      async         680 ps max  Core domain reset, active low
-``cfg_rst_n``       in   1      async         680 ps max  Control domain reset, active low
-``s_axis_tdata``    in   192    ``core_clk``  270 ps      Samples, two per chain (section 2)
-``s_axis_tuser``    in   26     ``core_clk``  270 ps      Field start, field index, receive beams
+``core_rst_n``      in   1      async         625 ps max  Core domain reset, active low
+``cfg_rst_n``       in   1      async         625 ps max  Control domain reset, active low
+``s_axis_tdata``    in   192    ``core_clk``  248 ps      Samples, two per chain (section 2)
+``s_axis_tuser``    in   26     ``core_clk``  248 ps      Field start, field index, receive beams
                                                           (section 2)
-``s_axis_tvalid``   in   1      ``core_clk``  270 ps      Beat valid
-``s_axis_tready``   out  1      ``core_clk``  270 ps      Beat ready (section 7.1)
-``upd_data``        out  64     ``core_clk``  340 ps      Update message (section 4)
-``upd_valid``       out  1      ``core_clk``  340 ps      Message valid
-``upd_ready``       in   1      ``core_clk``  340 ps      Message ready
-``s_axil_awaddr``   in   17     ``cfg_clk``   750 ps      Write address, bytes
+``s_axis_tvalid``   in   1      ``core_clk``  248 ps      Beat valid
+``s_axis_tready``   out  1      ``core_clk``  248 ps      Beat ready (section 7.1)
+``upd_data``        out  64     ``core_clk``  313 ps      Update message (section 4)
+``upd_valid``       out  1      ``core_clk``  313 ps      Message valid
+``upd_ready``       in   1      ``core_clk``  313 ps      Message ready
+``s_axil_awaddr``   in   17     ``cfg_clk``   690 ps      Write address, bytes
 ``s_axil_awvalid``  in   1      ``cfg_clk``   750 ps
 ``s_axil_awready``  out  1      ``cfg_clk``   750 ps
 ``s_axil_wdata``    in   32     ``cfg_clk``   750 ps
-``s_axil_wstrb``    in   4      ``cfg_clk``   750 ps      Byte strobes, honoured per byte
+``s_axil_wstrb``    in   4      ``cfg_clk``   690 ps      Byte strobes, honoured per byte
 ``s_axil_wvalid``   in   1      ``cfg_clk``   750 ps
 ``s_axil_wready``   out  1      ``cfg_clk``   750 ps
-``s_axil_bresp``    out  2      ``cfg_clk``   750 ps      OKAY or SLVERR
+``s_axil_bresp``    out  2      ``cfg_clk``   690 ps      OKAY or SLVERR
 ``s_axil_bvalid``   out  1      ``cfg_clk``   750 ps
 ``s_axil_bready``   in   1      ``cfg_clk``   750 ps
-``s_axil_araddr``   in   17     ``cfg_clk``   750 ps      Read address, bytes
+``s_axil_araddr``   in   17     ``cfg_clk``   690 ps      Read address, bytes
 ``s_axil_arvalid``  in   1      ``cfg_clk``   750 ps
 ``s_axil_arready``  out  1      ``cfg_clk``   750 ps
 ``s_axil_rdata``    out  32     ``cfg_clk``   750 ps
-``s_axil_rresp``    out  2      ``cfg_clk``   750 ps      OKAY or SLVERR
+``s_axil_rresp``    out  2      ``cfg_clk``   690 ps      OKAY or SLVERR
 ``s_axil_rvalid``   out  1      ``cfg_clk``   750 ps
 ``s_axil_rready``   in   1      ``cfg_clk``   750 ps
 ``scan_en``         in   1      shift         2.0 ns      Scan enable, held at 0 in the functional
@@ -59,6 +59,23 @@ Name                Dir  Width  Clock         Budget      Description
 The AXI4-Lite interface has no protection signals. The reset budget is the
 longest delay from the pin to the first synchronizer stage. In the ``shift``
 mode both clocks come from the tester at 5 ns, and the scan budgets apply.
+
+From release 3.0 on, the block has two speed grades, which one layout serves.
+The table above gives the budgets of the 1.6 GHz grade. The 1.47 GHz grade,
+in which the block drops in for the earlier releases, keeps each port's share
+of the period, as the following table gives. The reset budget of 625 ps
+holds in both grades.
+
+==================================  ===========  ============
+Item                                1.6 GHz      1.47 GHz
+==================================  ===========  ============
+``core_clk``, ``cfg_clk`` periods   625, 1250    680, 1360 ps
+                                    ps
+``s_axis_*`` budgets                248 ps       270 ps
+``upd_*`` budgets                   313 ps       340 ps
+``s_axil_*`` budgets                690 ps       750 ps
+``scan_*`` budgets (shift, 5 ns)    2.0 ns       2.0 ns
+==================================  ===========  ============
 
 Sample stream
 =============
@@ -153,7 +170,8 @@ which is then −log2(D), or 0x7FFF (127.996) after saturation when D = 0.
 With all lanes enabled, back-to-back fields and ``upd_ready`` high, the block
 takes one field every 32 beats and sends 32 messages per field. The last
 message of a field then leaves at most 64 cycles after the field's beat d = 31
-at LAGS = 4. The workload run of the testbench reports these figures as
+at LAGS = 4. From release 3.0 on it leaves 60 cycles after beat 31 at LAGS =
+2, the size built, one cycle later than in release 2.1, and 62 at LAGS = 5. The workload run of the testbench reports these figures as
 field_cycles, field_updates and update_latency_cycles.
 
 Registers
@@ -616,6 +634,13 @@ set, for example to test that STATUS is read-only, therefore clears the flag.
 This edition of the document also states when a write takes effect and when a
 register read is served (section 5.1), which holds for every release.
 
+Release 3.0 keeps the ports, formats, values, register map and ID of release
+2.1 and adds the 1.6 GHz grade (section 1). Its port budgets at 1.6 GHz are
+the 1.47 GHz budgets scaled with the period. The last message of a field
+leaves one cycle later than in release 2.1 (section 4), which is the only
+change in timing that the ports show at 1.47 GHz. The function revision stays
+2, since the function is unchanged.
+
 Bits 7:0 of ID give the function revision, as the following table gives.
 Releases 1.2 and 2.0 give values at the ports that differ from those of
 releases 1.0 and 1.1 (table above), yet still read 0x01. Software cannot tell
@@ -629,5 +654,5 @@ Release     ID[7:0]   Function at the ports
 ==========  ========  ==========================================================
 1.0, 1.1    0x01      First function
 1.2, 2.0    0x01      Values of release 1.2, with the average floor
-2.1         0x02      Values of release 1.2, and STATUS.SAMPLE_HELD
+2.1, 3.0    0x02      Values of release 1.2, and STATUS.SAMPLE_HELD
 ==========  ========  ==========================================================

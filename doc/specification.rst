@@ -29,9 +29,11 @@ updates. This rate is sustained indefinitely, with the same pairs rewritten
 field after field.
 
 The block is one flat ASAP7 level with 17 SRAM macros and about 82,000 standard
-cells (estimate). It closes at 680 ps on ``core_clk`` (1.47 GHz) at the SS
-corner (0.63 V, 100 C), and its control interface runs on ``cfg_clk`` at
-1360 ps. Because there is only one level, timing is flat and one analysis
+cells (estimate). From release 3.0 on, one layout serves two speed grades. It
+closes at 625 ps on ``core_clk`` (1.6 GHz) at the SS corner (0.63 V, 100 C),
+with its control interface on ``cfg_clk`` at 1250 ps, and the same layout is
+signed off again at 680 ps and 1360 ps (1.47 GHz), so that it drops in for
+the earlier releases. Because there is only one level, timing is flat and one analysis
 covers all paths. The ports, stream formats, registers and resets are
 specified in the interface document (Interference Map Builder: Interface).
 
@@ -93,6 +95,15 @@ hold of section 6, so the flag's set term needs only ``s_axis_tvalid``, the
 ready flip-flop and the slot state. The flag's flip-flop has the synchronous
 core reset, and its clear comes from the register unit (section 2.8).
 
+The sample stream's inputs arrive too late in the cycle for a clock gate's
+enable, whose clock pin sits ahead of the registers in the tree. The
+ingress gates therefore open on registered terms only: the beat counter's
+gate, and outside a slot the port registers' and the field context's gates,
+open while ``s_axis_tready`` is high, and the registers behind them hold
+their value unless the beat loads them. In idle the 384 port flip-flops, the
+field context and the beat counter are thus clocked in each cycle in which
+ready is high, but they do not toggle.
+
 Lanes and lags
 --------------
 
@@ -116,6 +127,14 @@ Each of the LAGS lags has a window counter and a pair of accumulators (I
 and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
 pair when its window closes.
 
+From release 3.0 on, each lag forms its chip-signed 13-bit terms of a beat
+in one cycle and registers them with the carry and the close flags, and adds
+them into the accumulators in the next. Window close and the snapshot write
+therefore come one cycle after the beat. A lag whose window closes on the
+low sample opens the next window with the high sample in the same beat, and
+the lane holds that sample for the one cycle, since its copy has moved on by
+then.
+
 Energy
 ------
 
@@ -131,6 +150,13 @@ lane's slot is empty. Results go into a 16-entry queue. A result that finds the
 queue empty is handed to the update engine in the cycle in which it is produced
 (same-cycle bypass). The unit pauses when the queue, counting the results still
 in its pipeline, is full.
+
+Reading starts three cycles after the close, once the lanes have written the
+snapshots of that beat (two cycles before release 3.0). Whether a pair is
+enabled, and the pair that the multiplexers select, are registered one read
+ahead, loaded for pair 0 at the close and for each next pair at each read.
+The lane enables cannot change in between, because a slot starts only when
+the block is idle.
 
 Update engine
 -------------
@@ -279,9 +305,12 @@ Signal                     Width  From                To                  Clock 
 A signal from ``cfg_clk`` holds its value for a whole ``cfg_clk`` cycle, so
 the core sees it at two ``core_clk`` edges. The update engine takes
 ``clear_request`` only while no clear is pending or running, so the second
-sight has no effect. ``held_clear`` is decoded from the registers of the write
-channel without a flip-flop of its own, and is high in the cycle in which a
-write of 1 to STATUS bit 3 takes effect. The ingress compares it with its
+sight has no effect. ``held_clear`` comes from a flip-flop that is loaded with
+the decode of the write channel's next state, on the edge that loads the
+write registers, and is high in the cycle in which a write of 1 to STATUS
+bit 3 takes effect (release 2.1 decoded it from the registers without a
+flip-flop, with the same timing). Only the control reset acts after the
+flip-flop, since the first cycle of a reset is not known a cycle ahead. The ingress compares it with its
 value one ``core_clk`` cycle earlier, so that the clear acts only at the
 first edge, in the middle of the ``cfg_clk`` cycle. STATUS is read through a
 multiplexer on the core's flip-flops, so a read takes the state that they
@@ -304,8 +333,20 @@ after its field_start beat (d = 0). It holds for back-to-back fields at
 LAGS = 4, with the stream running without gaps and ``upd_ready`` high. The
 cycles from d = 41 on are planned figures. The RTL adds the port and feed
 registers of the ingress and an energy pipeline stage that the plan left out,
-so the last message leaves CLOSE_BEAT + 20 cycles after beat 31: 59 cycles at
-LAGS = 2, the size that was built, and 60 at LAGS = 4 (testbench run workload).
+and release 3.0 adds the lanes' term stage (section 2.3), so the last message
+leaves CLOSE_BEAT + 21 cycles after beat 31. The following table gives the
+figure at each LAGS. The values at LAGS = 2 and 5 are measured by the bench's
+workload run (the block as built, and ``make lags-latency``), and those at 3
+and 4 follow from CLOSE_BEAT.
+
+====================  ==  ==  ==  ==
+LAGS                  2   3   4   5
+====================  ==  ==  ==  ==
+Latency, release 2.1  59  60  60  61
+Latency, release 3.0  60  61  61  62
+====================  ==  ==  ==  ==
+
+The bound is 64 cycles at every LAGS.
 
 ========  ============================================================
 d         Event
@@ -720,6 +761,13 @@ North  ``s_axil_*``, resets and ``scan_*`` above the register file.
 South  None.
 =====  ============================================================
 
+From release 3.0 on, every pin keeps the exact place, layer and size that it
+has in release 2.1's routed layout, so the faster grade drops into the same
+slot. The places are written as ``place_pin`` commands in
+``flow/pin_places.tcl``, generated from that layout by
+``flow/pin_places.py``, and fixed before the pin placer runs. The own check
+``checks/pin_places.py`` compares the routed block's pins with them.
+
 Routing and power grid
 ----------------------
 
@@ -845,7 +893,12 @@ Clocking and test
 Clocks
 ------
 
-``core_clk`` has a period of 680 ps and ``cfg_clk`` of 1360 ps. ``cfg_clk`` is
+``core_clk`` has a period of 625 ps and ``cfg_clk`` of 1250 ps in the 1.6 GHz
+grade, and 680 ps and 1360 ps in the 1.47 GHz grade. The layout is built with
+the 1.6 GHz constraints (``constraints/func_1600.sdc``) and signed off with
+each grade's (``constraints/func.sdc`` for 1.47 GHz), while the shift mode's
+constraints serve both. The port budgets keep their share of the period at
+each grade, as the interface document gives in section 2. ``cfg_clk`` is
 divided by 2 outside the block from the same source, so each rising edge of
 ``cfg_clk`` coincides with one of ``core_clk``. The clocks are related, and
 paths between the domains are timed as synchronous paths of one ``core_clk``
@@ -950,11 +1003,12 @@ Field period     64 samples at two per beat                32 cycles            
 Update latency   (CLOSE_BEAT − 31) + 4 to the first        56 cycles at LAGS = 4,  Planned
                  energy result + 31 slots + 12 from issue  57 at LAGS = 5,
                  to ``upd_data``, that is CLOSE_BEAT + 16  against 64
-Snapshot margin  Next field's earliest close at d = 63,    7 cycles                Planned
-                 last read at d = 56
+Snapshot margin  Next field's earliest close at d = 63,    6 cycles (7 before      Planned
+                 last read at d = 56, one cycle later      release 3.0)
+                 from release 3.0 on
 Rebuild margin   About 40 cycles of rebuild against the    about 4 cycles          Estimate
                  first issue at d = 44
-SRAM read        218 ps within the 680 ps cycle            462 ps left             Estimate
+SRAM read        218 ps within the 625 ps cycle            407 ps left             Estimate
 ===============  ========================================  ======================  ========
 
 Queues and widths
@@ -1124,7 +1178,11 @@ change into ``rtl/`` and rebuilds the block in full, so its RTL is release
 1.2's. Release 2.1 leaves release 2.0's RTL as it is and holds its change,
 STATUS.SAMPLE_HELD and function revision 2 in ID, in a patch in ``eco/``
 that is applied to a copy. The change is made as a metal-only ECO with the
-spare cells of section 8.4 on release 2.0's routed database.
+spare cells of section 8.4 on release 2.0's routed database. Release 3.0 merges
+that patch into ``rtl/`` and adds, for the 1.6 GHz grade, the lanes' term
+stage, the energy unit's select registered one read ahead, registered
+enables of the ingress clock gates and the flip-flop of ``held_clear``, each
+for a class of paths that failed at 625 ps (run timing-2.1-625).
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the
@@ -1190,4 +1248,14 @@ Release  Section   Change
 2.1      12        Made as a metal-only ECO with spare cells on release
                    2.0's layout. Ports, pins, outline, macros, throughput
                    and latency are those of release 2.0.
+3.0      1, 9.1    A second speed grade: one layout closes at 625 ps
+                   (1.6 GHz) and is signed off at 680 ps as well. Function,
+                   register map, ports, pin places, outline and macros are
+                   those of release 2.1.
+3.0      2.3, 2.4  The lanes' term stage adds one cycle to the update
+                   latency (60 at LAGS = 2, section 2.10). Throughput is
+                   unchanged.
+3.0      2.2, 2.8  The ingress clock gates open on registered terms, and
+                   ``held_clear`` leaves the register unit from a
+                   flip-flop, with the same timing at the ports.
 =======  ========  ==========================================================
