@@ -862,24 +862,34 @@ global routing, by ``flow/decap_cells.tcl``, so that the router sees their M1
 obstructions. They are fixed, and fill after routing uses filler cells only.
 The places are the following:
 
-- the free sites within 5.0 um of each clock buffer and clock gate, on its row
-  and on the two rows above and below it;
-- the free sites within 2.4 um of each accumulator register of the lanes;
-- the free sites of the 12 rows above and below each macro's halo, along the
-  macro, and within 4.0 um of its sides.
+- the free sites within 8.0 um of each clock buffer and clock gate, on its row
+  and on the three rows above and below it;
+- the free sites within 4.0 um of each accumulator register of the lanes;
+- the free sites of the 16 rows above and below each macro's halo, along the
+  macro, and within 6.0 um of its sides.
 
-Each free gap is filled with the widest decap cells that fit. The amount is
-derived in section 11.5, and the following table gives what run route-2.0
-placed. Capacitance is at TT and 0.7 V.
+Each free gap is filled with the widest decap cells that fit, and the places
+are filled in that order. The amount is derived in section 11.5. The
+following table gives what run pnr-3.0-a4 (release 3.0) and run route-2.0
+(release 2.0) placed. Capacitance is at TT and 0.7 V.
 
-=================  ======  ==========  ==================
-Place              Cells   Area (um²)  Capacitance (pF)
-=================  ======  ==========  ==================
-Clock cells        31,230  5,109       78.2
-Lane accumulators  2,567   389         5.9
-Macro edges        10,679  2,350       37.7
-Total              44,476  7,847       121.7
-=================  ======  ==========  ==================
+=================  ======  ==========  ==========  ======  ==========  ==========
+..                 Release 3.0                     Release 2.0
+-----------------  ------------------------------  ------------------------------
+Place              Cells   Area (um²)  Cap. (pF)   Cells   Area (um²)  Cap. (pF)
+=================  ======  ==========  ==========  ======  ==========  ==========
+Clock cells        37,078  5,980       91.3        31,230  5,109       78.2
+Lane accumulators  1,677   236         3.5         2,567   389         5.9
+Macro edges        10,729  2,438       39.3        10,679  2,350       37.7
+Total              49,484  8,654       134.1       44,476  7,847       121.7
+=================  ======  ==========  ==========  ======  ==========  ==========
+
+Release 2.0's places (5.0 um and two rows beside the clock cells, 2.4 um
+beside the accumulators, 12 rows and 4.0 um along the macros) gave 6,725 um²
+and 103.4 pF on release 3.0's larger netlist (run pnr-3.0-a2), less than
+release 2.0's figure, so release 3.0 widened them. The lane accumulators get
+fewer cells than before, because the clock cells' wider places, filled
+first, take sites beside them.
 
 Releases 1.0 to 1.2 carried decap cells as well, placed by the fill after
 routing, because the platform appends its decap cells to the fill list for
@@ -1154,8 +1164,11 @@ Cell             Width (um)   Capacitance
 
 ``DECAPx10`` gives 16.7 fF/um², so 224 pF would take 13,400 um², more than
 the 12,300 um² that placement and the tree leave free. The places of section
-8.5 take 7,847 um² of it, near the sources, for 121.7 pF, and leave the rest
-(9% of the core) for the timing repairs after global and detailed routing.
+8.5 took 7,847 um² of it in release 2.0, near the sources, for 121.7 pF, and
+left the rest (9% of the core) for the timing repairs after global and
+detailed routing. Release 3.0 places 8,654 um² for 134.1 pF. These figures
+are those of release 2.0's power at 1.47 GHz; at 1.6 GHz the clock network's
+charge per cycle is no smaller, so the bound is no nearer.
 The added decap alone would hold the clock network's charge to a droop of
 129 mV (18% of VDD), so the 10% bound rests also on the capacitance of the
 cells that do not switch at an edge and on the chip's supply, which no

@@ -89,11 +89,11 @@ export SETUP_SLACK_MARGIN    ?= 15
 # Decap beside the clock cells (um on each side, rows above and below), the
 # lanes' accumulator registers, and along the macros (rows beyond the halo
 # above and below, um beside the sides); specification, section Decap.
-export DECAP_CLOCK_REACH     ?= 5.0
-export DECAP_CLOCK_ROWS      ?= 2
-export DECAP_LANE_REACH      ?= 2.4
-export DECAP_MACRO_ROWS      ?= 12
-export DECAP_MACRO_SIDE      ?= 4.0
+export DECAP_CLOCK_REACH     ?= 8.0
+export DECAP_CLOCK_ROWS      ?= 3
+export DECAP_LANE_REACH      ?= 4.0
+export DECAP_MACRO_ROWS      ?= 16
+export DECAP_MACRO_SIDE      ?= 6.0
 
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M5

@@ -4,15 +4,19 @@
    ============================================================================
 
 ===============================================
-Runs pnr-3.0-a0 to a2: the 1.6 GHz layout steps
+Runs pnr-3.0-a0 to a5: the 1.6 GHz layout steps
 ===============================================
 
 Each step was synthesized and laid out at 625 ps with the 1.6 GHz
-constraints, scan flops, clock gates, OCV and uncertainty in, and judged at
-placement and global route before detailed routing. The routed block was
-then timed by ``signoff run signoff/imb_1600.toml --only slack,electrical``.
-All three keep release 2.1's pins, outline, floorplan, spare clusters and
-decap settings. The flow repeats exactly at 8 threads: the rebuild of step
+constraints, scan flops, clock gates, OCV and uncertainty in. Step a0 was
+judged at placement and global route, steps a1 to a5 by the flow's own
+figures of every stage, since the flow runs whole in about five minutes.
+The routed blocks of steps a0 to a2 were then timed by ``signoff run
+signoff/imb_1600.toml --only slack,electrical``, and step a4's by the whole
+sign-off (run signoff-3.0-a4).
+Steps a0 to a2 keep release 2.1's pins, outline, floorplan, spare clusters
+and decap settings; steps a3 to a5 are the layout trials of section 4 on
+step a2's netlist. The flow repeats exactly at 8 threads: the rebuild of step
 a2 in another checkout gave the same netlist and routed DEF (MD5
 fa787170...).
 
@@ -72,7 +76,7 @@ ahead, and setup rises to +24.4 ps.
 3. Choice
 =========
 
-Step a2 is release 3.0. It follows the plan's split of the lane
+Step a2's RTL is release 3.0's. It follows the plan's split of the lane
 accumulation, keeps 24 ps of setup at sign-off against 5 ps, and gives the
 lower ratios of idle and quarter load, because the lanes' extra registers
 scale with the enabled lanes. It costs one cycle of latency (60 at LAGS =
@@ -83,7 +87,60 @@ and the beat counter in each idle cycle while ready is high. That raised
 idle from release 2.1's 4.63% to 6.77% of full load, against a limit of
 15%. No other grouping of the idle gates was tried.
 
-4. Other sizes
+4. Overflow and decap on step a2's netlist
+==========================================
+
+Step a2 placed 39,955 decap cells, 6,725 um² and 103.4 pF, less than
+release 2.0's 121.7 pF (7,847 um²), which the release must keep, and its
+global route overflows on 25 edges. The overflow lies on single columns of
+gcells, each a track or two over its horizontal capacity: x = 70.7 and
+73.5 um from y = 43 to 65 um, below the shares macro, and x = 103.2 um
+from y = 62 to 88 um, the centre band's west mouth. These are columns of
+the M5 straps (2.70 um pitch), whose stacked vias down to the M2 rails take
+horizontal tracks on M2 and M4 in every row, where the flow of nets from
+the lanes to the spine and into the centre band is densest. Release 2.0's
+five edges lay on the same columns. Three trials followed, all at 8
+threads on step a2's netlist.
+
+====================  =====================  ====================  ====================
+Figure                a3                     a4                    a5
+====================  =====================  ====================  ====================
+Change from a2        two blockages of       decap places wider    a4, and half rows
+                      50% density below      (8.0 um and 3 rows,   kept under the
+                      the shares macro and   4.0 um, 16 rows and   blockages of 50%,
+                      at the west mouth      6.0 um)               with a3's two added
+Decap, area and pF    6,219 um²              8,654 um², 134.1 pF   8,706 um²
+Overflow, first and   14 edges at the end    32 and 33 edges       42 and 74 edges
+after repair          (x = 65 and 122 um)
+Placed setup          not recorded           −11.9 ps (1.9%)       not recorded
+After the tree, GRT   not recorded           +2.7, +9.0 ps         not recorded
+Routed (flow), setup  +15.3 ps               +17.6 / +9.8 ps       +17.3 / +7.1 ps
+/ hold
+Detailed route        not recorded           0 violations          not recorded
+====================  =====================  ====================  ====================
+
+Trial a3 moved the overflow beside its blockages, which hold no cells at
+all: the floorplan's tapcell step cuts the rows under every blockage that is
+not soft, partial ones included. The blockage of 50% east of the shares
+macro, in the floorplan since release 2.0, holds no cells for the same
+reason, and the specification's intent of logic thinned to half there is
+not met. Trial a5 kept every other row under such blockages, so that they
+hold half the logic, and the overflow moved to the east edge of the area
+below the shares macro (x = 78.7 um, 22 edges) and to x = 122.0 um, and
+doubled after repair. Trial a4 widened the decap places alone and meets
+release 2.0's decap figure; the decap adds 5 edges to step a2's overflow at
+the first global route (27 to 32) and 8 after repair (25 to 33), on the
+same columns. Its change is kept, and a3 and
+a5 are not.
+
+Release 3.0 is therefore step a4: detailed routing started with 33 edges of
+overflow, against the release's gate of release 2.0's 5 edges, and ended
+with 0 violations. The miss stays open in the pending list (grt-overflow).
+The flow's placement stage was within the gate of about 5% of the period.
+A grid with fewer stacked vias at the M5 straps, or a lane floorplan that
+takes fewer nets round the shares macro, was not tried.
+
+5. Other sizes
 ==============
 
 At LAGS = 5, synthesis at 625 ps gives 133,696 cells (``make synth LAGS=5
@@ -92,7 +149,7 @@ workload run of the bench on a copy of the RTL at LAGS = 5 with its case
 generated for that size gives 62 cycles of update latency (``make
 lags-latency``), within 64.
 
-5. Not checked
+6. Not checked
 ==============
 
 Steps a0 and a1 were not given the whole sign-off, and no power was measured
