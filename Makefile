@@ -156,6 +156,9 @@ PATHS_RECORD   ?= $(PATHS_DIR)/worst-paths.rst
 PATHS_TITLE    ?= Worst paths of the routed block
 PATHS_LAYOUT   ?= the routed layout
 PATHS_SESSIONS  = func-slow func-fast shift-slow shift-fast
+# The function mode's constraints of the grade that SIGNOFF_OUT signed off:
+# func (1.47 GHz) or func_1600 (1.6 GHz)
+PATHS_FUNC_SDC ?= func
 
 .PHONY: worst-paths worst-paths-test
 worst-paths:
@@ -166,7 +169,8 @@ worst-paths:
 	    libs="$(call check_corner_libs,SS)"; [ $$kit = FF ] && libs="$(call check_corner_libs,FF)"; \
 	    WORST_MODE=$$mode WORST_CORNER=$$corner WORST_LIBS="$$libs" WORST_LEFS="$(CHECK_LEFS)" \
 	    WORST_NETLIST=$(PNR_WORK)/final.v WORST_SPEF=$(SIGNOFF_OUT)/parasitics/$$kit.spef \
-	    WORST_SDC=constraints/$$mode.sdc WORST_OUTPUT=$(PATHS_DIR)/$$session.tsv \
+	    WORST_SDC=constraints/$$([ $$mode = func ] && echo $(PATHS_FUNC_SDC) || echo $$mode).sdc \
+	    WORST_OUTPUT=$(PATHS_DIR)/$$session.tsv \
 	    WORST_WORK=$(PATHS_DIR)/liberty-$$session \
 	        openroad -no_splash -no_init -threads 1 -exit checks/worst_paths.tcl \
 	        > $(PATHS_DIR)/$$session.log 2>&1 & \

@@ -870,7 +870,7 @@ The places are the following:
 
 Each free gap is filled with the widest decap cells that fit, and the places
 are filled in that order. The amount is derived in section 11.5. The
-following table gives what run pnr-3.0-a4 (release 3.0) and run route-2.0
+following table gives what run pnr-3.0-a6 (release 3.0) and run route-2.0
 (release 2.0) placed. Capacitance is at TT and 0.7 V.
 
 =================  ======  ==========  ==========  ======  ==========  ==========
@@ -878,10 +878,10 @@ following table gives what run pnr-3.0-a4 (release 3.0) and run route-2.0
 -----------------  ------------------------------  ------------------------------
 Place              Cells   Area (um²)  Cap. (pF)   Cells   Area (um²)  Cap. (pF)
 =================  ======  ==========  ==========  ======  ==========  ==========
-Clock cells        37,078  5,980       91.3        31,230  5,109       78.2
-Lane accumulators  1,677   236         3.5         2,567   389         5.9
-Macro edges        10,729  2,438       39.3        10,679  2,350       37.7
-Total              49,484  8,654       134.1       44,476  7,847       121.7
+Clock cells        37,112  5,990       91.4        31,230  5,109       78.2
+Lane accumulators  1,669   235         3.5         2,567   389         5.9
+Macro edges        10,842  2,446       39.4        10,679  2,350       37.7
+Total              49,623  8,672       134.3       44,476  7,847       121.7
 =================  ======  ==========  ==========  ======  ==========  ==========
 
 Release 2.0's places (5.0 um and two rows beside the clock cells, 2.4 um
@@ -1166,7 +1166,7 @@ Cell             Width (um)   Capacitance
 the 12,300 um² that placement and the tree leave free. The places of section
 8.5 took 7,847 um² of it in release 2.0, near the sources, for 121.7 pF, and
 left the rest (9% of the core) for the timing repairs after global and
-detailed routing. Release 3.0 places 8,654 um² for 134.1 pF. These figures
+detailed routing. Release 3.0 places 8,672 um² for 134.3 pF. These figures
 are those of release 2.0's power at 1.47 GHz; at 1.6 GHz the clock network's
 charge per cycle is no smaller, so the bound is no nearer.
 The added decap alone would hold the clock network's charge to a droop of

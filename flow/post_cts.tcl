@@ -108,10 +108,15 @@ utl::info FLW 943 [format "Mean arrival %.1f ps on core_clk, %.1f ps on cfg_clk 
 # own paths: the least hold shortfall at its inputs while the setup slack of
 # its inputs and of its read data stays over the floor. A macro is clocked
 # no earlier than 30 ps before the registers' mean, so that it stays within
-# the tree's skew bound too.
+# the tree's skew bound too, and a level that clocks it more than 20 ps after
+# the mean is taken only when no level up does: the specification bounds the
+# insertion delay of every sink, macros included, to 380 ps, the routed
+# tree's mean lies near 350 ps at the slow corner, and the routed offset of a
+# macro runs some 4 ps over this placement estimate (run pnr-3.0-a6).
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_floor 10.0
 set earliest [expr {$core_arrival - 30.0}]
+set latest [expr {$core_arrival + 20.0}]
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 set leaves [lindex [clock_tree [[$block findBTerm core_clk] getNet] 0] 1]
@@ -167,6 +172,7 @@ foreach entry $::sram_clock_pins {
   set choice 0
   set choice_short 1e18
   set choice_setup -1e18
+  set choice_late 1
   set tried {}
   for {set level 0} {$level < min(4, [llength $levels])} {incr level} {
     $buffer_input disconnect
@@ -190,13 +196,18 @@ foreach entry $::sram_clock_pins {
     set arrival [get_property $macro_clock arrival_max_rise]
     lappend tried [format "%d: %.0f/%.0f/%.0f" $level $short $setup [expr {$arrival - $core_arrival}]]
     if {$level > 0 && $arrival < $earliest} break
+    set late [expr {$arrival > $latest}]
     set better [expr {$setup >= $setup_floor
       ? ($choice_setup < $setup_floor || $short < $choice_short)
       : ($choice_setup < $setup_floor && $setup > $choice_setup)}]
+    if {$late != $choice_late} {
+      set better [expr {!$late}]
+    }
     if {$level == 0 || $better} {
       set choice $level
       set choice_short $short
       set choice_setup $setup
+      set choice_late $late
     }
   }
   $buffer_input disconnect

@@ -4,7 +4,7 @@
    ============================================================================
 
 ===============================================
-Runs pnr-3.0-a0 to a5: the 1.6 GHz layout steps
+Runs pnr-3.0-a0 to a6: the 1.6 GHz layout steps
 ===============================================
 
 Each step was synthesized and laid out at 625 ps with the 1.6 GHz
@@ -133,7 +133,39 @@ the first global route (27 to 32) and 8 after repair (25 to 33), on the
 same columns. Its change is kept, and a3 and
 a5 are not.
 
-Release 3.0 is therefore step a4: detailed routing started with 33 edges of
+Step a4 then failed the own clock check, which the whole sign-off of the
+step (run signoff-3.0-a4, every check passing but the record) does not
+make: the shares macro's clock pin arrives at 381.5 ps at the slow corner,
+over the bound of 380 ps on every sink, and power bank 0's at 372.1 ps,
+against a mean of 350.4 ps over the flip-flops, whose latest is 364.0 ps.
+The flow clocks each macro from the level of the tree that gives its own
+paths the least hold shortfall while their setup slack stays over 10 ps.
+For the shares macro two levels had no shortfall, and the later one, 28 ps
+after the mean in the placement estimate, was kept. Step a6 takes a level
+more than 20 ps after the mean only when no level up does: the shares
+macro moves one level up (2 ps before the mean in the estimate), and the
+other 16 macros keep their levels.
+
+======================  =====================  =====================
+Figure                  a4                     a6
+======================  =====================  =====================
+core_clk, slow: latest  381.5 ps (shares       372.3 ps
+sink                    macro), fail
+core_clk, slow: mean /  350.4 / 52.8 ps        350.9 / 43.6 ps
+skew
+core_clk, fast          238.1 / 40.2 ps        230.7 / 32.7 ps
+Placed setup / after    −11.9 / +2.7 / +9.0    −11.9 / +2.0 / +4.2
+the tree / GRT          ps                     ps
+Overflow, first and     32 and 33 edges        32 and 30 edges
+after repair
+Routed (flow), setup /  +17.6 / +9.8 ps        +17.0 / +9.5 ps
+hold
+Decap                   134.1 pF               134.3 pF
+Detailed route          0 violations           0 violations
+Routed DEF, MD5         a28fa80f...            1fe696fe...
+======================  =====================  =====================
+
+Release 3.0 is therefore step a6: detailed routing started with 30 edges of
 overflow, against the release's gate of release 2.0's 5 edges, and ended
 with 0 violations. The miss stays open in the pending list (grt-overflow).
 The flow's placement stage was within the gate of about 5% of the period.
