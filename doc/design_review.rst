@@ -476,7 +476,7 @@ S1    A stage between stages 5 and 6 of     High      No stage is added between 
       per field with all lanes on. Three              and the share word's forwarding stay    assertions in every
       added stages put a share write-back             as in release 2.1 (specification,       run, each seen to fire
       and the next group's read in one                section 5.3). Each bank wrapper         on a forced collision
-      cycle, 34 cycles per field with four            asserts that no read falls in a write   (run pnr-3.0)
+      cycle, 34 cycles per field with four            asserts that no read falls in a write   (run tests-3.0)
       distinct receive beams.                         cycle.
 S2    Only the 20 worst paths of release    High      Fixed. Release 2.1's layout was timed   runs timing-2.1-625,
       1.1 were listed. Every path under 55            at 625 ps first: 209 endpoints in 22    pnr-3.0-a0 to a2
@@ -493,7 +493,8 @@ S3    Four or five added cycles give 64 to  Medium    Fixed. One cycle is added,
       5, over the bound of 64.                        CLOSE_BEAT + 21: 60, 61, 61 and 62 at   lags-latency`` (62 at
                                                       LAGS 2 to 5 (specification, section     LAGS 5), synthesis at
                                                       2.10). No macro read is registered.     LAGS 5 (133,696
-                                                                                              cells), run pnr-3.0
+                                                                                              cells), runs tests-3.0,
+                                                                                              pnr-3.0
 S4    Registering ``held_clear`` in         Medium    Fixed. Its flip-flop is loaded with     held (run of quarter)
       ``cfg_clk`` moves the SAMPLE_HELD               the decode of the write registers'      at both grades
       clear one ``cfg_clk`` cycle later,              next state on the edge that loads

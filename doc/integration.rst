@@ -53,9 +53,10 @@ North   M5     ``core_clk``, ``cfg_clk``         2      x 93.036 and 93.132
 Clocks and insertion delay
 ==========================
 
-``core_clk`` (680 ps) and ``cfg_clk`` (1360 ps) must come from the same
-source, with ``cfg_clk`` divided by 2 outside the block so that each rising
-edge of ``cfg_clk`` coincides with a rising edge of ``core_clk`` at the pins.
+``core_clk`` and ``cfg_clk`` must come from the same source, with
+``cfg_clk`` divided by 2 outside the block so that each rising edge of
+``cfg_clk`` coincides with a rising edge of ``core_clk`` at the pins: 625
+and 1250 ps in the 1.6 GHz grade, 680 and 1360 ps in the 1.47 GHz grade.
 The block times the paths between them as synchronous paths and has no
 synchronizer on data, so the two pins must keep that phase within the skew
 that the chip's clock tree allows. The AXI4-Lite ports are timed to the
@@ -63,25 +64,25 @@ divided clock itself, which enters on its own pin.
 
 Both trees inside the block must keep an insertion delay of at most 380 ps
 and a skew of at most 60 ps, and the port registers lie within 30 ps of the
-mean arrival. The following table gives the trees of run route-2.0 as the
-own clock check measured them with extracted parasitics. Insertion is the
-latest arrival at a sink, and the mean is over the flip-flops.
+mean arrival. The following table gives the trees of release 3.0 as the
+own clock check measured them with extracted parasitics (run
+signoff-clean-3.0), the same at both grades. Insertion is the latest
+arrival at a sink, macros included, and the mean is over the flip-flops.
 
 ========  ======  =====  ==============  ==============  =========  ======================
 Clock     Corner  Sinks  Insertion (ps)  Mean (ps)       Skew (ps)  Port registers (ps)
 ========  ======  =====  ==============  ==============  =========  ======================
-core_clk  slow    19838  348.4           325.3           46.5       within 10.7 of mean
-core_clk  fast    19838  219.8           198.7           35.5       within 13.2 of mean
-cfg_clk   slow    2236   347.3           334.6           21.2       within 8.1 of mean
-cfg_clk   fast    2236   207.1           198.7           17.2       within 4.8 of mean
+core_clk  slow    22662  372.3           350.9           43.6       within 14.5 of mean
+core_clk  fast    22662  230.7           213.5           32.7       within 14.6 of mean
+cfg_clk   slow    2237   360.3           352.6           16.3       within 4.4 of mean
+cfg_clk   fast    2237   216.0           208.5           15.5       within 6.1 of mean
 ========  ======  =====  ==============  ==============  =========  ======================
 
 The port budgets count from the mean arrival that sign-off takes, so the
 front end, the scheduler and the fabric must balance their registers to the
-mean arrival of the corner at which they are timed: 326.0 ps (``core_clk``)
-and 337.4 ps (``cfg_clk``) at the slow corner, 200.2 ps and 201.6 ps at the
-fast one (run signoff-2.0-first). No retiming stage is then needed at the
-ports.
+mean arrival of the corner at which they are timed, about 351 ps at the slow
+corner and 214 ps at the fast one in release 3.0 (release 2.1: 326.0 and
+200.2 ps on ``core_clk``). No retiming stage is then needed at the ports.
 
 Reset sequencing
 ================
@@ -147,20 +148,26 @@ Port budgets
 ============
 
 The block meets the following budgets at both corners in the functional
-mode, each counted from the mean clock arrival (run signoff-2.0-first). The
-interface document gives them port by port.
+mode of each grade, each counted from the mean clock arrival. The interface
+document gives them port by port. The slacks at 1.6 GHz are those of the
+worst-path record ``runs/worst-paths-3.0-1600.rst`` (run pnr-3.0-a6), and
+those at 1.47 GHz of ``runs/worst-paths-3.0-1470.rst`` (run
+signoff-clean-3.0).
 
-=====================  ======  ==========  ============================================
-Interface              Edge    Budget      Worst slack, slow corner
-=====================  ======  ==========  ============================================
-Sample stream          West    270 ps in   +6.6 ps (``s_axis_tvalid`` to a clock gate)
-Update stream          East    340 ps      not among the 20 worst paths
-AXI4-Lite              North   750 ps      not among the 20 worst paths
-=====================  ======  ==========  ============================================
+=============  ======  ============  ==================================  ==================================
+Interface      Edge    Budget        Worst slack at 1.6 GHz, slow        Worst slack at 1.47 GHz, slow
+=============  ======  ============  ==================================  ==================================
+Sample stream  West    248 / 270 ps  +24.8 ps (``s_axis_tdata`` to a     TBD-S1470
+                                     port register)
+Update stream  East    313 / 340 ps  +23.2 ps (``upd_ready`` to the      TBD-U1470
+                                     egress select)
+AXI4-Lite      North   690 / 750 ps  not among the 20 worst paths        TBD-A1470
+=============  ======  ============  ==================================  ==================================
 
-The worst paths of release 1.1's layout, grouped by unit, are in the record
-``runs/worst-paths-signoff-clean-1.1.rst``. Release 2.0's worst setup paths
-are the same port budget paths (run route-2.0, section 3).
+Release 2.1's worst setup paths, from ``s_axis_tvalid`` into the ingress
+clock gates, are gone in release 3.0, whose gates open on registered terms.
+The worst path of release 3.0 at 1.6 GHz lies inside the energy unit
+(+21.8 ps).
 
 Power grid and IR drop
 ======================
@@ -280,6 +287,54 @@ layers too. The decap cells stay as they are: a metal-only ECO can take
 neither their sites nor those of the fillers. At the centre band's west
 mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
 every track of a few edges, so a fix there may need a detour.
+
+Release 3.0
+===========
+
+Release 3.0 is a new base with a second speed grade. One layout, built
+from new sources with the 1.6 GHz constraints, is signed off at 1.6 GHz
+(configuration ``imb_1600``) and at 1.47 GHz (configuration ``imb``), and
+drops in for release 2.1 at either. Function, register map (ID 0x494D4202,
+STATUS.SAMPLE_HELD), ports, pin places and order, outline, macro places,
+grid and scan chain count are those of release 2.1. What integration sees
+change is the following:
+
+- Both grades run from the same source, ``cfg_clk`` at half ``core_clk``
+  with rising edges together. The following table gives each grade's clocks
+  and port budgets (interface document, section Ports).
+
+  ======================  ====================  ====================
+  Item                    1.47 GHz (``imb``)    1.6 GHz (``imb_1600``)
+  ======================  ====================  ====================
+  ``core_clk``            680 ps                625 ps
+  ``cfg_clk``             1360 ps               1250 ps
+  ``s_axis_`` in and out  270 ps                248 ps
+  ``upd_`` in and out     340 ps                313 ps
+  ``s_axil_`` in and out  750 ps                690 ps
+  Scan in shift mode      2.0 ns at 200 MHz     2.0 ns at 200 MHz
+  Macro power for the     3.0, 2.0, 4.0 mW      3.3, 2.2, 4.4 mW
+  drop check
+  ======================  ====================  ====================
+
+- The update latency is one ``core_clk`` cycle longer, 60 cycles at
+  LAGS = 2 (release 2.1: 59), since the lanes' accumulation takes a
+  second stage. Throughput stays at 32 cycles and 32 updates per field
+  (interface document, section Update stream).
+- The ingress clock gates open on registered terms, so the sample port's
+  384 port flip-flops, the field context and the beat counter are clocked
+  in idle cycles while ``s_axis_tready`` is high. Idle power rises from
+  4.63% to 6.07% of full load at 1.6 GHz.
+- Every mask is new, since the netlist and its placement are new. The pins
+  keep release 2.1's places, layers and order, which the own pin check
+  holds against release 2.1's routed DEF. The spare clusters are placed
+  anew by the same rules, and none is taken.
+- The clock trees are deeper, with 22,662 core_clk sinks against 19,838,
+  and their mean arrival at the slow corner is 350.9 ps (section Clocks
+  and insertion delay).
+- The hand-off views are written from release 3.0's layout by ``make
+  views`` with the 1.6 GHz constraints, and ``make views-slow-grade``
+  writes the 1.47 GHz grade's constraints, Liberty views and power report
+  beside them (section Hand-off views).
 
 Release 2.1
 ===========

@@ -12,7 +12,7 @@ Interference Map Builder: Releases
 Releases
 ========
 
-The imb block has been released five times, and every release is signed
+The imb block has been released six times, and every release is signed
 off. Each release is rebuilt by ``make signoff`` in a fresh clone checked out
 at its commit, with an empty build folder, followed by the views target that
 the following table gives. The record of each release names its runs, the
@@ -35,6 +35,10 @@ Release  Commit          Views               Record                    Contents
 2.1      a3f14c8         ``make eco-views``  ``runs/release-2.1.rst``  Release 2.0 plus a metal-only ECO on
                                                                        spare cells: STATUS.SAMPLE_HELD and
                                                                        function revision 2 in ID
+3.0      TBD-COMMIT      ``make views        ``runs/release-3.0.rst``  A new base in two speed grades, 1.6
+                         views-slow-grade``                            and 1.47 GHz, on one layout: release
+                                                                       2.1 folded into the sources, lanes'
+                                                                       term stage, latency 60
 =======  ==============  ==================  ========================  ======================================
 
 Release 1.2 is release 1.1 plus the ECO. Its ``make signoff`` rebuilds
@@ -52,6 +56,12 @@ Release 2.1 is built the same way, from release 2.0's frozen sources and
 layout, which its ``make signoff`` rebuilds first, with ``eco/`` applied to a
 copy and the ECO stage run on release 2.0's final database. Its commit
 still builds release 2.0 itself (``make views`` and configuration ``imb``).
+
+Release 3.0 leaves ``eco/``, the configuration ``imb_eco`` and the rebuild
+of release 2.0 at release 2.1's commit, so releases 2.0 and 2.1 are rebuilt
+only at a3f14c8 (``make signoff``, then ``make views`` for 2.0 and ``make
+eco-views`` for 2.1). Release 3.0's ``make signoff`` builds one layout and
+signs it off as ``imb_1600`` and as ``imb``.
 
 The commits after 9088fb2 up to the ECO's first commit hold only records and
 documents. Those after 479e7b5 up to release 2.0's merge add records,
@@ -284,6 +294,82 @@ Quarter load / full load        at most 35%         34.48%                  33.5
 CI time                         about 30 minutes    41 minutes              23 minutes
 ==============================  ==================  ======================  ==============================
 
+Release 3.0
+===========
+
+Changes
+-------
+
+Release 3.0 is a new base. The patches of release 2.1 are folded into the
+RTL, model, bench and cases, and the block is closed at 625 ps (1.6 GHz)
+with one layout that is also signed off at 680 ps (1.47 GHz). Each grade
+has its own functional constraints and design file; the shift constraints
+are shared. The work list was release 2.1's layout timed at 625 ps (run
+timing-2.1-625: 209 endpoints in 22 register classes). The RTL changes
+are the following (specification, revision table):
+
+- The ingress clock gates open on registered terms; the beat's load is a
+  hold select behind them.
+- ``held_clear`` leaves the register file from a flip-flop loaded with the
+  write registers' next state.
+- The lanes add their chip-signed terms in a stage of their own, which adds
+  one cycle: the update latency is 60 at LAGS = 2 and 62 at LAGS = 5.
+- The energy unit registers its pair flag and select one read ahead.
+- Each bank wrapper asserts that no read falls in a write cycle.
+
+The update engine's stages and the clear's write data met at 625 ps in a
+layout built for it, so no stage was added there. The decap places were
+widened to keep release 2.0's figure on the larger netlist, and a macro is
+no longer clocked more than 20 ps after the registers' mean, which kept the
+shares macro's clock pin under the 380 ps insertion bound (run pnr-3.0).
+
+Runs
+----
+
+The release rests on the runs of ``runs/release-3.0.rst``, of which the
+following table gives the main ones.
+
+==================  ============================================  ===================================
+Run                 What was run                                  Result
+==================  ============================================  ===================================
+fold-3.0            lock, design and bench of both                Pass at both grades (5aaf1eb)
+                    configurations on the folded sources
+timing-2.1-625      Release 2.1's layout timed at 625 ps          22 failing register classes
+pnr-3.0             Layout steps a0 to a6 at 625 ps               Step a6 chosen: setup +17.0 ps in
+                                                                  the flow, 30 edges of overflow
+tests-3.0           Bank assertions forced, latency at LAGS 5,    Each assertion fires, 62 cycles,
+                    the default mutant draw                       30/30 and 19/20
+signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   TBD-CLEAN
+                    fresh clone with an empty build folder
+release-3.0         ``signoff run --release`` of both             TBD-RELEASE
+                    configurations
+ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
+                    HOME
+==================  ============================================  ===================================
+
+Main figures
+------------
+
+The following table sets the main figures of release 3.0 at both grades
+beside those of release 2.1. The README gives every target.
+
+==============================  ==================  ==================  ==============================
+Figure                          Limit or goal       Release 2.1         Release 3.0, 1.6 / 1.47 GHz
+==============================  ==================  ==================  ==============================
+Routed cells                    164,000             89,202              97,687
+Setup slack, func, slow         0                   +2.6 ps             TBD-SETUP
+Hold slack, func, fast          0                   +10.1 ps            TBD-HOLD
+core_clk insertion / skew       380 / 60 ps         348 / 46.5 ps       372 / 43.6 ps (slow)
+Scan chains                     within 10%          1,378 to 1,379      1,555 to 1,556
+Idle / full load                at most 15%         4.63%               6.07% / 6.09%
+Quarter load / full load        at most 35%         33.55%              33.85% / 33.86%
+Full load                                           74.004 mW           89.885 / 82.761 mW
+Update latency                  at most 64          59                  60
+Global-route overflow           5 edges             5 edges             30 edges
+Decap                           121.7 pF            121.7 pF            134.3 pF
+CI time                         30 minutes          33 minutes          TBD-CI
+==============================  ==================  ==================  ==============================
+
 Release 2.1
 ===========
 
@@ -359,31 +445,30 @@ CI time                         about 30 minutes    23 minutes              33 m
 Open items
 ==========
 
-Each open item stands in ``signoff/pending`` with its figure. None is a
-sign-off check. The figures below are those of release 2.0, and release 2.1
-keeps them: quarter load is 33.55% there, and the ECO adds no global-route
-overflow. The item of the taken spares is closed by release 2.1.
+Each open item stands in the pending list ``tb/pending`` with its figure,
+and none is a sign-off check. The figures below are those of release 3.0.
 
-- Quarter load is 33.54% of full load, under the limit of 35% but over
-  release 1.1's goal of 32% (34.48% in releases 1.1 and 1.2). Three
-  attempts and a dropped fourth are recorded in ``runs/power-*.rst``. For
-  the broadcast of the sample registers only one grouping was tried, a copy
-  for each lane pair (run power-feed-pairs), which cost full-load power.
-  Holding the broadcast still into disabled pairs without copies, by
-  isolation at each pair's or group's branch, was not tried.
-- The global route leaves 5 gcell edges one track over their capacity, all
-  on M2, three of them at the centre band's west mouth, against the goal of
-  none, 6 in releases 1.1 and 1.2 and 4 in release 1.0 (run route-2.0).
-  Detailed routing ends with no violation.
-- The sign-off's rtl check leaves 38 of the 68,241 compare points to random
-  runs, in the energy unit's squares (a ``tool:`` row). The equivalence
-  checker proves the whole routed netlist equal to the RTL and stands in.
-- The droop at the clock edges is bounded to 10% of VDD, and the 121.7 pF of
-  decap placed would alone hold it to 18%. The rest rests on capacitance
+- Detailed routing was started with 30 gcell edges over capacity after
+  the global route's repair, against release 3.0's gate of release 2.0's
+  5 edges (pending item grt-overflow). They lie on the columns of the M5
+  straps below the shares macro and at the centre band's west mouth, where
+  release 2.0's five were. Detailed routing ends with no violation. Three
+  trials (blockages, wider decap, half rows kept under blockages) did not
+  bring it down (run pnr-3.0).
+- Quarter load is 33.85% of full load at 1.6 GHz and 33.86% at 1.47 GHz,
+  under the limit of 35% but over release 1.1's goal of 32% (33.55% in
+  release 2.1). For the broadcast of the sample registers only one
+  grouping was tried (run power-feed-pairs).
+- The sign-off's rtl check leaves some compare points of the routed netlist
+  to random runs, in the energy unit's squares (a ``tool:`` row, tried
+  again for release 3.0). The equivalence checker proves the whole routed
+  netlist equal to the RTL and stands in.
+- The droop at the clock edges is bounded to 10% of VDD, and the 134.3 pF
+  of decap placed would alone not hold it. The rest rests on capacitance
   that no analysis of the block covers (pending item decap-droop).
-- Six of the seven mutant draws stay below 100%, for 11 survivors reasoned
-  equivalent and three that no check taken from the documents can catch
-  (pending item mutant-draws, run mutants-2.0).
+- Six of the seven mutant draws of release 2.0 stay below 100%, and release
+  3.0's default draw leaves one survivor of the control draw, reasoned
+  equivalent at the ports (pending item mutant-draws).
 
 Known weaknesses
 ================
@@ -492,4 +577,32 @@ No.  Run                     Weakness
                              command timing, which a probe confirmed in Verilator only;
                              the bench's own account of the flag comes from the observed
                              handshakes, so a shift fails rather than passes.
+31   pnr-3.0                 The floorplan's tapcell step cuts the rows under every
+                             blockage that is not soft, so the blockage of 50% east of
+                             the shares macro, meant to thin logic to half since release
+                             2.0, holds no cells. Half rows kept under such blockages
+                             raised the overflow to 74 edges (step a5).
+32   pnr-3.0                 Step a0 was routed with its placed setup at −56.9 ps, 9.1%
+                             of the period, above the gate of about 5%; steps a1 to a6
+                             were judged by the flow's figures of every stage and the
+                             routed block, not stopped at placement.
+33   pnr-3.0                 The ingress clock gates open on registered terms, so the 384
+                             port flip-flops, the field context and the beat counter are
+                             clocked in every idle cycle while ready is high: idle rose
+                             from 4.63% to 6.07% of full load. No other grouping of the
+                             idle gates was tried.
+34   tests-3.0               Survivor 107 of the default control draw (``select_on`` held
+                             at 1) changes only the clock activity of the energy unit's
+                             square and lag registers. It is reasoned equivalent at the
+                             ports, not proved, and no test catches it, since the bench
+                             sees ports only and also runs on the flat netlist.
+35   pnr-3.0                 The cap on a macro's clock level, 20 ps after the registers'
+                             mean, is taken on the placement estimate; the routed offsets
+                             ran about 4 ps over it, and the bound itself is on the
+                             routed tree.
+36   tests-3.0               The update latency at LAGS = 3 and 4 (61 cycles) is derived
+                             from CLOSE_BEAT, not run; LAGS = 2 and 5 are run.
+37   pnr-3.0                 The clock cells' wider decap places are filled first and take
+                             sites beside the lane accumulators, which get 235 um² of decap
+                             against 389 um² in release 2.0.
 ===  ======================  =============================================================
