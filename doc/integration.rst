@@ -186,38 +186,47 @@ clock edges is left to the chip's analysis (specification, section 11.5).
 Hand-off views
 ==============
 
-``make views`` builds the views of the following table into
-``build/views`` from the routed database, and ``make views-check`` holds
-them to each other. They are built, not committed. The sizes are in bytes,
-those that ``make views`` built from release 2.0's layout (run views-2.0)
-and ``make eco-views`` from release 2.1's (run views-2.1).
+``make views`` builds the views of the following table into ``build/views``
+from the routed database with the 1.6 GHz constraints, and ``make
+views-check`` holds them to each other. ``make views-slow-grade`` writes the
+1.47 GHz grade's functional constraints, Liberty models and power report
+into ``build/views-1470``, from the same layout. They are built, not
+committed. The sizes are in bytes, those of release 3.0 (run views-3.0)
+beside release 2.1's (run views-2.1).
 
 =========================  ===============  ===============  ==============================================================
-File                       Release 2.0      Release 2.1      Content
+File                       Release 2.1      Release 3.0      Content
 =========================  ===============  ===============  ==============================================================
-``imb.gds``                142,056,942      142,118,676      Full layout, the same file that sign-off reads. The 17 SRAM
+``imb.gds``                142,118,676      154,028,640      Full layout, the same file that sign-off reads. The 17 SRAM
                                                              macros are placed as cells without shapes, because the
                                                              platform has no layout of them
 ``imb.lef``                73,069           73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
                                                              obstructions over M1 to M9
-``imb_slow.lib``           1,200,246        1,200,171        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,212,003        1,212,034        Timing model at the fast corner, written in a session of its own
-``imb.v``                  11,852,693       11,853,845       Routed netlist with the scan chains
-``imb_lvs.v``              28,738,014       28,739,166       Routed netlist with the physical cells and supply pins, for
+``imb_slow.lib``           1,200,171        1,190,137        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,212,034        1,177,477        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,853,845       13,083,666       Routed netlist with the scan chains
+``imb_lvs.v``              28,739,166       25,381,752       Routed netlist with the physical cells and supply pins, for
                                                              chip-level LVS
-``imb_nominal.spef``       143,199,696      143,261,011      Parasitics of the platform's one RC set, for both corners
-``imb_func.sdc``           224,292          224,292          Constraints of the ``func`` mode, standing alone
-``imb_shift.sdc``          119,119          119,119          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,693            9,693            Power of the idle, quarter-load and full-load runs
+``imb_nominal.spef``       143,261,011      160,819,111      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           224,292          221,432          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
+                                                             the 1.47 GHz file in ``build/views-1470`` has the same size
+``imb_shift.sdc``          119,119          118,799          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``       9,693            TBD-PR           Power of the idle, quarter-load and full-load runs at 1.6
+                                                             GHz; the 1.47 GHz report is in ``build/views-1470``
 =========================  ===============  ===============  ==============================================================
+
+The Liberty models written with the 1.47 GHz constraints are byte for byte
+those of the 1.6 GHz views, since their arcs do not depend on the clock
+period, so one pair of models serves both grades.
 
 The ASAP7 kit gives one RC set and no interconnect corners, so the block has
 one nominal extraction, which is read with the slow and with the fast
 libraries alike. The timing models are written from constraints without port
 drivers, so that no driver is counted into their arcs, and they leave out
 the exceptions that end at ``scan_out``. The SRAM macros have typical-only
-timing views, so figures that rest on them are estimates. The committed copy
-of the power report, that of release 2.1, is ``doc/power_report.rst``.
+timing views, so figures that rest on them are estimates. The committed
+copies of the power reports of release 3.0 are ``doc/power_report.rst``
+(1.6 GHz) and ``doc/power_report_1470.rst`` (1.47 GHz).
 
 Metal-only ECO
 ==============

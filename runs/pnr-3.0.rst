@@ -167,7 +167,12 @@ Routed DEF, MD5         a28fa80f...            1fe696fe...
 
 Release 3.0 is therefore step a6: detailed routing started with 30 edges of
 overflow, against the release's gate of release 2.0's 5 edges, and ended
-with 0 violations. The miss stays open in the pending list (grt-overflow).
+with 0 violations. The worst paths of step a6 at 1.6 GHz are in the record
+``runs/worst-paths-3.0-1600.rst``: the 20 worst setup paths have +21.8 to
++27.8 ps, in the energy unit's squares and sums and at the update and
+sample port budgets, where release 2.1's worst paths at 625 ps were the
+ingress gate enables at −31.6 ps (step a0). The layout picture of step a6
+is ``doc/imb_layout.png``. The miss stays open in the pending list (grt-overflow).
 The flow's placement stage was within the gate of about 5% of the period.
 A grid with fewer stacked vias at the M5 straps, or a lane floorplan that
 takes fewer nets round the shares macro, was not tried.

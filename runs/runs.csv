@@ -89,3 +89,14 @@ release-2.1,signoff,2,89202,14729.6,2.6,0,10.1,5,0,release-2.1.rst
 release-2.1-imb,signoff,2,89202,14729.6,6.6,0,10.1,5,0,release-2.1.rst
 ci-2.1-parallel,ci,2,,,,,,,,release-2.1.rst
 ci-2.1,ci,2,,,,,,,,release-2.1.rst
+timing-2.1-625,signoff,2,,,-42.8,,,,,timing-2.1-625.rst
+pnr-3.0-a0,route,2,92720,,-25.6,,9.2,5,,pnr-3.0.rst
+pnr-3.0-a1,route,2,92021,,10.5,0,7.9,,,pnr-3.0.rst
+pnr-3.0-a2,route,2,97191,,17.9,0,9.9,25,0,pnr-3.0.rst
+pnr-3.0-a3,route,2,99760,,15.3,0,,14,,pnr-3.0.rst
+pnr-3.0-a4,route,2,,,17.6,0,9.8,33,0,pnr-3.0.rst
+pnr-3.0-a5,route,2,,,17.3,0,7.1,74,,pnr-3.0.rst
+pnr-3.0-a6,route,2,97687,,17.0,0,9.5,30,0,pnr-3.0.rst
+signoff-3.0-a4,signoff,2,,16167,23.5,0,9.8,33,0,tests-3.0.rst
+fold-3.0,signoff,2,,,,,,,,tests-3.0.rst
+tests-3.0,bench,5,133696,,,,,,,tests-3.0.rst
