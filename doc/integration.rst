@@ -211,7 +211,7 @@ File                       Release 2.1      Release 3.0      Content
 ``imb_func.sdc``           224,292          221,432          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
                                                              the 1.47 GHz file in ``build/views-1470`` has the same size
 ``imb_shift.sdc``          119,119          118,799          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,693            TBD-PR           Power of the idle, quarter-load and full-load runs at 1.6
+``power_report.rst``       9,693            9,697            Power of the idle, quarter-load and full-load runs at 1.6
                                                              GHz; the 1.47 GHz report is in ``build/views-1470``
 =========================  ===============  ===============  ==============================================================
 
