@@ -923,7 +923,10 @@ Both trees are built to the same insertion delay, with a target of 340 ps and a
 limit of 380 ps, and a skew of at most 60 ps within each tree and between the
 two. The registers on port paths lie within 30 ps of the mean arrival, which is
 the reference of the port budgets. The SRAM clock pins hang on the register
-tree, with no separate macro tree. The clock gates are ``imb_clock_gate``
+tree, with no separate macro tree: each macro has a buffer of its own on a
+level of the tree chosen for its own paths, at most 30 ps before and, where
+a level allows it, at most 20 ps after the registers' mean (release 3.0),
+since the 380 ps limit holds for the macros' clock pins too. The clock gates are ``imb_clock_gate``
 instances, and their levels count within the insertion limit.
 
 Scan
@@ -1271,4 +1274,7 @@ Release  Section   Change
 3.0      2.2, 2.8  The ingress clock gates open on registered terms, and
                    ``held_clear`` leaves the register unit from a
                    flip-flop, with the same timing at the ports.
+3.0      8.5, 9.2  Decap places widened to keep release 2.0's amount on the
+                   larger netlist; a macro's clock level is kept within
+                   20 ps after the registers' mean where a level allows.
 =======  ========  ==========================================================
