@@ -244,6 +244,12 @@ because each new connection to a cell pin needs a via from M1 to M2. A spare
 flip-flop that joins the clock tree is listed under its ``except`` by its
 spare name and by its new one, with the reason (run eco-spare-trial).
 
+Release 3.0 carries the same clusters, placed anew by the same rules on its
+own layout: 91 clusters, 1,183 spare cells, none taken, and every site
+within 23.87 um of a whole cluster (run signoff-clean-3.0). An ECO on
+release 3.0 starts its ``[frozen]`` table from release 3.0's routed DEF and
+writes its own list of taken spares.
+
 The clusters stand on a 12 um lattice in the centre band and the pin
 channels, where the update engine, the register file, the egress and the
 bank wrappers are placed, and on a 20 um lattice over the lanes and the
@@ -282,9 +288,9 @@ This adds one sink to a leaf buffer, so the leaf's skew and the hold of the
 paths into and out of the new register must be timed again, at the fast
 corner most of all. The block has full scan, so the flip-flop must also join
 a chain: its SE pin moves to ``scan_en`` and its SI and QN pins are cut into
-the shortest chain next to it. The 22,057 functional flip-flops make chains
-of 1,378 and 1,379, so one more keeps them within one flip-flop of each
-other. The shift simulation through every chain is then run again.
+the shortest chain next to it. The functional flip-flops make chains of
+1,378 and 1,379 in release 2.0 and of 1,555 and 1,556 in release 3.0, so
+one more keeps them within one flip-flop of each other. The shift simulation through every chain is then run again.
 
 The following cannot be done with metal alone: a change that needs more
 cells of one kind than the clusters within reach hold (a datapath change in
