@@ -157,11 +157,11 @@ signoff-clean-3.0).
 =============  ======  ============  ==================================  ==================================
 Interface      Edge    Budget        Worst slack at 1.6 GHz, slow        Worst slack at 1.47 GHz, slow
 =============  ======  ============  ==================================  ==================================
-Sample stream  West    248 / 270 ps  +24.8 ps (``s_axis_tdata`` to a     TBD-S1470
-                                     port register)
-Update stream  East    313 / 340 ps  +23.2 ps (``upd_ready`` to the      TBD-U1470
-                                     egress select)
-AXI4-Lite      North   690 / 750 ps  not among the 20 worst paths        TBD-A1470
+Sample stream  West    248 / 270 ps  +24.8 ps (``s_axis_tdata`` to a     not among the 20 worst paths
+                                     port register)                      (over +57.3 ps)
+Update stream  East    313 / 340 ps  +23.2 ps (``upd_ready`` to the      +51.2 ps (``upd_ready`` to the
+                                     egress select)                      egress select)
+AXI4-Lite      North   690 / 750 ps  not among the 20 worst paths        not among the 20 worst paths
 =============  ======  ============  ==================================  ==================================
 
 Release 2.1's worst setup paths, from ``s_axis_tvalid`` into the ingress
@@ -173,15 +173,25 @@ Power grid and IR drop
 ======================
 
 The block's grid ends in its M9 straps, 26 on each rail, which the chip grid
-must feed. The specification allows a static drop of 2.5% on each
-rail at the cells. At the workload's power the block's own grid, fed at its
-M9 pins, drops 1.23% on VDD (worst at SINR bank 7) and 1.29% on VSS (worst
-by the ``cfg_clk`` pin at the north edge), run signoff-2.0-first. Because
-the drops add, the chip grid up to those pins may take at most 1.27% on VDD
-and 1.21% on VSS. The SRAM macros' power in that figure is an estimate from
-their typical-only views. The drop is static: the decap of the
-specification's section 8.5 is not in it, and the dynamic droop at the
-clock edges is left to the chip's analysis (specification, section 11.5).
+must feed. The specification allows a static drop of 2.5% on each rail at
+the cells. At the workload's power of each grade, with that grade's macro
+power (3.3, 2.2 and 4.4 mW at 1.6 GHz, 3.0, 2.0 and 4.0 mW at 1.47 GHz), the
+block's own grid, fed at its M9 pins, drops as the following table gives,
+worst at SINR bank 7 on both rails (run signoff-clean-3.0). Because the
+drops add, the chip grid up to those pins may take at most the rest of the
+2.5%.
+
+=========  ===========  ===========  ==============================
+Grade      VDD          VSS          Left to the chip, VDD / VSS
+=========  ===========  ===========  ==============================
+1.6 GHz    1.34%        1.18%        1.16% / 1.32%
+1.47 GHz   1.23%        1.08%        1.27% / 1.42%
+=========  ===========  ===========  ==============================
+
+The SRAM macros' power in these figures is an estimate from their
+typical-only views. The drop is static: the decap of the specification's
+section 8.5 is not in it, and the dynamic droop at the clock edges is left
+to the chip's analysis (specification, section 11.5).
 
 Hand-off views
 ==============

@@ -339,8 +339,10 @@ pnr-3.0             Layout steps a0 to a6 at 625 ps               Step a6 chosen
                                                                   the flow, 30 edges of overflow
 tests-3.0           Bank assertions forced, latency at LAGS 5,    Each assertion fires, 62 cycles,
                     the default mutant draw                       30/30 and 19/20
-signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   TBD-CLEAN
-                    fresh clone with an empty build folder
+signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 68 minutes, every own
+                    fresh clone of ed151f6 with an empty build    check passes at both grades,
+                    folder                                        SIGNOFF PASS for imb_1600 and
+                                                                  imb (27 checks each)
 release-3.0         ``signoff run --release`` of both             TBD-RELEASE
                     configurations
 ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
@@ -357,8 +359,8 @@ beside those of release 2.1. The README gives every target.
 Figure                          Limit or goal       Release 2.1         Release 3.0, 1.6 / 1.47 GHz
 ==============================  ==================  ==================  ==============================
 Routed cells                    164,000             89,202              97,687
-Setup slack, func, slow         0                   +2.6 ps             TBD-SETUP
-Hold slack, func, fast          0                   +10.1 ps            TBD-HOLD
+Setup slack, func, slow         0                   +2.6 ps             +21.8 / +51.2 ps
+Hold slack, func, fast          0                   +10.1 ps            +9.0 / +9.0 ps
 core_clk insertion / skew       380 / 60 ps         348 / 46.5 ps       372 / 43.6 ps (slow)
 Scan chains                     within 10%          1,378 to 1,379      1,555 to 1,556
 Idle / full load                at most 15%         4.63%               6.07% / 6.09%
