@@ -35,7 +35,7 @@ Release  Commit          Views               Record                    Contents
 2.1      a3f14c8         ``make eco-views``  ``runs/release-2.1.rst``  Release 2.0 plus a metal-only ECO on
                                                                        spare cells: STATUS.SAMPLE_HELD and
                                                                        function revision 2 in ID
-3.0      TBD-COMMIT      ``make views        ``runs/release-3.0.rst``  A new base in two speed grades, 1.6
+3.0      507bed0         ``make views        ``runs/release-3.0.rst``  A new base in two speed grades, 1.6
                          views-slow-grade``                            and 1.47 GHz, on one layout: release
                                                                        2.1 folded into the sources, lanes'
                                                                        term stage, latency 60
@@ -343,7 +343,8 @@ signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 68 m
                     fresh clone of ed151f6 with an empty build    check passes at both grades,
                     folder                                        SIGNOFF PASS for imb_1600 and
                                                                   imb (27 checks each)
-release-3.0         ``signoff run --release`` of both             TBD-RELEASE
+release-3.0         ``signoff run --release`` of both             SIGNOFF PASS for imb_1600 and
+                    configurations at 507bed0                     imb, 29 checks each
                     configurations
 ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
                     HOME

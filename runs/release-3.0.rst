@@ -18,7 +18,7 @@ built with the 1.6 GHz constraints, with release 2.1's pin places, outline
 and macro places; its routed DEF has the MD5
 1fe696fefbda9d98d00034268adfe4de in every build (runs pnr-3.0-a6,
 signoff-clean-3.0). The layout commit is c50a919, and the release commit
-TBD-COMMIT, at which ``--release`` passed for both configurations.
+507bed0, at which ``--release`` passed for both configurations.
 
 1. Runs
 =======
@@ -46,8 +46,10 @@ signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 4,08
 views-3.0           ``make views views-check views-slow-grade``   VIEWS PASS; power reports at both grades
                     in the checkout, at 4948645                   (``doc/power_report.rst``,
                                                                   ``doc/power_report_1470.rst``)
-release-3.0         ``signoff run --release`` of both             TBD-RELEASE
-                    configurations
+release-3.0         ``signoff run --release`` of both             SIGNOFF PASS for imb_1600 (29 checks, 1,542 s) and
+                    configurations at 507bed0, in the checkout    imb (29 checks, 1,421 s), lock and record included
+                    beside the locked files                       (reports/signoff-release-3.0-imb_1600.txt,
+                                                                  reports/signoff-release-3.0-imb.txt)
 ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
                     HOME
 ==================  ============================================  ======================================================
