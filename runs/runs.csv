@@ -100,3 +100,7 @@ pnr-3.0-a6,route,2,97687,,17.0,0,9.5,30,0,pnr-3.0.rst
 signoff-3.0-a4,signoff,2,,16167,23.5,0,9.8,33,0,tests-3.0.rst
 fold-3.0,signoff,2,,,,,,,,tests-3.0.rst
 tests-3.0,bench,5,133696,,,,,,,tests-3.0.rst
+signoff-clean-3.0,signoff,2,97687,16243.3,21.8,0,9.0,30,0,release-3.0.rst
+views-3.0,views,2,,,,,,,,release-3.0.rst
+release-3.0,signoff,2,97687,16243.3,21.8,0,9.0,30,0,release-3.0.rst
+release-3.0-imb,signoff,2,97687,16243.3,51.2,0,9.0,30,0,release-3.0.rst
