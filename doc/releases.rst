@@ -346,8 +346,8 @@ signoff-clean-3.0   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 68 m
 release-3.0         ``signoff run --release`` of both             SIGNOFF PASS for imb_1600 and
                     configurations at 507bed0                     imb, 29 checks each
                     configurations
-ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
-                    HOME
+ci-3.0              ``.ci/run`` in a fresh clone of 65c1899 with  13 of 13 steps in 1,262 s (21
+                    an empty HOME, nothing else running           minutes)
 ==================  ============================================  ===================================
 
 Main figures
@@ -370,7 +370,7 @@ Full load                                           74.004 mW           89.885 /
 Update latency                  at most 64          59                  60
 Global-route overflow           5 edges             5 edges             30 edges
 Decap                           121.7 pF            121.7 pF            134.3 pF
-CI time                         30 minutes          33 minutes          TBD-CI
+CI time                         30 minutes          33 minutes          21 minutes
 ==============================  ==================  ==================  ==============================
 
 Release 2.1

@@ -50,8 +50,11 @@ release-3.0         ``signoff run --release`` of both             SIGNOFF PASS f
                     configurations at 507bed0, in the checkout    imb (29 checks, 1,421 s), lock and record included
                     beside the locked files                       (reports/signoff-release-3.0-imb_1600.txt,
                                                                   reports/signoff-release-3.0-imb.txt)
-ci-3.0              ``.ci/run`` in a fresh clone with an empty    TBD-CI
-                    HOME
+ci-3.0              ``.ci/run`` in a fresh clone of 65c1899 with  13 of 13 steps pass in 1,262 s (21 minutes): the
+                    an empty HOME, nothing else running           function at both grades, the layout through
+                                                                  routing with its early and routed-block checks at
+                                                                  1.6 GHz, both netlists equivalent, the own checks
+                                                                  (reports/ci-3.0.txt)
 ==================  ============================================  ======================================================
 
 Two earlier attempts at the clean run failed and were discarded. The first,

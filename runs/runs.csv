@@ -104,3 +104,4 @@ signoff-clean-3.0,signoff,2,97687,16243.3,21.8,0,9.0,30,0,release-3.0.rst
 views-3.0,views,2,,,,,,,,release-3.0.rst
 release-3.0,signoff,2,97687,16243.3,21.8,0,9.0,30,0,release-3.0.rst
 release-3.0-imb,signoff,2,97687,16243.3,51.2,0,9.0,30,0,release-3.0.rst
+ci-3.0,ci,2,,,,,,,,release-3.0.rst
