@@ -457,14 +457,15 @@ and none is a sign-off check. The figures below are those of release 3.0.
   straps below the shares macro and at the centre band's west mouth, where
   release 2.0's five were. Detailed routing ends with no violation. Three
   trials (blockages, wider decap, half rows kept under blockages) did not
-  bring it down (run pnr-3.0).
+  bring it down (run pnr-3.0), nor did half the core's M5 straps, tried
+  after the release: 26 edges, with the drop up to 1.78% (run pnr-3.0-a7).
 - Quarter load is 33.85% of full load at 1.6 GHz and 33.86% at 1.47 GHz,
   under the limit of 35% but over release 1.1's goal of 32% (33.55% in
   release 2.1). For the broadcast of the sample registers only one
   grouping was tried (run power-feed-pairs).
 - The sign-off's rtl check leaves some compare points of the routed netlist
   to random runs, in the energy unit's squares (a ``tool:`` row, tried
-  again for release 3.0). The equivalence checker proves the whole routed
+  again for release 3.0, runs signoff-clean-3.0 and rtl-retry-3.0). The equivalence checker proves the whole routed
   netlist equal to the RTL and stands in.
 - The droop at the clock edges is bounded to 10% of VDD, and the 134.3 pF
   of decap placed would alone not hold it. The rest rests on capacitance

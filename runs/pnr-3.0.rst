@@ -4,7 +4,7 @@
    ============================================================================
 
 ===============================================
-Runs pnr-3.0-a0 to a6: the 1.6 GHz layout steps
+Runs pnr-3.0-a0 to a7: the 1.6 GHz layout steps
 ===============================================
 
 Each step was synthesized and laid out at 625 ps with the 1.6 GHz
@@ -174,8 +174,53 @@ sample port budgets, where release 2.1's worst paths at 625 ps were the
 ingress gate enables at −31.6 ps (step a0). The layout picture of step a6
 is ``doc/imb_layout.png``. The miss stays open in the pending list (grt-overflow).
 The flow's placement stage was within the gate of about 5% of the period.
-A grid with fewer stacked vias at the M5 straps, or a lane floorplan that
-takes fewer nets round the shares macro, was not tried.
+A lane floorplan that takes fewer nets round the shares macro was not tried;
+a grid with fewer stacked vias at the M5 straps was tried after the release,
+as step a7 below.
+
+Step a7: half the M5 straps
+---------------------------
+
+Step a7 ran after the release, at d4d2703 with one line of
+``flow/pdn.tcl`` changed: the core grid's M5 straps at a pitch of 5.40 um
+in place of 2.70 um, so that half the stacked vias from M5 down to the M2
+rails take no horizontal tracks. The macros' own M5 straps were left at
+2.70 um. It ran with ``make pnr-final`` at 8 threads in a build folder of
+its own, beside a rebuild of step a6 at d4d2703 with an empty build folder
+on a replaced machine, whose routed DEF has the MD5 1fe696fe... again. The
+drop was measured by ``signoff run signoff/imb_1600.toml --only ir`` on
+step a7's routed block, at the 1.6 GHz macro power.
+
+======================  =====================  =====================
+Figure                  a6                     a7
+======================  =====================  =====================
+Overflow, first and     32 and 30 edges        20 and 26 edges
+after repair
+Overflow columns after  13 edges at x = 70.7   13 edges at x = 73.53
+repair                  and 73.5 um (below     um (12 from y = 48 to
+                        the shares macro), 13  66 um), 7 at x =
+                        at x = 100.3 and       111.15 um (y = 66 to 78
+                        103.2 um (west         um), 4 more along y =
+                        mouth), 4 single       111.7 um, 2 near (108,
+                                               90) um
+Routed (flow), setup /  +17.0 / +9.5 ps        +19.9 / +10.0 ps
+hold
+Routed cells            97,687                 97,370
+Decap                   49,623 cells,          49,325 cells,
+                        134.3 pF               133.6 pF
+Detailed route          0 violations           0 violations
+IR drop VDD / VSS,      1.34 / 1.18%           1.78 / 1.68%
+1.6 GHz                 (signoff-clean-3.0)    (pnr-3.0-a7)
+Routed DEF, MD5         1fe696fe...            15e54ec0...
+======================  =====================  =====================
+
+Half the M5 straps took 12 edges off the first global route and cleared the
+west mouth's columns, but repair brought the overflow back to 26 edges,
+mostly on the column below the shares macro at x = 73.53 um and on the
+column at x = 111.15 um, which held one edge in step a6. The drop rose by a
+third on VDD and by two fifths on VSS, still under the limit of 2.5%. Step a7 misses the
+gate of 5 edges too and changes the power grid, so it was not adopted;
+release 3.0 stays step a6.
 
 5. Other sizes
 ==============

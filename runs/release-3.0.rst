@@ -127,10 +127,31 @@ The following rows of the pending list ``tb/pending`` stay open, none of
 them a sign-off check:
 
 - grt-overflow: detailed routing started with 30 edges over capacity,
-  against the gate of release 2.0's 5 edges (run pnr-3.0),
+  against the gate of release 2.0's 5 edges (run pnr-3.0); a grid with half
+  the core's M5 straps gave 26 and was not adopted (run pnr-3.0-a7),
 - quarter-target: 33.85% and 33.86% of full load, against the goal of 32%,
-- rtl-random-points (``tool:``): 33 of 76,716 compare points on random runs;
-  the equivalence checker stands in,
+- rtl-random-points (``tool:``): 33 of 76,716 compare points on random runs,
+  the same when tried again (run rtl-retry-3.0); the equivalence checker
+  stands in,
 - decap-droop: the 10% droop bound is not shown at the block,
 - mutant-draws: six draws of release 2.0 below 100%, and release 3.0's
   survivor of the default control draw, reasoned equivalent.
+
+5. After the release
+====================
+
+Two runs followed the release at d4d2703, on a replaced machine, and
+changed none of its files or figures.
+
+==============  ==============================================  ==============================================
+Run             What was run                                    Result
+==============  ==============================================  ==============================================
+pnr-3.0-a7      ``make pnr-final`` with an empty build folder,  The rebuilt routed DEF has the MD5
+                and again with the core's M5 straps at 5.40 um  1fe696fe... again; step a7 gives 26 edges of
+                (one line of ``flow/pdn.tcl``), then ``signoff  overflow and a drop of 1.78% and 1.68%, and
+                run --only ir`` on step a7's routed block       was not adopted (runs/pnr-3.0.rst, section 4;
+                                                                reports/ir-3.0-a7.txt)
+rtl-retry-3.0   ``signoff run signoff/imb_1600.toml --only      PASS, 7 of 7 items, with the same 33 of 76,716
+                rtl`` on the rebuilt layout                     compare points on random cycles
+                                                                (reports/rtl-retry-3.0.txt)
+==============  ==============================================  ==============================================
