@@ -206,8 +206,8 @@ No.  Failing case                        Severity  Fix or reason for none       
      under release 1.2. The documents              one.
      did not say that the departure is
      intended.
-2    The stage table of the update       Medium    Fixed. The table gives stages 3 to 6    floor, eqcheck of the
-     engine still showed release 1.1's             with the energy x₄ of stage 4 and the   ECO netlist
+2    The stage table of the update       Medium    Fixed. The table gives stages 3 to 6    floor, equivalence of
+     engine still showed release 1.1's             with the energy x₄ of stage 4 and the   the ECO netlist
      data path. For P = 0, x = 0 and               entry P + F.
      k = 4 it gave P' = 0, against 1 in
      section 2.5.1.

@@ -81,8 +81,8 @@ worst setup paths have 8.6 to 17.0 ps and none of them ends in stage 5.
 The sign-off run passed all 22 checks that it ran (frozen, equiv, rtl,
 structure, crossings, slack, clocks, electrical, sdc, constrained,
 exceptions, corners, parasitics, placement, macros, grid, routing, power,
-ir, drc, lvs and size; antenna has nothing to judge on this kit). eqcheck
-proved the ECO netlist equal to the copy's RTL (EQUIVALENT, exit 0). The own
+ir, drc, lvs and size; antenna has nothing to judge on this kit). The
+equivalence checker proved the ECO netlist equal to the copy's RTL (EQUIVALENT, exit 0). The own
 checks passed: gated flops and SLVT share, clock trees at three corners,
 scan shift through all 16 chains, the four-state reset run and the power
 ratios (idle 3.828 mW, quarter 25.087 mW, full 72.761 mW).

@@ -36,8 +36,8 @@ eco-floor              Third plan with buffers on register      44 added, 2 remo
                        outputs of little slack                  rerouted; every layout, timing and logic
                                                                 check of imb_eco passes (runs/eco-floor.rst)
 signoff-clean-1.2      ``make signoff SIGNOFF_ARGS=--record``   SIGNOFF PASS for imb (27 checks) and imb_eco
-                       in a fresh clone of 479e7b5 with an      (28), own checks and eqcheck pass on both
-                       empty build folder                       layouts, 102 minutes
+                       in a fresh clone of 479e7b5 with an      (28), own checks and equivalence pass on
+                       empty build folder                       both layouts, 102 minutes
                                                                 (runs/signoff-clean-1.2.rst)
 release-1.2            ``signoff run signoff/imb_eco.toml -j    SIGNOFF PASS (30 checks, lock, frozen and
                        8 --release`` in the project's           record included), 26 minutes
@@ -124,8 +124,8 @@ check.
   edges one track over; the ECO keeps it and reroutes incrementally.
 - ``rtl-random-points`` (tool): the sign-off's rtl check leaves 40 of 68,241
   compare points of the ECO netlist, in the energy unit's squares, to random
-  runs; eqcheck proves the whole netlist equal to the patched RTL and stands
-  in.
+  runs; the equivalence checker proves the whole netlist equal to the
+  patched RTL and stands in.
 
 The weaknesses found in this release are listed in the README of the release
 (from release 2.0 on, in doc/releases.rst): floor mutants

@@ -31,8 +31,8 @@ both). The console output is in ``runs/reports/signoff-clean-1.2.txt``.
 The own checks passed on both layouts, and each failed on its bad input:
 the floorplan check, power ratios and the power report, gated flops and SLVT
 share, clock trees at three corners, scan shift and the four-state reset
-run. eqcheck proved the ECO's routed netlist equal to the patched RTL
-(EQUIVALENT).
+run. The equivalence checker proved the ECO's routed netlist equal to the
+patched RTL (EQUIVALENT).
 
 2. Reproduction
 ===============
@@ -77,5 +77,5 @@ uncovered as in release 1.1). The setup slack fell by 1.7 ps on a port
 budget path far from the ECO, as runs/eco-floor.rst explains. The rtl check
 left 40 of 68,241 compare points of the ECO netlist to its random runs, in
 the energy unit's squares, which the ECO does not touch (36 in release 1.1);
-that is listed as ``rtl-random-points`` in ``signoff/pending``, with eqcheck
-standing in.
+that is listed as ``rtl-random-points`` in ``signoff/pending``, with the
+equivalence checker standing in.
