@@ -140,18 +140,22 @@ them a sign-off check:
 5. After the release
 ====================
 
-Two runs followed the release at d4d2703, on a replaced machine, and
-changed none of its files or figures.
+Three runs followed the release, on a replaced machine, and changed none
+of its files or figures.
 
 ==============  ==============================================  ==============================================
 Run             What was run                                    Result
 ==============  ==============================================  ==============================================
-pnr-3.0-a7      ``make pnr-final`` with an empty build folder,  The rebuilt routed DEF has the MD5
-                and again with the core's M5 straps at 5.40 um  1fe696fe... again; step a7 gives 26 edges of
-                (one line of ``flow/pdn.tcl``), then ``signoff  overflow and a drop of 1.78% and 1.68%, and
-                run --only ir`` on step a7's routed block       was not adopted (runs/pnr-3.0.rst, section 4;
-                                                                reports/ir-3.0-a7.txt)
+pnr-3.0-a7      ``make pnr-final`` at d4d2703 with an empty     The rebuilt routed DEF has the MD5
+                build folder, and again with the core's M5      1fe696fe... again; step a7 gives 26 edges of
+                straps at 5.40 um (one line of                  overflow and a drop of 1.78% and 1.68%, and
+                ``flow/pdn.tcl``), then ``signoff run --only    was not adopted (runs/pnr-3.0.rst, section 4;
+                ir`` on step a7's routed block                  reports/ir-3.0-a7.txt)
 rtl-retry-3.0   ``signoff run signoff/imb_1600.toml --only      PASS, 7 of 7 items, with the same 33 of 76,716
                 rtl`` on the rebuilt layout                     compare points on random cycles
                                                                 (reports/rtl-retry-3.0.txt)
+ci-3.0-recheck  ``.ci/run`` in a fresh clone of 6b265d1 with    13 of 13 steps pass in 1,525 s (25 minutes),
+                an empty HOME and a bare environment            the routed-block sign-off taking 1,156 s against
+                                                                964 s in run ci-3.0; the routed DEF has the
+                                                                release's MD5 (reports/ci-3.0-recheck.txt)
 ==============  ==============================================  ==============================================

@@ -107,3 +107,4 @@ release-3.0-imb,signoff,2,97687,16243.3,51.2,0,9.0,30,0,release-3.0.rst
 ci-3.0,ci,2,,,,,,,,release-3.0.rst
 pnr-3.0-a7,route,2,97370,,19.9,0,10.0,26,0,pnr-3.0.rst
 rtl-retry-3.0,signoff,2,,,,,,,,release-3.0.rst
+ci-3.0-recheck,ci,2,,,,,,,,release-3.0.rst
