@@ -49,8 +49,9 @@ module imb_energy
   // Read sequencer
   // --------------------------------------------------------------------------
 
-  // Reading starts three cycles after the close, once the lanes have written
-  // the snapshots of that beat.
+  // The snapshots of the closing beat are in place two cycles after the
+  // close. Reading starts a cycle later, which keeps the update latency at
+  // the 60 cycles that integration takes at LAGS = 2.
   logic [1:0]        close_delay;
   logic              reading;
   logic [PAIR_W-1:0] pair;

@@ -25,22 +25,19 @@ module imb_lag
   input  logic [2*SNAP_W-1:0]    sample_sum,
   input  logic [2*SNAP_W-1:0]    sample_diff,
 
-  // High sample of an opening beat, {Q, I}, held by the lane for one cycle
-  output logic                   opener_load,
-  input  logic [2*SAMPLE_W-1:0]  opener_sample,
-
   // Sums of the last closed window, {Q, I}
   output logic [2*SNAP_W-1:0]    snapshot
 );
 
   // --------------------------------------------------------------------------
-  // Chip decode, one cycle ahead of the terms
+  // Chip decode, one cycle ahead of the sums
   // --------------------------------------------------------------------------
 
   // Two samples under chips of equal sign add as +-(lo + hi), and under
   // chips of opposite sign as +-(lo - hi), so one operand enters the sum.
-  // A negative term is inverted and its +1 enters as a carry. A window that
-  // closes on the low sample leaves the high sample to open the next window.
+  // A negative term is inverted and its +1 enters as the adder's carry. A
+  // window that closes on the low sample leaves the high sample to open the
+  // next window.
   logic lo_close_next;
   logic hi_add_next;
   logic negate_next;
@@ -96,22 +93,26 @@ module imb_lag
     end
   end
 
-  assign opener_load = opener_use;
-
   // --------------------------------------------------------------------------
-  // Chip-signed terms, part 0 I and part 1 Q
+  // Accumulators, part 0 I and part 1 Q
   // --------------------------------------------------------------------------
 
-  // The chosen operand is a 13-bit value, so the term inverted by the sign
-  // keeps its 13 bits and is sign-extended in the add.
-  logic [SNAP_W-1:0] term [2];
+  // The term enters the adder as its only carry. An opener is loaded already
+  // negated, since a second carry into the sum would lengthen the
+  // accumulator loop, which sets the lanes' clock at 625 ps.
+  logic [ACC_W-1:0] acc [2];
+  logic [ACC_W-1:0] acc_next [2];
+  logic [ACC_W-1:0] sum [2];
 
-  for (genvar part = 0; part < 2; part++) begin : g_term
+  for (genvar part = 0; part < 2; part++) begin : g_part
     logic [SAMPLE_W-1:0] lo;
     logic [SAMPLE_W-1:0] hi;
     logic [SNAP_W-1:0]   pair_sum;
     logic [SNAP_W-1:0]   pair_diff;
     logic [SNAP_W-1:0]   chosen;
+    logic [ACC_W-1:0]    term;
+    logic [ACC_W-1:0]    hi_wide;
+    logic [ACC_W-1:0]    opener;
 
     assign lo        = sample_lo[SAMPLE_W*part +: SAMPLE_W];
     assign hi        = sample_hi[SAMPLE_W*part +: SAMPLE_W];
@@ -123,81 +124,18 @@ module imb_lag
                   | ({SNAP_W{select_lo}} & {lo[SAMPLE_W-1], lo})
                   | ({SNAP_W{select_hi}} & {hi[SAMPLE_W-1], hi});
 
-    assign term[part] = chosen ^ {SNAP_W{term_carry}};
-  end
+    assign term    = {{(ACC_W-SNAP_W){chosen[SNAP_W-1]}}, chosen} ^ {ACC_W{term_carry}};
+    assign hi_wide = {{(ACC_W-SAMPLE_W){hi[SAMPLE_W-1]}}, hi};
+    assign opener  = {ACC_W{opener_use}} & (opener_negative ? -hi_wide : hi_wide);
 
-  // Term stage, cleared after its beat
-  logic              term_select;
-  logic              term_enable;
-  logic              term_clk;
-  logic [SNAP_W-1:0] term_q [2];
-  logic              term_carry_q;
-  logic              add_q;
-  logic              lo_close_q;
-  logic              hi_close_q;
-  logic              opener_use_q;
-  logic              opener_carry_q;
-
-  assign term_select = select_sum | select_diff | select_lo | select_hi;
-  assign term_enable = flush | term_select | add_q;
-
-  imb_clock_gate u_term_gate (
-    .clk         (clk),
-    .enable      (term_enable),
-    .test_enable (scan_en),
-    .gated_clk   (term_clk)
-  );
-
-  always_ff @(posedge term_clk) begin
-    if (flush) begin
-      term_q[0]         <= '0;
-      term_q[1]         <= '0;
-      term_carry_q      <= 1'b0;
-      add_q             <= 1'b0;
-      lo_close_q        <= 1'b0;
-      hi_close_q        <= 1'b0;
-      opener_use_q      <= 1'b0;
-      opener_carry_q    <= 1'b0;
-    end
-    else begin
-      term_q[0]         <= term[0];
-      term_q[1]         <= term[1];
-      term_carry_q      <= term_carry;
-      add_q             <= term_select;
-      lo_close_q        <= lo_close;
-      hi_close_q        <= hi_close;
-      opener_use_q      <= opener_use;
-      opener_carry_q    <= opener_use & opener_negative;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Accumulators
-  // --------------------------------------------------------------------------
-
-  // pending_carry holds the +1 of a negated high sample that opened a window
-  // in the beat where the low sample closed the previous one.
-  logic [ACC_W-1:0] acc [2];
-  logic [ACC_W-1:0] acc_next [2];
-  logic [ACC_W-1:0] sum [2];
-  logic             pending_carry;
-
-  for (genvar part = 0; part < 2; part++) begin : g_part
-    logic [SAMPLE_W-1:0] hi;
-    logic [ACC_W-1:0]    opener;
-
-    assign hi     = opener_sample[SAMPLE_W*part +: SAMPLE_W];
-    assign opener = {ACC_W{opener_use_q}} & ({{(ACC_W-SAMPLE_W){hi[SAMPLE_W-1]}}, hi} ^ {ACC_W{opener_carry_q}});
-
-    assign sum[part] = acc[part] + {{(ACC_W-SNAP_W){term_q[part][SNAP_W-1]}}, term_q[part]}
-                     + ACC_W'(term_carry_q) + ACC_W'(pending_carry);
+    assign sum[part] = acc[part] + term + ACC_W'(term_carry);
 
     always_comb begin
       acc_next[part] = sum[part];
-      if (lo_close_q) begin
+      if (lo_close) begin
         acc_next[part] = opener;
       end
-      else if (hi_close_q) begin
+      else if (hi_close) begin
         acc_next[part] = '0;
       end
     end
@@ -206,7 +144,7 @@ module imb_lag
   logic acc_enable;
   logic acc_clk;
 
-  assign acc_enable = flush | add_q;
+  assign acc_enable = flush | select_sum | select_diff | select_lo | select_hi;
 
   imb_clock_gate u_acc_gate (
     .clk         (clk),
@@ -217,14 +155,12 @@ module imb_lag
 
   always_ff @(posedge acc_clk) begin
     if (flush) begin
-      acc[0]        <= '0;
-      acc[1]        <= '0;
-      pending_carry <= 1'b0;
+      acc[0] <= '0;
+      acc[1] <= '0;
     end
     else begin
-      acc[0]        <= acc_next[0];
-      acc[1]        <= acc_next[1];
-      pending_carry <= opener_carry_q;
+      acc[0] <= acc_next[0];
+      acc[1] <= acc_next[1];
     end
   end
 
@@ -235,7 +171,7 @@ module imb_lag
   logic snapshot_enable;
   logic snapshot_clk;
 
-  assign snapshot_enable = lo_close_q | hi_close_q;
+  assign snapshot_enable = lo_close | hi_close;
 
   imb_clock_gate u_snapshot_gate (
     .clk         (clk),

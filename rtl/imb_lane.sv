@@ -245,60 +245,27 @@ module imb_lane
   end
 
   // --------------------------------------------------------------------------
-  // Opener sample
-  // --------------------------------------------------------------------------
-
-  // The high sample that opens a window in the beat where the low sample
-  // closes the previous one reaches the accumulator after the copy has moved
-  // on, so it is held here for one cycle. Only every other lag opens this
-  // way, and those lags open one beat apart, so one register serves them all.
-  logic [LAGS-1:0]       opener_load;
-  logic                  opener_enable;
-  logic                  opener_clk;
-  logic [2*SAMPLE_W-1:0] opener_sample;
-
-  assign opener_enable = flush | (|opener_load);
-
-  imb_clock_gate u_opener_gate (
-    .clk         (lane_clk),
-    .enable      (opener_enable),
-    .test_enable (scan_en),
-    .gated_clk   (opener_clk)
-  );
-
-  always_ff @(posedge opener_clk) begin
-    if (flush) begin
-      opener_sample <= '0;
-    end
-    else begin
-      opener_sample <= samples[4*SAMPLE_W-1:2*SAMPLE_W];
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Lags
   // --------------------------------------------------------------------------
 
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
     imb_lag u_lag (
-      .clk           (lane_clk),
-      .flush         (flush),
-      .scan_en       (scan_en),
-      .beat          (beat),
-      .lo_chip       (stream_chip[lag+1]),
-      .lo_in_window  (stream_valid[lag+1]),
-      .lo_last       (stream_last[lag+1]),
-      .hi_chip       (stream_chip[lag]),
-      .hi_in_window  (stream_valid[lag]),
-      .hi_last       (stream_last[lag]),
-      .copy_valid    (copy_valid),
-      .sample_lo     (samples[2*SAMPLE_W-1:0]),
-      .sample_hi     (samples[4*SAMPLE_W-1:2*SAMPLE_W]),
-      .sample_sum    (samples_sum),
-      .sample_diff   (samples_diff),
-      .opener_load   (opener_load[lag]),
-      .opener_sample (opener_sample),
-      .snapshot      (snapshot[2*SNAP_W*lag +: 2*SNAP_W])
+      .clk          (lane_clk),
+      .flush        (flush),
+      .scan_en      (scan_en),
+      .beat         (beat),
+      .lo_chip      (stream_chip[lag+1]),
+      .lo_in_window (stream_valid[lag+1]),
+      .lo_last      (stream_last[lag+1]),
+      .hi_chip      (stream_chip[lag]),
+      .hi_in_window (stream_valid[lag]),
+      .hi_last      (stream_last[lag]),
+      .copy_valid   (copy_valid),
+      .sample_lo    (samples[2*SAMPLE_W-1:0]),
+      .sample_hi    (samples[4*SAMPLE_W-1:2*SAMPLE_W]),
+      .sample_sum   (samples_sum),
+      .sample_diff  (samples_diff),
+      .snapshot     (snapshot[2*SNAP_W*lag +: 2*SNAP_W])
     );
   end
 
