@@ -84,7 +84,10 @@ bank-assert-test:
 # LAGS_CHECK, with the workload case generated for that size. The other
 # cases assume the size built, so only the workload runs.
 LAGS_CHECK ?= 5
-LAGS_DIR    = build/lags$(LAGS_CHECK)
+LAGS_DIR   ?= build/lags$(LAGS_CHECK)
+
+# An edit of the copy's energy unit, for the latency check's own test
+LAGS_EDIT  ?=
 
 .PHONY: lags-latency
 lags-latency:
@@ -93,6 +96,8 @@ lags-latency:
 	cp $(RTL_LIST) $(LAGS_DIR)/rtl/
 	sed -i 's/parameter int LAGS = 2$$/parameter int LAGS = $(LAGS_CHECK)/' $(LAGS_DIR)/rtl/imb.sv
 	grep -q "parameter int LAGS = $(LAGS_CHECK)$$" $(LAGS_DIR)/rtl/imb.sv
+	$(if $(LAGS_EDIT),sed -i '$(LAGS_EDIT)' $(LAGS_DIR)/rtl/imb_energy.sv; \
+	    ! cmp -s rtl/imb_energy.sv $(LAGS_DIR)/rtl/imb_energy.sv)
 	cp tb/imb_tb.sv $(LAGS_DIR)/tb/
 	$(PYTHON) model/gen_cases.py --lags $(LAGS_CHECK) --run workload --out $(LAGS_DIR)/tests/cases
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module imb_tb -Mdir $(LAGS_DIR)/obj \
@@ -101,6 +106,37 @@ lags-latency:
 	$(LAGS_DIR)/obj/Vimb_tb +test=workload +period_ns=0.625 > $(LAGS_DIR)/run.log 2>&1; \
 	    status=$$?; grep "FIGURE\|BENCH" $(LAGS_DIR)/run.log; \
 	    [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(LAGS_DIR)/run.log
+
+# The workload's latency at each size against the specification's figures
+# (section Per-field schedule). The locked bench bounds the latency at 64
+# cycles only, so a cycle lost on the update path would pass it unseen.
+LATENCY_FIGURES = 2:60 3:61 4:61 5:62
+
+.PHONY: latency-check latency-check-test
+latency-check:
+	@status=0; for entry in $(LATENCY_FIGURES); do \
+	    lags=$${entry%:*}; expected=$${entry#*:}; \
+	    $(MAKE) --no-print-directory lags-latency LAGS_CHECK=$$lags LAGS_DIR=$(LATENCY_DIR)/lags$$lags \
+	        > $(LATENCY_DIR).lags$$lags.log 2>&1 || { echo "LAGS $$lags: run failed"; status=1; continue; }; \
+	    measured=$$(sed -n 's/^FIGURE update_latency_cycles //p' $(LATENCY_DIR)/lags$$lags/run.log); \
+	    if [ "$$measured" = "$$expected" ]; then echo "LAGS $$lags: latency $$measured cycles, as specified"; \
+	    else echo "LAGS $$lags: latency '$$measured' cycles, specified $$expected: FAIL"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "LATENCY PASS"; else echo "LATENCY FAIL"; exit 1; fi
+
+LATENCY_DIR ?= build/latency
+
+# The energy unit reading one cycle early, in a copy at LAGS 2: the check
+# must fail on it.
+LATENCY_EARLY = s/reading       <= close_delay\[1\]/reading       <= close_delay[0]/
+
+latency-check-test:
+	mkdir -p build
+	$(MAKE) --no-print-directory latency-check LATENCY_FIGURES=2:60 LATENCY_DIR=build/latency-test \
+	    LAGS_EDIT='$(LATENCY_EARLY)' > build/latency-test.log 2>&1; \
+	    status=$$?; cat build/latency-test.log | grep "^LAGS\|^LATENCY"; \
+	    if [ $$status -ne 0 ] && grep -q "^LAGS 2: latency '59' cycles, specified 60: FAIL" build/latency-test.log; then \
+	        echo "failed as expected"; else echo "error: the latency check did not fail on its bad input"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -272,10 +308,11 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 	mkdir -p $(CHECKS_DIR)/tests
 	python3 checks/spare_cells_test.py $(SPARE_ARGS) --work $(CHECKS_DIR)/tests --jobs 2
 
-# Utilization, keep-outs, pins and chains of the placed block, then the
-# checks on the routed block
+# Utilization, keep-outs, pins and chains of the placed block, the checks
+# on the routed block, and the update latency at every size
 own-checks:
-	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final checks-slow-grade
+	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final checks-slow-grade \
+	    latency-check latency-check-test
 
 # Power ratios and clock trees of the routed block at the 1.47 GHz clocks
 .PHONY: checks-slow-grade
@@ -301,3 +338,4 @@ help:
 	@echo "make views-slow-grade  Liberty, constraints and power report of the 1.47 GHz grade in build/views-1470"
 	@echo "make bank-assert-test  each bank wrapper's read/write assertion seen to fire on a forced collision"
 	@echo "make lags-latency      the workload on a copy of the RTL at LAGS_CHECK (default 5)"
+	@echo "make latency-check     the workload's latency at LAGS 2 to 5 against the specification"
