@@ -77,6 +77,53 @@ bank-assert-test:
 	@echo "BANK ASSERTIONS FIRE"
 
 # ----------------------------------------------------------------------------
+# Energy gates on disabled pairs
+# ----------------------------------------------------------------------------
+
+# A checker bound into the energy unit asserts that the square and lag-sum
+# gates stay closed for a pair whose lanes are both disabled. The RTL must
+# pass the runs below, each of which reads such pairs. In a copy whose
+# select_on loads 1 when it should hold, the quarter-load run must stop on
+# the checker. That copy opens the gates only while a disabled pair waits in
+# the select stage on a full queue, which the quarter-load run reaches.
+SELECT_DIR       = build/select-gate
+SELECT_CHECK     = checks/select_gate_check.sv
+SELECT_RUNS      = +test=quarter+then=held +test=fields+then=openers +test=clear+seed=5+then=floor \
+                   +test=readback+seed=6+then=windows +test=resets+then=pipeline +test=slots+seed=7 \
+                   +test=random+seed=1 +test=random+seed=2+then=top
+SELECT_STUCK_RUN = +test=quarter +then=held
+SELECT_STUCK     = s/^      select_on <= read_on;$$/      select_on <= read_on;\n    end\n    else begin\n      select_on <= 1'\''b1;/
+
+.PHONY: select-gate-test
+select-gate-test:
+	rm -rf $(SELECT_DIR)
+	for copy in rtl stuck; do \
+	    dir=$(SELECT_DIR)/$$copy; mkdir -p $$dir/rtl; cp $(RTL_LIST) $$dir/rtl/; \
+	    if [ $$copy = stuck ]; then \
+	        sed -i '$(SELECT_STUCK)' $$dir/rtl/imb_energy.sv; \
+	        if cmp -s rtl/imb_energy.sv $$dir/rtl/imb_energy.sv; then echo "error: select_on not changed"; exit 1; fi; \
+	    fi; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module imb_tb -Mdir $$dir/obj \
+	        $$(for file in $(notdir $(RTL_LIST)); do echo $$dir/rtl/$$file; done) $(wildcard tb/models/*.v) \
+	        tb/imb_tb.sv $(SELECT_CHECK) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	done
+	for run in $(SELECT_RUNS); do \
+	    log=$(SELECT_DIR)/rtl/$$(echo $${run#+} | tr '+=' ',-').log; \
+	    $(SELECT_DIR)/rtl/obj/Vimb_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=0.625 > $$log 2>&1; status=$$?; \
+	    held=$$(sed -n 's/^SELECT GATE \([0-9]*\) disabled pairs held$$/\1/p' $$log); \
+	    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "Assertion failed\|%Error" $$log; then \
+	        echo "error: $$run fails on the RTL ($$log)"; exit 1; fi; \
+	    if [ -z "$$held" ] || [ "$$held" -eq 0 ]; then echo "error: $$run reads no disabled pair"; exit 1; fi; \
+	    echo "rtl $$run: BENCH PASS, $$held disabled pairs held"; \
+	done
+	log=$(SELECT_DIR)/stuck/run.log; \
+	$(SELECT_DIR)/stuck/obj/Vimb_tb $(SELECT_STUCK_RUN) +period_ns=0.625 > $$log 2>&1; \
+	if grep -q "Assertion failed in .*u_select_gate_check" $$log && ! grep -q "^BENCH PASS" $$log; then \
+	    echo "stuck $(SELECT_STUCK_RUN): $$(grep -m1 'Assertion failed' $$log)"; \
+	else echo "error: the select gate check did not fire on select_on held at 1 ($$log)"; exit 1; fi
+	@echo "SELECT GATE CHECK PASS"
+
+# ----------------------------------------------------------------------------
 # Latency at another size
 # ----------------------------------------------------------------------------
 
@@ -337,5 +384,6 @@ help:
 	@echo "make views             hand-off views and power report in build/views; views-check checks them"
 	@echo "make views-slow-grade  Liberty, constraints and power report of the 1.47 GHz grade in build/views-1470"
 	@echo "make bank-assert-test  each bank wrapper's read/write assertion seen to fire on a forced collision"
+	@echo "make select-gate-test  energy gates shut for disabled pairs, and the check seen to fire with select_on stuck"
 	@echo "make lags-latency      the workload on a copy of the RTL at LAGS_CHECK (default 5)"
 	@echo "make latency-check     the workload's latency at LAGS 2 to 5 against the specification"
