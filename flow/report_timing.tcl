@@ -93,6 +93,65 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The latest sink of each clock against the insertion limit. Every sink
+# counts here: flip-flops, latches and macros by their timing checks, and the
+# clock gates by their clock pins. Midway between early and late, the derates
+# cancel. A clock without a sink stops the report.
+if {$tree} {
+  proc slow_arrival {clock pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late \
+           fall_early fall_late]} {
+      return ""
+    }
+    set times {}
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {![llength $times]} {
+      return ""
+    }
+    return [tcl::mathfunc::max {*}$times]
+  }
+
+  puts "\n== latest clock sink against the insertion limit (slow, midway between early and late)"
+  set insertion_limit 380.0
+  set gate_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+  set sinkless {}
+  foreach clock {core_clk cfg_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set time [slow_arrival $clock $pin]
+      if {$time eq ""} {
+        puts "error: no arrival of $clock at [get_full_name $pin]"
+        lappend sinkless $clock
+        continue
+      }
+      dict set arrivals [get_full_name $pin] $time
+    }
+    foreach pin $gate_pins {
+      set time [slow_arrival $clock $pin]
+      if {$time ne ""} {
+        dict set arrivals [get_full_name $pin] $time
+      }
+    }
+    if {![dict size $arrivals]} {
+      puts "error: $clock reaches no sink"
+      lappend sinkless $clock
+      continue
+    }
+    lassign [lsort -real -decreasing -stride 2 -index 1 $arrivals] latest time
+    set margin [expr {$insertion_limit - $time}]
+    puts [format "latest sink %s %.1f ps %s  (bound %.0f ps, margin %.1f ps%s, %d sinks)" $clock $time $latest \
+      $insertion_limit $margin [expr {$margin < 0 ? ", over the bound" : ""}] [dict size $arrivals]]
+  }
+  if {[llength $sinkless]} {
+    exit 1
+  }
+}
+
 # Latency at each register is taken midway between early and late, as the
 # port budgets take it; clock gates and macros are no sinks of the tree.
 if {$tree} {
@@ -147,6 +206,7 @@ if {$tree} {
     }
     puts [format "%-45s %8.1f %8.1f" [get_full_name $pin] {*}$offsets]
   }
+
 }
 
 # ----------------------------------------------------------------------------
