@@ -127,13 +127,14 @@ Each of the LAGS lags has a window counter and a pair of accumulators (I
 and Q). The lane has one snapshot of 2 × LAGS values, and each lag writes its
 pair when its window closes.
 
-From release 3.0 on, each lag forms its chip-signed 13-bit terms of a beat
-in one cycle and registers them with the carry and the close flags, and adds
-them into the accumulators in the next. Window close and the snapshot write
-therefore come one cycle after the beat. A lag whose window closes on the
-low sample opens the next window with the high sample in the same beat, and
-the lane holds that sample for the one cycle, since its copy has moved on by
-then.
+From release 3.1 on, each lag adds the chip-signed 13-bit terms of a beat
+into its accumulators in the cycle after the chip decode, without the term
+stage of release 3.0. A negative term is inverted, and its +1 is the adder's
+only carry. A lag whose window closes on the low sample opens the next window
+with the high sample of the same beat, which is loaded already negated where
+its chip is negative, since a second carry would lengthen the accumulator
+loop. The snapshots of the closing beat are therefore in place two cycles
+after the close, as before release 3.0.
 
 Energy
 ------
@@ -151,12 +152,14 @@ queue empty is handed to the update engine in the cycle in which it is produced
 (same-cycle bypass). The unit pauses when the queue, counting the results still
 in its pipeline, is full.
 
-Reading starts three cycles after the close, once the lanes have written the
-snapshots of that beat (two cycles before release 3.0). Whether a pair is
-enabled, and the pair that the multiplexers select, are registered one read
-ahead, loaded for pair 0 at the close and for each next pair at each read.
-The lane enables cannot change in between, because a slot starts only when
-the block is idle.
+Reading starts three cycles after the close, a cycle after the lanes have
+written the snapshots of that beat, which holds the update latency at 60 cycles
+at LAGS = 2 (section 2.10). Before release 3.0 reading started two cycles after
+the close, and in release 3.0 the lanes' term stage took the extra cycle.
+Whether a pair is enabled, and the pair that the multiplexers select, are
+registered one read ahead, loaded for pair 0 at the close and for each next
+pair at each read. The lane enables cannot change in between, because a slot
+starts only when the block is idle.
 
 Update engine
 -------------
@@ -333,17 +336,19 @@ after its field_start beat (d = 0). It holds for back-to-back fields at
 LAGS = 4, with the stream running without gaps and ``upd_ready`` high. The
 cycles from d = 41 on are planned figures. The RTL adds the port and feed
 registers of the ingress and an energy pipeline stage that the plan left out,
-and release 3.0 adds the lanes' term stage (section 2.3), so the last message
-leaves CLOSE_BEAT + 21 cycles after beat 31. The following table gives the
-figure at each LAGS. The values at LAGS = 2 and 5 are measured by the bench's
-workload run (the block as built, and ``make lags-latency``), and those at 3
-and 4 follow from CLOSE_BEAT.
+and from release 3.0 on the energy unit starts reading a cycle later (section
+2.4), so the last message leaves CLOSE_BEAT + 21 cycles after beat 31. The
+following table gives the figure at each LAGS. Every value of release 3.1 is
+measured by the bench's workload run at that LAGS (run tests-3.1, ``make
+lags-latency``). Of the earlier rows, the values at LAGS = 2 and release 3.0's
+at LAGS = 5 were measured, and the others follow from CLOSE_BEAT.
 
 ====================  ==  ==  ==  ==
 LAGS                  2   3   4   5
 ====================  ==  ==  ==  ==
 Latency, release 2.1  59  60  60  61
 Latency, release 3.0  60  61  61  62
+Latency, release 3.1  60  61  61  62
 ====================  ==  ==  ==  ==
 
 The bound is 64 cycles at every LAGS.
@@ -1277,4 +1282,7 @@ Release  Section   Change
 3.0      8.5, 9.2  Decap places widened to keep release 2.0's amount on the
                    larger netlist; a macro's clock level is kept within
                    20 ps after the registers' mean where a level allows.
+3.1      2.3, 2.4  The lanes' term stage is removed. Reading still starts
+                   three cycles after the close, so the update latency is
+                   unchanged (60 at LAGS = 2).
 =======  ========  ==========================================================
