@@ -509,6 +509,85 @@ S5    The lock held release 2.0's RTL,      High      Fixed. The lock holds the 
                                                       file.
 ====  ====================================  ========  ======================================  =======================
 
+Review of the power-recovery plan
+=================================
+
+Release 3.1 recovers on the release 3.0 base the power that the 1.6 GHz
+grade cost, with function, pins, latency and timing kept (specification,
+section 13). The plan of that work was reviewed against the requirements,
+with the specification and RTL of release 3.0 for facts. The review found
+its arithmetic right (85.39 and 78.62 mW are 95% of release 3.0's full load)
+and the five faults below.
+
+====  ====================================  ========  ======================================  =======================
+No.   Failing case                          Severity  Fix or reason for none                  Covered by
+====  ====================================  ========  ======================================  =======================
+P1    The main saving planned, narrowing a  High      Fixed. The saving is taken from the     runs pnr-3.1 (routed
+      52-bit term register to 28 bits,                term stage itself, which run pnr-3.0    power split and sign-off
+      does not exist: each lag already                step a2 added for 8.70 mW: the lanes    setup of each step, set
+      registers two 13-bit terms. The only            add from the copy again, with one       beside steps a1 and
+      known point under the power target              carry into the adder, and the energy    a2), power-3.1
+      (step a1 of run pnr-3.0, 80.841 mW)             select stays registered ahead.
+      has +5.1 ps of setup, under the
+      floor of +10 ps.
+P2    Gating the ingress port registers on  High      Item removed. The port registers stay   slots, resets and clear
+      a registered slot condition loses               clocked while ``s_axis_tready`` is      on the RTL and on the
+      the first beat of every slot: the               high at idle.                           routed netlist at both
+      beat with field start is accepted                                                       grades (sign-off bench
+      while the gate is closed.                                                               and gatesim)
+P3    Changes judged at placement: step     Medium    Placement is a first screen only.       runs pnr-3.1, each step
+      a0's placed setup was 25 to 31 ps               Power and the setup floor are judged    with routed power and
+      off its sign-off figure, more than              on the routed block with the power      sign-off setup
+      the 11.8 ps between +21.8 ps and the            check and the sign-off's slack.
+      floor, and the clock network does
+      not exist before the tree.
+P4    Loading a lag's term register only    Low       Item removed, since the load            windows and fields on
+      inside its window leaves the stale              condition was already built so, and     the RTL and the routed
+      term in place a cycle after the                 the term register is gone in release    netlist
+      window closes.                                  3.1.
+P5    Isolating the sample broadcast at     Low       Item removed. No isolation was          routed cells in each
+      each pair's branch costs about 1,600            tried.                                  record of run pnr-3.1
+      gates, saves nothing at full load
+      and would break the routed-cells
+      row.
+====  ====================================  ========  ======================================  =======================
+
+Review of the lane path change
+==============================
+
+Release 3.1 removes the lanes' term stage of release 3.0, which changes the
+form of the lane path, so the changed plan was reviewed on its own before it
+landed, with the requirements and the candidate RTL for facts. The review
+worked the lane pipeline cycle by cycle (odd and even offsets, windows that
+close on the low sample and open on the high one, negated openers,
+back-to-back fields, LAGS 2 to 5), the snapshot timing against the read
+start and the snapshot hold, resets and clears in each cycle, and the power
+and cell arithmetic, and found them sound but for the three faults below.
+
+====  ====================================  ========  ======================================  =======================
+No.   Failing case                          Severity  Fix or reason for none                  Covered by
+====  ====================================  ========  ======================================  =======================
+L1    Quarter load is 0.25 F + 0.75 (I +    Medium    The quarter ratio is the deciding       power check at both
+      N), so 35% holds only while full                power figure of every step, and no      grades on every routed
+      load F is at least 7.5 (I + N), 79.5            saving that scales with the lanes       step (runs pnr-3.1)
+      mW at 1.6 GHz with release 3.0's                alone is taken below the term stage's
+      fixed power. Taking 1.5 mW more off             removal.
+      the lanes' subtrees after the stage
+      is removed gives 35.02%.
+L2    The third read-start cycle, kept so   Low       Fixed. ``make latency-check``           latency check and its
+      that the latency stays at 60, is                requires 60, 61, 61 and 62 cycles at    test (run tests-3.1)
+      checked by nothing: reading one                 LAGS 2 to 5, and fails on a copy
+      cycle earlier gives 59 cycles, which            that reads one cycle early.
+      passes the bench's bound of 64.
+L3    The specification, the integration    Low       Fixed in release 3.1's documents, and   document review
+      notes and the change itself still               the gate sentence corrected: the
+      describe the term stage, and the                accumulator and snapshot gates open a
+      accumulator and snapshot gate                   cycle earlier, on the decoded
+      enables move a cycle earlier, from              controls.
+      the registered flags to the decoded
+      controls.
+====  ====================================  ========  ======================================  =======================
+
 Runs
 ====
 
