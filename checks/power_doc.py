@@ -8,6 +8,7 @@ import gzip
 import re
 import subprocess
 import sys
+import textwrap
 import tomllib
 from pathlib import Path
 
@@ -59,7 +60,9 @@ def read_check(path):
     missing = [name for name in RUNS if name not in runs] + [name for name in ("idle", "quarter") if name not in ratios]
     if corner is None or missing:
         raise Failure(f"{path}: no line for {', '.join(missing) or 'the corner'}")
-    return {"corner": corner.group(1), "runs": runs, "ratios": ratios, "units": read_units(path, text, runs)}
+    units = read_units(path, text, runs)
+    return {"corner": corner.group(1), "runs": runs, "ratios": ratios, "units": units,
+            "classes": read_classes(path, text, units)}
 
 
 # The check's split by unit: one line per unit with a figure for each run and
@@ -78,8 +81,35 @@ def read_units(path, text, runs):
     return units
 
 
+# The check's split of the ingress, the lanes and the gated clock network
+# by class: one line per class, each split unit's classes adding up to its
+# unit line. A class that the netlist lacks has a line with 0 cells.
+CLASS_HEADING = re.compile(r"^Standard-cell power by class", re.M)
+
+
+def read_classes(path, text, units):
+    classes = {}
+    for label in power_units.CLASSES:
+        found = re.search(rf"^{re.escape(label)}\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\d+)\s*$", text, re.M)
+        if found is None:
+            raise Failure(f"{path}: no split line for class '{label}'")
+        classes[label] = {"power": dict(zip(RUNS, map(float, found.group(1, 2, 3)))), "cells": int(found.group(4))}
+    for unit in power_units.SPLIT_UNITS:
+        members = [label for label in power_units.CLASSES if power_units.unit_of(label) == unit]
+        cells = sum(classes[label]["cells"] for label in members)
+        if cells != units[unit]["cells"]:
+            raise Failure(f"{path}: the classes of the {unit} hold {cells} cells, not {units[unit]['cells']}")
+        for name in RUNS:
+            total = sum(classes[label]["power"][name] for label in members)
+            if abs(total - units[unit]["power"][name]) > 0.0005 * (len(members) + 1) + 0.0001:
+                raise Failure(f"{path}: the classes of the {unit} add up to {total:.3f} mW in {name}, "
+                              f"not {units[unit]['power'][name]:.3f} mW")
+    return classes
+
+
 # A baseline is the power check's report of an earlier build, kept as a run
-# report: its three totals and its unknown share of net-time
+# report: its three totals and its unknown share of net-time, and its split
+# by unit and class where the report has the class split
 def read_baseline(item):
     if "=" not in item:
         raise Failure(f"baseline '{item}': not TITLE=PATH")
@@ -87,12 +117,17 @@ def read_baseline(item):
     path = Path(path)
     if not path.exists():
         raise Failure(f"{path}: missing")
+    text = path.read_text()
     runs = {found.group(1): {"cells_mw": float(found.group(4)), "unknown_time": float(found.group(6))}
-            for found in CHECK_RUN.finditer(path.read_text())}
+            for found in CHECK_RUN.finditer(text)}
     missing = [name for name in RUNS if name not in runs]
     if missing:
         raise Failure(f"{path}: no line for {', '.join(missing)}")
-    return title, runs
+    split = None
+    if CLASS_HEADING.search(text):
+        units = read_units(path, text, runs)
+        split = {"units": units, "classes": read_classes(path, text, units)}
+    return title, runs, split
 
 
 def read_shares(path):
@@ -193,7 +228,18 @@ def net_origins(name, power):
 # Document
 # ============================================================================
 
-def table(header, rows, right=()):
+# A column named in wrap is broken into lines of at most that width, each
+# further line a row with the other columns blank, which continues the row
+# above it.
+def table(header, rows, right=(), wrap=None):
+    if wrap:
+        lines = []
+        for row in rows:
+            parts = [textwrap.wrap(cell, wrap[index]) or [""] if index in wrap else [cell]
+                     for index, cell in enumerate(row)]
+            for line in range(max(len(part) for part in parts)):
+                lines.append([part[line] if line < len(part) else "" for part in parts])
+        rows = lines
     columns = list(zip(header, *rows))
     widths = [max(len(cell) for cell in column) for column in columns]
 
@@ -226,6 +272,43 @@ def milliwatts(value):
 
 def verdict(good):
     return "met" if good else "NOT MET"
+
+
+# Rows of the class split: the classes of the ingress and lanes, each unit's
+# row below its classes, then the lanes' clock subtrees and the lanes with
+# them. Each row is a class, a unit or a sum of classes.
+LANE_CLOCK = ("clock gates: lanes", "gated clock subtrees: lanes")
+CLASS_ROWS = [(label, power_units.CLASS_HOLDS[label]) for label in power_units.CLASSES
+              if power_units.unit_of(label) in ("ingress", "lanes")] + [
+    ("lanes: clock subtrees", "the lane gates, every clock gate and clock buffer below them and the logic of "
+                              "their enables")]
+
+
+def class_title(label):
+    unit, _, part = label.partition(": ")
+    return f"{unit[0].upper() + unit[1:]}, {part}"
+
+
+def split_rows(units, classes):
+    rows = []
+    for unit in ("ingress", "lanes"):
+        rows += [(label, class_title(label)) for label in power_units.CLASSES if power_units.unit_of(label) == unit]
+        rows.append((unit, f"{unit[0].upper() + unit[1:]}, total"))
+    rows.append(("lanes: clock subtrees", "Lanes, clock subtrees"))
+    rows.append(("lanes with clock subtrees", "Lanes with their clock subtrees"))
+    return rows
+
+
+def split_entry(label, units, classes):
+    if label in classes:
+        return classes[label]
+    if label in units:
+        return units[label]
+    parts = [classes[name] for name in LANE_CLOCK]
+    if label == "lanes with clock subtrees":
+        parts.append(units["lanes"])
+    return {"cells": sum(part["cells"] for part in parts),
+            "power": {name: sum(part["power"][name] for part in parts) for name in RUNS}}
 
 
 def write_document(output, figures):
@@ -319,6 +402,36 @@ def write_document(output, figures):
     lines += table(["Unit", "Cells", "Idle (mW)", "Quarter (mW)", "Full (mW)", "I + N (mW)"], rows,
                    right=range(1, 6))
 
+    # Classes of the ingress and the lanes
+    classes = check["classes"]
+    lines += section("Ingress and lanes by class")
+    lines += paragraph(
+        "The ingress and the lanes are split further by class. A register belongs to its class by name, a "
+        "logic cell to the class of the registers that it feeds and a buffer or inverter to the class of "
+        "the cell that drives it, as for the units. The buffers that the feed registers drive form the "
+        "broadcast, which also takes the feed registers' switching power, since that is the power of their "
+        "wires to the lanes. The lanes' clock subtrees are the lane gates with every clock gate and clock "
+        "buffer below them and the logic of their enables, which section Power by unit counts in the rows "
+        "Clock gates and Gated clock subtrees. The pair gates above the lane gates and the buffers between "
+        "them stay in those rows. The following table gives the registers of each class.")
+    lines += table(["Class", "Holds"], [[class_title(label), holds] for label, holds in CLASS_ROWS], wrap={1: 72})
+    lines += paragraph(
+        "The following table gives the power of each class. The classes of each unit add up to the unit's "
+        "row in section Power by unit, which is repeated below them. A class that the netlist does not "
+        "have shows a dash.")
+    rows = []
+    for label, title in split_rows(units, classes):
+        entry = split_entry(label, units, classes)
+        if entry["cells"] == 0:
+            figures_text = ["-"] * 4
+        else:
+            power = entry["power"]
+            figures_text = [milliwatts(power[name]) for name in RUNS] + [
+                milliwatts((power["quarter"] - power[FULL] / 4) / 0.75)]
+        rows.append([title, f"{entry['cells']:,}"] + figures_text)
+    lines += table(["Class", "Cells", "Idle (mW)", "Quarter (mW)", "Full (mW)", "I + N (mW)"], rows,
+                   right=range(1, 6))
+
     # Baselines
     if figures["baselines"]:
         lines += section("Baseline")
@@ -326,13 +439,31 @@ def write_document(output, figures):
             "The following table sets these figures beside the earlier builds named in its first column, "
             "each measured by the power check of its time.")
         rows = []
-        for title, runs in figures["baselines"] + [(f"This build ({figures['run_name']})", check["runs"])]:
+        for title, runs, split in figures["baselines"] + [(f"This build ({figures['run_name']})", check["runs"],
+                                                           None)]:
             full = runs[FULL]["cells_mw"]
             rows.append([title] + [milliwatts(runs[name]["cells_mw"]) for name in RUNS]
                         + [f"{runs['idle']['cells_mw'] / full:.2%}", f"{runs['quarter']['cells_mw'] / full:.2%}",
                            f"{max(runs[name]['unknown_time'] for name in RUNS):.1f}%"])
         lines += table(["Build", "Idle (mW)", "Quarter (mW)", "Full (mW)", "Idle / full", "Quarter / full",
                         "Unknown, most"], rows, right=range(1, 7))
+
+        # Class split beside the baselines that have one
+        split_builds = [(title, split) for title, runs, split in figures["baselines"] if split]
+        if split_builds:
+            lines += paragraph(
+                "The following table sets the split of section Ingress and lanes by class beside that of the "
+                "earlier builds whose reports have it. A dash marks a class that a build does not have.")
+            split_builds.append((f"This build ({figures['run_name']})", {"units": units, "classes": classes}))
+            rows = []
+            for label, title in split_rows(units, classes):
+                for build, split in split_builds:
+                    entry = split_entry(label, split["units"], split["classes"])
+                    power = ["-"] * 3 if entry["cells"] == 0 else [milliwatts(entry["power"][name]) for name in RUNS]
+                    rows.append([title, build, f"{entry['cells']:,}"] + power)
+                    title = ""
+            lines += table(["Class", "Build", "Cells", "Idle (mW)", "Quarter (mW)", "Full (mW)"], rows,
+                           right=range(2, 6))
 
     # Targets
     idle, quarter = check["ratios"]["idle"], check["ratios"]["quarter"]

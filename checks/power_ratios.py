@@ -231,7 +231,8 @@ def main():
             if "nets" in powers[name] and powers[name]["nets_annotated"] < PARASITICS_LEAST * powers[name]["nets"]:
                 raise Failure(f"{name}: parasitics on {powers[name]['nets_annotated']} of {powers[name]['nets']} nets")
 
-        # Split by unit, which must add up to the session's total
+        # Split by unit, which must add up to the session's total, and by
+        # class, which must add up to each split unit
         units = power_units.run_deep(power_units.classify, arguments.netlist)
         for name in RUNS:
             instances = power_units.read_instance_power(work / f"{name}.instances.tsv")
@@ -243,7 +244,12 @@ def main():
             split = sum(row[3] for row in table.values())
             if abs(split - total) > 0.001 * total + 1e-6:
                 raise Failure(f"{name}: the units add up to {split:.3f} mW, not {total:.3f} mW")
+            classes, missing = power_units.class_power(units.labels, units.moved, cells_only)
+            if missing:
+                raise Failure(f"{name}: {missing} cells of the power session have no class")
+            power_units.check_classes(table, classes)
             powers[name]["units"] = table
+            powers[name]["classes"] = classes
     except (Failure, OSError, ValueError, KeyError) as problem:
         print(f"error: {problem}")
         print("POWER FAIL")
@@ -287,6 +293,15 @@ def main():
         print(f"{unit:<28}" + "".join(f"{powers[name]['units'][unit][3]:>10.3f}" for name in RUNS)
               + f"{units.counts[unit]:>8}")
     print(f"{'total':<28}" + "".join(f"{cells[name]:>10.3f}" for name in RUNS))
+
+    # Classes of the split units, each unit's classes adding up to its line.
+    # A class that the netlist lacks shows 0 cells.
+    print()
+    print("Standard-cell power by class (mW)")
+    print(f"{'class':<28}" + "".join(f"{name:>10}" for name in RUNS) + f"{'cells':>8}")
+    for label in power_units.CLASSES:
+        print(f"{label:<28}" + "".join(f"{powers[name]['classes'][label][3]:>10.3f}" for name in RUNS)
+              + f"{units.class_counts[label]:>8}")
 
     idle = cells["idle"] / cells[FULL]
     quarter = cells["quarter"] / cells[FULL]

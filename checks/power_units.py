@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# power_units.py : standard-cell power of a flat netlist by unit
+# power_units.py : standard-cell power of a flat netlist by unit and class
 # ============================================================================
 
 import argparse
@@ -52,6 +52,91 @@ PORT_UNITS = (
 LANE_GATE = re.compile(r"^g_lane\[\d+\]\.u_lane\.u_lane_gate\.")
 CLOCK_PORTS = ("core_clk", "cfg_clk")
 
+# Classes within a unit, in report order, named "unit: class". The classes
+# of a unit add up to it, and a unit without classes is its own class. A
+# netlist without the lanes' term stage leaves that class empty.
+CLASSES = (
+    "ingress: port registers",
+    "ingress: feed registers",
+    "ingress: broadcast",
+    "ingress: rest",
+    "lanes: term registers",
+    "lanes: accumulators",
+    "lanes: chip sequencer",
+    "lanes: sample copies",
+    "clock gates: lanes",
+    "clock gates: rest",
+    "gated clock subtrees: lanes",
+    "gated clock subtrees: rest",
+)
+
+# What each class holds, for the report
+CLASS_HOLDS = {
+    "ingress: port registers": "port_data of each feed group and port_valid, with the input buffers of "
+                               "s_axis_tdata",
+    "ingress: feed registers": "feed_data, feed_sum and feed_diff of each feed group, sample_beat and "
+                               "sample_valid, with the pair adders",
+    "ingress: broadcast": "the buffers from the feed registers to the lanes, and the switching power of "
+                          "the feed registers' output wires",
+    "ingress: rest": "slot_open, draining, drained, closing, close_pending, beat, close_at, port_close, "
+                     "field_close, slot_start, field_start, framing_seen, field_index, rx_beam, s_axis_tready, "
+                     "sample_held, held_clear_seen and framing_errors, with the input buffers of the other "
+                     "s_axis pins",
+    "lanes: term registers": "term_q, term_carry_q, add_q, lo_close_q, hi_close_q, opener_use_q and "
+                             "opener_carry_q of each lag, and opener_sample of each lane",
+    "lanes: accumulators": "acc, pending_carry and snapshot of each lag",
+    "lanes: chip sequencer": "code, chip_pair, running, held_chip, held_valid, held_last, history_chip, "
+                             "history_valid, history_last, copy_valid, rotate_pending, lane_enable and "
+                             "offset of each lane, and the decode registers select_sum, select_diff, "
+                             "select_lo, select_hi, term_carry, lo_close, hi_close, opener_use and "
+                             "opener_negative of each lag",
+    "lanes: sample copies": "samples, samples_sum and samples_diff of each lane",
+    "clock gates: lanes": "the lane gates and every clock gate below them, with the logic of their enables",
+    "clock gates: rest": "the other clock gates, the lane pair gates among them, with the logic of their "
+                         "enables",
+    "gated clock subtrees: lanes": "the clock buffers below the lane gates",
+    "gated clock subtrees: rest": "the other gated clock buffers, those from the pair gates to the lane "
+                                  "gates among them",
+}
+
+# Register classes by instance name within the register's unit, first match
+# wins. A register of the lanes that matches none fails the split.
+LANE = r"^g_lane\[\d+\]\.u_lane\."
+LAG = r"g_lag\[\d+\]\.u_lag\."
+NAMED_CLASSES = {
+    "ingress": (
+        (re.compile(r"^u_ingress\.(g_group\[\d+\]\.port_data|port_valid)\b"), "ingress: port registers"),
+        (re.compile(r"^u_ingress\.(g_group\[\d+\]\.feed_(data|sum|diff)|sample_beat|sample_valid)\b"),
+         "ingress: feed registers"),
+        (re.compile(r"^u_ingress\."), "ingress: rest"),
+    ),
+    "lanes": (
+        (re.compile(LANE + r"(opener_sample|" + LAG
+                    + r"(term_q|term_carry_q|add_q|lo_close_q|hi_close_q|opener_use_q|opener_carry_q))\b"),
+         "lanes: term registers"),
+        (re.compile(LANE + LAG + r"(acc|pending_carry|snapshot)\b"), "lanes: accumulators"),
+        (re.compile(LANE + r"(code|chip_pair|running|held_(chip|valid|last)|history_(chip|valid|last)"
+                    r"|copy_valid|rotate_pending|lane_enable|offset|" + LAG
+                    + r"(select_(sum|diff|lo|hi)|term_carry|lo_close|hi_close|opener_use|opener_negative))\b"),
+         "lanes: chip sequencer"),
+        (re.compile(LANE + r"(samples|samples_sum|samples_diff)\b"), "lanes: sample copies"),
+    ),
+}
+PORT_CLASSES = (
+    (re.compile(r"^s_axis_tdata$"), "ingress: port registers"),
+    (re.compile(r"^s_axis_"), "ingress: rest"),
+)
+
+# A buffer driven by a register of the first class belongs to the second,
+# and so does the register's switching power, which is that of its output
+# wire.
+BUFFER_CLASSES = {"ingress: feed registers": "ingress: broadcast"}
+
+
+def unit_of(label):
+    return label.split(": ", 1)[0]
+
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 GATE = re.compile(r"^ICG")
 PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -98,7 +183,8 @@ class Design:
 
 # Walks each clock from its port through buffers and gates. A buffer below a
 # gate is gated, and an ungated buffer that reaches a lane gate belongs to
-# the trunk ahead of the lane gates.
+# the trunk ahead of the lane gates. A lane gate and every gate and buffer
+# below it belong to the lanes' part of their unit.
 def clock_units(design):
     units = {}
     children = collections.defaultdict(list)
@@ -127,26 +213,31 @@ def clock_units(design):
                 stack.append((output, name))
 
     gated = set()
+    in_lanes = set()
     reaches_lane = {}
 
-    def walk(name, below_gate):
+    def walk(name, below_gate, below_lane):
+        lane_gate = units[name] == "gate" and LANE_GATE.search(name) is not None
         if below_gate:
             gated.add(name)
-        found = units[name] == "gate" and LANE_GATE.search(name) is not None
+        if below_lane or lane_gate:
+            in_lanes.add(name)
+        found = lane_gate
         for child in children[name]:
-            found |= walk(child, below_gate or units[name] == "gate")
+            found |= walk(child, below_gate or units[name] == "gate", below_lane or lane_gate)
         reaches_lane[name] = found
         return found
 
     for root in roots:
-        walk(root, False)
+        walk(root, False, False)
 
     result = {}
     for name, kind in units.items():
+        part = "lanes" if name in in_lanes else "rest"
         if kind == "gate":
-            result[name] = "clock gates"
+            result[name] = f"clock gates: {part}"
         elif name in gated:
-            result[name] = "gated clock subtrees"
+            result[name] = f"gated clock subtrees: {part}"
         elif reaches_lane[name]:
             result[name] = "clock trunk to lane gates"
         else:
@@ -158,21 +249,46 @@ def clock_units(design):
 # Units of the other cells
 # ============================================================================
 
+# A register belongs to its class by name, within its unit
+def register_class(name):
+    unit = named_unit(name, NAMED_UNITS, "other")
+    if unit not in NAMED_CLASSES:
+        return unit
+    label = named_unit(name, NAMED_CLASSES[unit], None)
+    if label is None:
+        raise ValueError(f"register {name} of the {unit} is in no class")
+    return label
+
+
+# Among the votes of the sinks, the unit with the most votes wins, then the
+# class of that unit with the most. Ties go to the first voted.
+def elect(votes):
+    by_unit = collections.Counter()
+    for label, count in votes.items():
+        by_unit[unit_of(label)] += count
+    unit = by_unit.most_common(1)[0][0]
+    return max((label for label in votes if unit_of(label) == unit), key=votes.get)
+
+
 # A register belongs to its unit by name. A logic cell belongs to the unit of
 # the registers that it feeds, looking through buffers, and a buffer or
 # inverter belongs to the unit of the cell that drives it, so that a
-# register's fanout tree counts with that register.
-def cell_units(design):
+# register's fanout tree counts with that register. The same rules place
+# each cell in a class of its unit. Returns the class of every cell.
+def cell_classes(design):
     units = dict(clock_units(design))
     for name, (cell, pins) in design.cells.items():
         if name in units:
             continue
         if SEQUENTIAL.match(cell) or cell.startswith("fakeram"):
-            units[name] = named_unit(name, NAMED_UNITS, "other")
+            units[name] = register_class(name)
         elif TIE.match(cell):
             units[name] = "other"
 
     forward = {}
+
+    def port_class(port):
+        return named_unit(port, PORT_CLASSES, None) or named_unit(port, PORT_UNITS, "other")
 
     def sink_votes(net, depth=0):
         votes = collections.Counter()
@@ -186,7 +302,7 @@ def cell_units(design):
             else:
                 votes[logic_unit(name)] += 1
         if net in design.ports and not votes:
-            votes[named_unit(net, PORT_UNITS, "other")] += 1
+            votes[port_class(net)] += 1
         return votes
 
     def logic_unit(name):
@@ -196,7 +312,7 @@ def cell_units(design):
         votes = collections.Counter()
         for output in design.output_nets(name):
             votes.update(sink_votes(output))
-        forward[name] = votes.most_common(1)[0][0] if votes else "other"
+        forward[name] = elect(votes) if votes else "other"
         return forward[name]
 
     def port_of(net):
@@ -209,10 +325,12 @@ def cell_units(design):
         source = design.driver.get(net)
         if source is None:
             port = port_of(net) if net else None
-            return named_unit(port, PORT_UNITS, "other") if port else "other"
+            return port_class(port) if port else "other"
         driver = source[0]
         driver_cell = design.cells[driver][0]
         if driver in units:
+            if SEQUENTIAL.match(driver_cell):
+                return BUFFER_CLASSES.get(units[driver], units[driver])
             return units[driver]
         if PASSING.match(driver_cell) and depth < 200:
             return buffer_unit(driver, depth + 1)
@@ -270,49 +388,106 @@ def unit_power(units, powers):
     return table, missing
 
 
-Classes = collections.namedtuple("Classes", "units macros counts")
+# Returns {class: [internal, switching, leakage, total]} in mW for the
+# classes of every split unit and the count of standard cells without a
+# class. The switching power of a register named in moved goes to the class
+# given there.
+def class_power(labels, moved, powers):
+    table = {label: [0.0, 0.0, 0.0, 0.0] for label in CLASSES}
+    missing = 0
+    for name, (master, *values) in powers.items():
+        label = labels.get(name)
+        if label is None and PHYSICAL.match(master):
+            label = "other"
+        if label is None:
+            missing += 1
+            continue
+        for index, value in enumerate(values):
+            target = moved.get(name, label) if index == 1 else label
+            if target in table:
+                table[target][index] += value * 1e3
+                table[target][3] += value * 1e3
+    return table, missing
 
 
-# Units of every instance, the SRAM macros apart, and the cells of each unit
+# Each split unit must equal the sum of its classes
+def check_classes(units_table, classes_table):
+    for unit in SPLIT_UNITS:
+        total = sum(row[3] for label, row in classes_table.items() if unit_of(label) == unit)
+        if abs(total - units_table[unit][3]) > 1e-6 + 1e-6 * abs(units_table[unit][3]):
+            raise ValueError(f"the classes of the {unit} add up to {total:.6f} mW, not {units_table[unit][3]:.6f} mW")
+
+
+SPLIT_UNITS = tuple(dict.fromkeys(unit_of(label) for label in CLASSES))
+
+Classes = collections.namedtuple("Classes", "units labels moved macros counts class_counts")
+
+
+# Units and classes of every instance, the SRAM macros apart, the cells of
+# each, and the registers whose switching power goes to another class
 def classify(path):
     design = Design(path)
-    units = cell_units(design)
+    labels = cell_classes(design)
+    for name, label in labels.items():
+        if unit_of(label) not in UNITS or (unit_of(label) in SPLIT_UNITS and label not in CLASSES):
+            raise ValueError(f"{name}: unknown class '{label}'")
+    units = {name: unit_of(label) for name, label in labels.items()}
     macros = {name for name, (cell, pins) in design.cells.items() if cell.startswith("fakeram")}
+    moved = {name: BUFFER_CLASSES[label] for name, label in labels.items()
+             if label in BUFFER_CLASSES and SEQUENTIAL.match(design.cells[name][0])}
     counts = collections.Counter(unit for name, unit in units.items() if name not in macros)
-    return Classes(units, macros, counts)
+    class_counts = collections.Counter(label for name, label in labels.items() if name not in macros)
+    return Classes(units, labels, moved, macros, counts, class_counts)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power by unit.")
+    parser = argparse.ArgumentParser(description="Standard-cell power by unit and class.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--instances", action="append", required=True, help="RUN=instance power file")
     arguments = parser.parse_args()
     classes = classify(arguments.netlist)
-    units, macros, counts = classes
-    print(f"{'unit':<28}" + "".join(f"{run.split('=')[0]:>12}" for run in arguments.instances) + f"{'cells':>8}")
+    runs = [item.split("=", 1) for item in arguments.instances]
     tables = []
-    for item in arguments.instances:
-        run, path = item.split("=", 1)
-        powers = {name: values for name, values in read_instance_power(path).items() if name not in macros}
-        table, missing = unit_power(units, powers)
-        if missing:
-            print(f"error: {path}: {missing} cells without a unit")
+    for run, path in runs:
+        powers = {name: values for name, values in read_instance_power(path).items() if name not in classes.macros}
+        table, missing = unit_power(classes.units, powers)
+        split, unclassed = class_power(classes.labels, classes.moved, powers)
+        if missing or unclassed:
+            print(f"error: {path}: {max(missing, unclassed)} cells without a unit")
             return 1
-        tables.append(table)
+        check_classes(table, split)
+        tables.append((table, split))
+    print(f"{'unit':<32}" + "".join(f"{run:>12}" for run, path in runs) + f"{'cells':>8}")
     for unit in UNITS:
-        print(f"{unit:<28}" + "".join(f"{table[unit][3]:>12.3f}" for table in tables) + f"{counts[unit]:>8}")
-    print(f"{'total':<28}" + "".join(f"{sum(row[3] for row in table.values()):>12.3f}" for table in tables))
+        print(f"{unit:<32}" + "".join(f"{table[unit][3]:>12.3f}" for table, split in tables)
+              + f"{classes.counts[unit]:>8}")
+    print(f"{'total':<32}" + "".join(f"{sum(row[3] for row in table.values()):>12.3f}" for table, split in tables))
+    print()
+    for label in CLASSES:
+        print(f"{label:<32}" + "".join(f"{split[label][3]:>12.3f}" for table, split in tables)
+              + f"{classes.class_counts[label]:>8}")
     return 0
 
 
 # The cone walks recurse once per logic level, deeper than the default stack.
+# An error of the walk is raised again in the caller.
 def run_deep(function, *arguments):
     result = []
+    errors = []
     sys.setrecursionlimit(200000)
     threading.stack_size(512 * 1024 * 1024)
-    worker = threading.Thread(target=lambda: result.append(function(*arguments)))
+
+    def work():
+        try:
+            result.append(function(*arguments))
+        except Exception as problem:
+            errors.append(problem)
+
+    worker = threading.Thread(target=work)
     worker.start()
     worker.join()
+    if errors:
+        raise errors[0]
     if not result:
         raise RuntimeError("the unit walk failed")
     return result[0]
