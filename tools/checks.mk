@@ -393,6 +393,19 @@ power-report-test: check-power
 	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/no_unit.log,"^error: .*no split line for unit 'energy'")
 	test ! -e $(POWER_REPORT_TEST_DIR)/no_unit.rst
 
+# A check report that lost the split line of one class. The line of the
+# lanes' term registers is taken, which a netlist without that stage keeps
+# with 0 cells.
+	mkdir -p $(POWER_REPORT_TEST_DIR)/no_class
+	for run in $(POWER_RUNS); do \
+	    cp $(POWER_DIR)/$$run.log $(POWER_DIR)/$$run.power.rpt $(POWER_REPORT_TEST_DIR)/no_class; \
+	done
+	grep -v "^lanes: term registers " $(POWER_DIR)/power.rpt > $(POWER_REPORT_TEST_DIR)/no_class/power.rpt
+	$(POWER_DOCUMENT) --work $(POWER_REPORT_TEST_DIR)/no_class --shares $(POWER_REPORT_TEST_DIR)/shares.rpt \
+	    --run-name test --output $(POWER_REPORT_TEST_DIR)/no_class.rst > $(POWER_REPORT_TEST_DIR)/no_class.log; \
+	    $(call expect_failure,$(POWER_REPORT_TEST_DIR)/no_class.log,"^error: .*no split line for class 'lanes: term registers'")
+	test ! -e $(POWER_REPORT_TEST_DIR)/no_class.rst
+
 .DEFAULT_GOAL := $(checks_default_goal)
 
 # ----------------------------------------------------------------------------
