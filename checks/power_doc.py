@@ -289,7 +289,7 @@ def class_title(label):
     return f"{unit[0].upper() + unit[1:]}, {part}"
 
 
-def split_rows(units, classes):
+def split_rows():
     rows = []
     for unit in ("ingress", "lanes"):
         rows += [(label, class_title(label)) for label in power_units.CLASSES if power_units.unit_of(label) == unit]
@@ -420,7 +420,7 @@ def write_document(output, figures):
         "row in section Power by unit, which is repeated below them. A class that the netlist does not "
         "have shows a dash.")
     rows = []
-    for label, title in split_rows(units, classes):
+    for label, title in split_rows():
         entry = split_entry(label, units, classes)
         if entry["cells"] == 0:
             figures_text = ["-"] * 4
@@ -456,12 +456,11 @@ def write_document(output, figures):
                 "earlier builds whose reports have it. A dash marks a class that a build does not have.")
             split_builds.append((f"This build ({figures['run_name']})", {"units": units, "classes": classes}))
             rows = []
-            for label, title in split_rows(units, classes):
+            for label, title in split_rows():
                 for build, split in split_builds:
                     entry = split_entry(label, split["units"], split["classes"])
                     power = ["-"] * 3 if entry["cells"] == 0 else [milliwatts(entry["power"][name]) for name in RUNS]
                     rows.append([title, build, f"{entry['cells']:,}"] + power)
-                    title = ""
             lines += table(["Class", "Build", "Cells", "Idle (mW)", "Quarter (mW)", "Full (mW)"], rows,
                            right=range(2, 6))
 
