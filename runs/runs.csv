@@ -109,3 +109,4 @@ pnr-3.0-a7,route,2,97370,,19.9,0,10.0,26,0,pnr-3.0.rst
 rtl-retry-3.0,signoff,2,,,,,,,,release-3.0.rst
 ci-3.0-recheck,ci,2,,,,,,,,release-3.0.rst
 tests-3.1,bench,2,,,,,,,,tests-3.1.rst
+power-split-3.0,power,2,97687,,,,,,,power-split-3.0.rst
