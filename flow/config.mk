@@ -61,6 +61,8 @@ export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PLACE_DENSITY          = 0.66
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/band_cells.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 

@@ -39,8 +39,9 @@ foreach inst [$block getInsts] {
     dict lappend taken $y [list [$box xMin] [$box xMax]]
   }
 }
+# Every blockage keeps decap out, soft ones too, since a partial blockage
+# turns soft after global placement (post_global_place.tcl).
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   dict for {y pieces} $rows {
     if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {

@@ -165,11 +165,10 @@ foreach box $boxes {
 }
 
 # The shares macro's pins take every M4 track on its east face, and the
-# lanes of chain 2 pass under it towards the spine. The blockage is meant to
-# thin logic to half there, so that the pin escapes keep their M2 and M4
-# tracks, but tapcell.tcl cuts the rows under every blockage that is not
-# soft, so the area holds no logic at all. Half rows kept under it moved the
-# global route's overflow to its east edge (run pnr-3.0-a5).
+# lanes of chain 2 pass under it towards the spine. The blockage thins logic
+# to half there, so that the pin escapes keep their M2 and M4 tracks. Its
+# rows are kept (tapcell.tcl), and it turns soft after global placement
+# (post_global_place.tcl).
 set share_east [expr {$share_x + $share_width}]
 create_blockage -region [list [expr {$share_east - 4.0}] [expr {$share_y - 16.0}] \
   [expr {$share_east + 6.0}] [expr {$share_y + $share_height}]] -max_density 50
