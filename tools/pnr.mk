@@ -37,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CONSTRAINT_FILES  = $(wildcard constraints/*.sdc) flow/flow.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/scan_swap.tcl flow/macros.tcl \
                     flow/lane_bands.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/spare_mix.txt flow/pdn.tcl
-PLACE_SOURCES     = flow/scan_stitch.tcl flow/pins.tcl flow/pin_places.tcl flow/band_cells.tcl flow/place_repair.tcl
+PLACE_SOURCES     = flow/scan_stitch.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
+                    flow/pins.tcl flow/pin_places.tcl flow/band_cells.tcl flow/place_repair.tcl
 CTS_SOURCES       = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
                     flow/port_buffers.tcl
 GRT_SOURCES       = flow/pre_grt.tcl flow/decap_cells.tcl
@@ -147,10 +148,13 @@ $(PNR_WORK)/plan.png: $(PNR_WORK)/final.def flow/plan_picture.tcl
 	    for shapes in "$${spares[@]}"; do arguments+=(-draw "$$shapes"); done; \
 	    convert $(PNR_WORK)/plan_cells.png "$${arguments[@]}" $@
 
-pnr-check: $(PNR_WORK)/3_place.def
-	python3 flow/check_floorplan.py --def $< --config flow/config.mk
+# Blockage densities are read from the floorplan, since the flow turns
+# partial blockages soft after global placement.
+pnr-check: $(PNR_WORK)/3_place.def $(PNR_WORK)/2_floorplan.def
+	python3 flow/check_floorplan.py --def $< --floorplan-def $(PNR_WORK)/2_floorplan.def --config flow/config.mk
 
-pnr-check-test: $(PNR_WORK)/3_place.def
-	python3 flow/check_floorplan_test.py --def $< --config flow/config.mk
+pnr-check-test: $(PNR_WORK)/3_place.def $(PNR_WORK)/2_floorplan.def
+	python3 flow/check_floorplan_test.py --def $< --floorplan-def $(PNR_WORK)/2_floorplan.def \
+	  --config flow/config.mk
 
 .DEFAULT_GOAL := $(pnr_default_goal)
