@@ -27,6 +27,16 @@ CLOCK_REACH      = 6.0
 UPDATE_REACH     = 20.0
 SITE_WIDTH       = 0.054
 
+# A partial blockage's density is a cap: the placer fills the region only
+# as far as the logic around it needs, so where the rows within 5 um of it
+# are sparser than the figure, the region is held to theirs instead. It may
+# stand 10 points off, because the placer's bins straddle the region's
+# edges and legalization and repair move cells across them. A region that
+# is emptied reads 0%, and one that is ignored reads its surroundings'
+# density where they are denser than the figure.
+DENSITY_MARGIN    = 5.0
+DENSITY_TOLERANCE = 10.0
+
 POWER_BANK       = "fakeram_256x128"
 SINR_BANK        = "fakeram_256x64"
 SHARE            = "fakeram7_64x256"
@@ -73,8 +83,8 @@ def statements(lines, start):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "supply_pins": {}, "blockages": [], "nets": {}, "rows": [],
-              "routed_layers": set()}
+    design = {"components": {}, "pins": {}, "supply_pins": {}, "blockages": [], "regions": [], "soft": [],
+              "nets": {}, "rows": [], "routed_layers": set()}
     with open(path) as handle:
         lines = handle.readlines()
 
@@ -130,9 +140,17 @@ def parse_section(design, section, body):
                 "layer": layer.group(1) if layer else None,
                 "net": net.group(1) if net else None}
         elif section == "BLOCKAGES":
-            if words[1] == "PLACEMENT" and "+ SOFT" not in statement and "+ PARTIAL" not in statement:
-                corners = re.findall(r"\( (-?\d+) (-?\d+) \)", statement)
-                design["blockages"].append([float(v) for corner in corners[:2] for v in corner])
+            if words[1] != "PLACEMENT":
+                continue
+            corners = re.findall(r"\( (-?\d+) (-?\d+) \)", statement)
+            box = [float(v) for corner in corners[:2] for v in corner]
+            if "+ SOFT" in statement:
+                design["soft"].append(box)
+                continue
+            partial = re.search(r"\+ PARTIAL ([\d.]+)", statement)
+            design["regions"].append((box, float(partial.group(1)) if partial else 0.0))
+            if not partial:
+                design["blockages"].append(box)
         elif section == "NETS":
             head = statement.split("+", 1)[0]
             terms = re.findall(r"\( (\S+) (\S+) \)", head)
@@ -314,6 +332,49 @@ def check_keepouts(report, design, sizes, boxes, blockages, halo):
                 break
     report.item("keep-outs", not hits,
                 f"{len(hits)} cells in macro halos or blockages" + (f", first {hits[0]}" if hits else ""))
+
+
+def clipped_area(box, region):
+    width = min(box[2], region[2]) - max(box[0], region[0])
+    height = min(box[3], region[3]) - max(box[1], region[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def check_blockage_density(report, design, regions, sizes, row_height):
+    """Cells of the layout in the floorplan's blockages; partial ones turn soft after global placement."""
+    dbu = design["dbu"]
+    macros = (POWER_BANK, SINR_BANK, SHARE)
+    cells = [(box_of(c, sizes, dbu), bool(PHYSICAL.match(c["master"])))
+             for c in design["components"].values() if c["master"] not in macros]
+
+    def areas(box):
+        rows = sum(clipped_area((x, y, end, y + row_height), box) for x, y, end in design["rows"])
+        logic = sum(clipped_area(cell, box) for cell, physical in cells if not physical)
+        return logic, rows
+
+    partial = [box for box, density in regions if density > 0]
+    unplanned = [box for box in design["soft"] if box not in partial]
+    report.item("blockage regions", bool(regions) and not unplanned,
+                f"{len(regions) - len(partial)} full and {len(partial)} partial in the floorplan, "
+                f"{len(design['soft'])} soft in the layout" +
+                (f", {len(unplanned)} not partial in the floorplan" if unplanned else ""))
+    for box, density in regions:
+        region = [value / dbu for value in box]
+        name = f"blockage {region[0]:.1f} {region[1]:.1f}"
+        if density == 0.0:
+            held = sum(1 for cell, physical in cells if clipped_area(cell, region) > 1e-4)
+            report.item(name, held == 0, f"full, {held} cells")
+            continue
+        logic, rows = areas(region)
+        wide = [region[0] - DENSITY_MARGIN, region[1] - DENSITY_MARGIN,
+                region[2] + DENSITY_MARGIN, region[3] + DENSITY_MARGIN]
+        wide_logic, wide_rows = areas(wide)
+        placed = 100.0 * logic / rows if rows > 0 else 0.0
+        around = 100.0 * (wide_logic - logic) / (wide_rows - rows) if wide_rows > rows else density
+        expected = min(density, around)
+        report.item(name, rows > 0 and abs(placed - expected) <= DENSITY_TOLERANCE,
+                    f"{density:g}% stated, {placed:.1f}% placed ({logic:.1f} of {rows:.1f} um2 of rows), "
+                    f"{around:.1f}% around it")
 
 
 def bank_west(boxes, power, sinr):
@@ -524,6 +585,7 @@ def check_chains(report, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
@@ -532,6 +594,7 @@ def main():
     settings = read_settings(args.config)
     sizes = read_lefs(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
     design = read_def(args.def_file)
+    regions = read_def(args.floorplan_def)["regions"]
     report = Report()
 
     rows = design["rows"]
@@ -543,6 +606,7 @@ def main():
     check_outline(report, design, sizes, core, settings)
     boxes, blockages, power, sinr = check_macros(report, design, sizes, core)
     check_keepouts(report, design, sizes, boxes, blockages, halo)
+    check_blockage_density(report, design, regions, sizes, row_height)
     check_pins(report, design, core, boxes, power, sinr)
     check_lanes(report, design, sizes, core, boxes, power, sinr)
     check_settings(report, settings, design)
