@@ -110,3 +110,7 @@ rtl-retry-3.0,signoff,2,,,,,,,,release-3.0.rst
 ci-3.0-recheck,ci,2,,,,,,,,release-3.0.rst
 tests-3.1,bench,2,,,,,,,,tests-3.1.rst
 power-split-3.0,power,2,97687,,,,,,,power-split-3.0.rst
+pnr-3.1-blockage-b0,grt,2,95725,14822.2,12.4,0,10.0,16,,pnr-3.1-blockage.rst
+pnr-3.1-blockage-b1,place,2,,,,,,,,pnr-3.1-blockage.rst
+pnr-3.1-blockage-b2,grt,2,96672,15000.5,13.6,0,10.2,86,,pnr-3.1-blockage.rst
+pnr-3.1-blockage-b3,grt,2,96601,14948.0,20.2,0,10.0,15,,pnr-3.1-blockage.rst
