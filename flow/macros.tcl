@@ -166,12 +166,15 @@ foreach box $boxes {
 
 # The shares macro's pins take every M4 track on its east face, and the
 # lanes of chain 2 pass under it towards the spine. The blockage thins logic
-# to half there, so that the pin escapes keep their M2 and M4 tracks. Its
-# rows are kept (tapcell.tcl), and it turns soft after global placement
-# (post_global_place.tcl).
+# there, so that the pin escapes keep their M2 and M4 tracks. Its rows are
+# kept (tapcell.tcl), and it turns soft after global placement
+# (post_global_place.tcl). At 50% it held 32% against 37% around it, and the
+# global route overflowed on 40 edges beside it; at 25% it holds about half
+# the density around it, with no more overflow than the empty region gave
+# (run pnr-3.1-blockage, steps b2 and b3).
 set share_east [expr {$share_x + $share_width}]
 create_blockage -region [list [expr {$share_east - 4.0}] [expr {$share_y - 16.0}] \
-  [expr {$share_east + 6.0}] [expr {$share_y + $share_height}]] -max_density 50
+  [expr {$share_east + 6.0}] [expr {$share_y + $share_height}]] -max_density 25
 
 puts [format "Memory region from x = %.3f um, pair channels %.3f um" $memory_west \
   [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]]
