@@ -358,10 +358,11 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 	python3 checks/spare_cells_test.py $(SPARE_ARGS) --work $(CHECKS_DIR)/tests --jobs 2
 
 # Utilization, keep-outs, pins and chains of the placed block, the checks
-# on the routed block, and the update latency at every size
+# on the routed block, the update latency at every size and the energy
+# unit's gates on disabled pairs
 own-checks:
 	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final checks-slow-grade \
-	    latency-check latency-check-test
+	    latency-check latency-check-test select-gate-test
 
 # Power ratios and clock trees of the routed block at the 1.47 GHz clocks
 .PHONY: checks-slow-grade

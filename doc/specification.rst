@@ -747,6 +747,14 @@ receive no taps, and the floorplan check holds this. All signal pins of a
 macro are on M4 at 0.048 um from its edge, so a flipped power bank stands
 0.042 um below the core's north edge, where its pins meet the M4 tracks.
 
+The shares macro's pins take every M4 track on its east face, and the lanes
+of chain 2 pass under it towards the spine. A partial placement blockage of
+25% density in front of that face (from 4 um inside the macro's east edge to
+6 um east of it, and from 16 um below the macro to its top) thins the logic
+there, so that the pin escapes keep their M2 and M4 tracks. Its rows are
+kept, and the floorplan check holds the placed density of every blockage to
+its figure. A full blockage holds no cells.
+
 Pins
 ----
 
@@ -1285,4 +1293,7 @@ Release  Section   Change
 3.1      2.3, 2.4  The lanes' term stage is removed. Reading still starts
                    three cycles after the close, so the update latency is
                    unchanged (60 at LAGS = 2).
+3.1      8.1       The blockage in front of the shares macro holds cells at
+                   25% density, where its rows were cut before and it held
+                   none.
 =======  ========  ==========================================================
