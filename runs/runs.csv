@@ -114,5 +114,7 @@ pnr-3.1-blockage-b0,grt,2,95725,14822.2,12.4,0,10.0,16,,pnr-3.1-blockage.rst
 pnr-3.1-blockage-b1,place,2,,,,,,,,pnr-3.1-blockage.rst
 pnr-3.1-blockage-b2,grt,2,96672,15000.5,13.6,0,10.2,86,,pnr-3.1-blockage.rst
 pnr-3.1-blockage-b3,grt,2,96601,14948.0,20.2,0,10.0,15,,pnr-3.1-blockage.rst
-pnr-3.1-b1,route,2,88734,,15.6,0,9.2,16,0,pnr-3.1-straps.rst
+pnr-3.1-b1,route,2,88734,,15.6,0,9.2,16,0,pnr-3.1.rst
 pnr-3.1-s1,route,2,90011,,19.8,0,9.7,11,0,pnr-3.1-straps.rst
+pnr-3.1-b4,route,2,89610,,26.1,0,10.0,15,0,pnr-3.1.rst
+pnr-3.1-b5,route,2,88603,,21.3,0,10.7,9,0,pnr-3.1.rst
