@@ -108,9 +108,43 @@ of ``cfg_clk``. On a copy of the final database whose ``cfg_clk`` port
 drives nothing, the report printed ``error: cfg_clk reaches no sink`` and
 the rule failed.
 
-4. Not run
+4. Function, latency check and equivalence
+==========================================
+
+``make signoff-function`` (lock, design, bench, coverage and mutants of
+configuration ``imb``) ran on release 3.1's RTL at commit 710495e, with the
+results of the following table. Both equivalence runs took the netlists of
+run pnr-3.1-b1, which have the same RTL.
+
+=============================  ===============================  ===============================
+Item                           Release 3.0 (signoff-3.0-a4)     Release 3.1
+=============================  ===============================  ===============================
+Bench runs                     12 of 12                         12 of 12, 32 cycles, 32 updates,
+                                                                latency 60
+Coverage, lines                831 of 831                       805 of 805
+Coverage, branches             276 of 277                       272 of 273
+Mutants, all / control         30 of 30 / 19 of 20              30 of 30 / 19 of 20
+Equivalence, synthesized       equivalent                       equivalent (``make equiv``)
+Equivalence, routed            equivalent                       equivalent (``make equiv-routed``)
+=============================  ===============================  ===============================
+
+The branch left uncovered is the same in both releases, the null read-back
+arm at ``rtl/imb_update.sv`` line 1205. The lines and branches of the term
+stage left with it, so both counts fall. The control draw's survivor is
+number 105 in release 3.1, the same mutant as release 3.0's survivor 107
+(``u_energy.select_on`` stuck at 1, now at line 223), which the select gate
+test catches.
+
+``make latency-check`` runs the workload at LAGS 2 to 5 and requires the
+specification's 60, 61, 61 and 62 cycles: it passes. ``make
+latency-check-test`` runs it at LAGS 2 on a copy whose energy unit starts
+reading one cycle early (``close_delay[0]`` in place of ``close_delay[1]``).
+That copy passes the bench with 59 cycles, under its bound of 64, and the
+check fails on it with ``LAGS 2: latency '59' cycles, specified 60: FAIL``.
+
+5. Not run
 ==========
 
-The sign-off's mutant check runs the bench without the checker, so
-survivor 107 still survives there. The select gate test ran in Verilator
-only, and release 3.1's RTL was neither synthesized nor laid out.
+The sign-off's mutant check runs the bench without the checker, so the
+select gate survivor still survives there. The select gate test and the
+latency check ran in Verilator only.
