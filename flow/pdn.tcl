@@ -23,10 +23,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # pitch of the layer above. M6 carries most horizontal signals over the
 # macros, so its straps are sparse, and the M8 and M9 mesh, which takes no
 # signal track, is dense enough that M6 and M7 feed short spans.
-# The VDD and VSS straps on M5 stand half a pitch apart, so that a gcell
-# column holds the stacked vias down to the M2 rails of one net only, which
-# take an M4 track in every other row rather than in every row.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 1.230 -pitch  2.70 -offset 1.500
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  2.70 -offset 1.500
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.80 -offset 3.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 5.000
