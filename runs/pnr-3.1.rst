@@ -66,7 +66,7 @@ Idle / quarter of full       6.07% / 33.85%     6.21% / 34.06%     6.60% / 34.73
 (a) Step b0 of run pnr-3.1-blockage, the same netlist and flow at 4 threads.
 
 At 1.47 GHz step b1 gives 73.199 mW at full load, 24.941 mW at quarter load
-and 4.561 mW idle (6.23% and 34.07%). Step b5's figures at that grade are
+and 4.561 mW idle (6.23% and 34.07%). Step b4's figures at that grade are
 those of run views-3.1 (release record).
 
 The decap is the specification's capacitance of each decap cell times the
@@ -77,47 +77,60 @@ its DEF. The latest sink is the flow's report of the final stage.
 =============================
 
 The following table gives the classes of the ingress and the lanes at full
-load at 1.6 GHz, in release 3.0 and in step b5.
+load at 1.6 GHz, in release 3.0 and in step b4, the release's layout.
 
 ===============================  =========  =========  ========
-Class                            3.0 (mW)   b5 (mW)    Change
+Class                            3.0 (mW)   b4 (mW)    Change
 ===============================  =========  =========  ========
-Ingress, port registers              3.222      2.684    −0.538
-Ingress, feed registers              3.086      2.988    −0.098
-Ingress, broadcast                   3.805      3.585    −0.220
-Ingress, rest                        0.432      0.386    −0.046
+Ingress, port registers              3.222      2.699    −0.523
+Ingress, feed registers              3.086      2.974    −0.112
+Ingress, broadcast                   3.805      3.593    −0.212
+Ingress, rest                        0.432      0.344    −0.088
 Lanes, term registers               10.172          −   −10.172
-Lanes, accumulators                 14.532     18.049    +3.517
-Lanes, chip sequencer               12.205     12.322    +0.117
-Lanes, sample copies                11.354     12.084    +0.730
-Lanes, clock subtrees               14.050     11.431    −2.619
+Lanes, accumulators                 14.532     17.423    +2.891
+Lanes, chip sequencer               12.205     12.499    +0.294
+Lanes, sample copies                11.354     12.075    +0.721
+Lanes, clock subtrees               14.050     11.107    −2.943
 ===============================  =========  =========  ========
 
 The term registers and their share of the lanes' clock subtrees account
-for 12.8 mW. The select, sign and adder logic that fed the term registers
-now feeds the accumulators, which take 3.5 mW more, and the copies drive the
+for 13.1 mW. The select, sign and adder logic that fed the term registers
+now feeds the accumulators, which take 2.9 mW more, and the copies drive the
 selects of both lags directly (+0.7 mW). The ingress loses 0.9 mW, mostly
 in the sizing of the port registers' paths, which the registered gate
-enables of release 3.0 left with slack. The ungated clock trunk takes 0.13
-mW more than in release 3.0 (2.361 against 2.234 mW), and the rest of the
-block is within 0.2 mW of it. Idle and the fixed part of quarter load barely
-move, so both ratios rise: quarter load is 34.63% of full load against the
+enables of release 3.0 left with slack. The ungated clock trunk takes 0.16
+mW more than in release 3.0 (2.395 against 2.234 mW), and the rest of the
+block is within 0.3 mW of it. Idle and the fixed part of quarter load barely
+move, so both ratios rise: quarter load is 34.73% of full load against the
 specification's 35% (design review, row L1).
 
 4. Choice
 =========
 
-Step b5 is release 3.1's layout. It meets every power target of the release
-at 1.6 GHz with 4.6 mW to spare, keeps 28.0 ps of setup at sign-off, routes
-with 0 violations, and has the least overflow of the three, 9 edges after
-repair against the gate of 5. Steps b4 and b5 differ in placement as much
-as in the grid (their placed setup differs by 18 ps), so the overflow of
-step b5 is the combined result of both changes, not of the straps alone.
-Each step ran once, at one seed.
+Step b5 was the first choice: it meets every power target with 4.6 mW to
+spare at 1.6 GHz, keeps 28.0 ps of setup at sign-off and has the least
+overflow, 9 edges after repair. The first clean build of it (a fresh clone
+of commit 38eceb8, stopped) reproduced its placement byte for byte, and the
+floorplan check failed it there and in the checkout: the blockage of 25% in
+front of the shares macro holds 38.2% of its rows, with 41.1% around it,
+more than 10 points over its figure. The straps change the global
+placement (run pnr-3.1-s1 saw 427 iterations against 297 on step b1's
+netlist), and in step b5 the placer filled the blockage nearly to the
+density around it. Step b4, with release 3.0's straps, holds 23.8% there.
+
+Release 3.1 is therefore step b4, and the straps go back to release 3.0's
+places (commit b4cc0bf). Step b4 meets every power target at 1.6 GHz with
+5.3 mW to spare, keeps 21.1 ps of setup at sign-off and routes with 0
+violations, and its global route ends with 15 edges over capacity after
+repair against the gate of 5, which stays open (pending list,
+grt-overflow). The straps half a pitch apart remain the one attempt at the
+overflow's cause: with the placement held they take 11 to 14 edges off
+(run pnr-3.1-s1), and a way to keep the blockage's density with them was
+not tried. Each step ran once, at one seed.
 
 5. Not checked
 ==============
 
 Step b1's latest clock sink was not recorded, since the report came with a
-later commit. Steps b1 and b4 were not given the whole sign-off; step b5 was,
-in runs signoff-clean-3.1 and release-3.1.
+later commit. Steps b1 and b5 were not given the whole sign-off; step b4
+was, in runs signoff-clean-3.1 and release-3.1.

@@ -118,3 +118,4 @@ pnr-3.1-b1,route,2,88734,,15.6,0,9.2,16,0,pnr-3.1.rst
 pnr-3.1-s1,route,2,90011,,19.8,0,9.7,11,0,pnr-3.1-straps.rst
 pnr-3.1-b4,route,2,89610,,26.1,0,10.0,15,0,pnr-3.1.rst
 pnr-3.1-b5,route,2,88603,,21.3,0,10.7,9,0,pnr-3.1.rst
+signoff-clean-3.1-first,signoff,2,88603,,,,,,,pnr-3.1.rst
