@@ -340,7 +340,7 @@ and from release 3.0 on the energy unit starts reading a cycle later (section
 2.4), so the last message leaves CLOSE_BEAT + 21 cycles after beat 31. The
 following table gives the figure at each LAGS. Every value of release 3.1 is
 measured by the bench's workload run at that LAGS (run tests-3.1, ``make
-lags-latency``). Of the earlier rows, the values at LAGS = 2 and release 3.0's
+lags-latency``), and ``make latency-check`` requires them. Of the earlier rows, the values at LAGS = 2 and release 3.0's
 at LAGS = 5 were measured, and the others follow from CLOSE_BEAT.
 
 ====================  ==  ==  ==  ==
