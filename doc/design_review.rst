@@ -514,7 +514,7 @@ Review of the power-recovery plan
 
 Release 3.1 recovers on the release 3.0 base the power that the 1.6 GHz
 grade cost, with function, pins, latency and timing kept (specification,
-section 13). The plan of that work was reviewed against the requirements,
+section 13, revision rows 3.1). The plan of that work was reviewed against the requirements,
 with the specification and RTL of release 3.0 for facts. The review found
 its arithmetic right (85.39 and 78.62 mW are 95% of release 3.0's full load)
 and the five faults below.
@@ -526,10 +526,10 @@ P1    The main saving planned, narrowing a  High      Fixed. The saving is taken
       52-bit term register to 28 bits,                term stage itself, which run pnr-3.0    power split and sign-off
       does not exist: each lag already                step a2 added for 8.70 mW: the lanes    setup of each step, set
       registers two 13-bit terms. The only            add from the copy again, with one       beside steps a1 and
-      known point under the power target              carry into the adder, and the energy    a2), power-3.1
-      (step a1 of run pnr-3.0, 80.841 mW)             select stays registered ahead.
-      has +5.1 ps of setup, under the
-      floor of +10 ps.
+      known point under the power target              carry into the adder, and the energy    a2), power-split-3.0,
+      (step a1 of run pnr-3.0, 80.841 mW)             select stays registered ahead. Full     views-3.1
+      has +5.1 ps of setup, under the                 load is 80.098 mW at 1.6 GHz with
+      floor of +10 ps.                                +21.1 ps of setup at sign-off.
 P2    Gating the ingress port registers on  High      Item removed. The port registers stay   slots, resets and clear
       a registered slot condition loses               clocked while ``s_axis_tready`` is      on the RTL and on the
       the first beat of every slot: the               high at idle.                           routed netlist at both

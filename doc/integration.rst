@@ -64,25 +64,25 @@ divided clock itself, which enters on its own pin.
 
 Both trees inside the block must keep an insertion delay of at most 380 ps
 and a skew of at most 60 ps, and the port registers lie within 30 ps of the
-mean arrival. The following table gives the trees of release 3.0 as the
+mean arrival. The following table gives the trees of release 3.1 as the
 own clock check measured them with extracted parasitics (run
-signoff-clean-3.0), the same at both grades. Insertion is the latest
+signoff-clean-3.1), the same at both grades. Insertion is the latest
 arrival at a sink, macros included, and the mean is over the flip-flops.
 
 ========  ======  =====  ==============  ==============  =========  ======================
 Clock     Corner  Sinks  Insertion (ps)  Mean (ps)       Skew (ps)  Port registers (ps)
 ========  ======  =====  ==============  ==============  =========  ======================
-core_clk  slow    22662  372.3           350.9           43.6       within 14.5 of mean
-core_clk  fast    22662  230.7           213.5           32.7       within 14.6 of mean
-cfg_clk   slow    2237   360.3           352.6           16.3       within 4.4 of mean
-cfg_clk   fast    2237   216.0           208.5           15.5       within 6.1 of mean
+core_clk  slow    19782  351.9           332.0           43.2       within 23.3 of mean
+core_clk  fast    19782  223.1           202.1           38.3       within 11.6 of mean
+cfg_clk   slow    2237   346.4           336.1           24.4       within 6.9 of mean
+cfg_clk   fast    2237   210.8           200.0           23.9       within 4.3 of mean
 ========  ======  =====  ==============  ==============  =========  ======================
 
 The port budgets count from the mean arrival that sign-off takes, so the
 front end, the scheduler and the fabric must balance their registers to the
-mean arrival of the corner at which they are timed, about 351 ps at the slow
-corner and 214 ps at the fast one in release 3.0 (release 2.1: 326.0 and
-200.2 ps on ``core_clk``). No retiming stage is then needed at the ports.
+mean arrival of the corner at which they are timed, about 332 ps at the slow
+corner and 202 ps at the fast one in release 3.1 (release 3.0: 350.9 and
+213.5 ps on ``core_clk``). No retiming stage is then needed at the ports.
 
 Reset sequencing
 ================
@@ -201,28 +201,29 @@ from the routed database with the 1.6 GHz constraints, and ``make
 views-check`` holds them to each other. ``make views-slow-grade`` writes the
 1.47 GHz grade's functional constraints, Liberty models and power report
 into ``build/views-1470``, from the same layout. They are built, not
-committed. The sizes are in bytes, those of release 3.0 (run views-3.0)
-beside release 2.1's (run views-2.1).
+committed. The sizes are in bytes, those of release 3.1 (run views-3.1)
+beside release 3.0's (run views-3.0).
 
 =========================  ===============  ===============  ==============================================================
-File                       Release 2.1      Release 3.0      Content
+File                       Release 3.0      Release 3.1      Content
 =========================  ===============  ===============  ==============================================================
-``imb.gds``                142,118,676      154,028,640      Full layout, the same file that sign-off reads. The 17 SRAM
+``imb.gds``                154,028,640      143,057,388      Full layout, the same file that sign-off reads. The 17 SRAM
                                                              macros are placed as cells without shapes, because the
                                                              platform has no layout of them
 ``imb.lef``                73,069           73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
                                                              obstructions over M1 to M9
-``imb_slow.lib``           1,200,171        1,190,137        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,212,034        1,177,477        Timing model at the fast corner, written in a session of its own
-``imb.v``                  11,853,845       13,083,666       Routed netlist with the scan chains
-``imb_lvs.v``              28,739,166       25,381,752       Routed netlist with the physical cells and supply pins, for
+``imb_slow.lib``           1,190,137        1,186,817        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,177,477        1,192,839        Timing model at the fast corner, written in a session of its own
+``imb.v``                  13,083,666       11,872,700       Routed netlist with the scan chains
+``imb_lvs.v``              25,381,752       25,811,577       Routed netlist with the physical cells and supply pins, for
                                                              chip-level LVS
-``imb_nominal.spef``       143,261,011      160,819,111      Parasitics of the platform's one RC set, for both corners
-``imb_func.sdc``           224,292          221,432          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
+``imb_nominal.spef``       160,819,111      149,706,085      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           221,432          224,864          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
                                                              the 1.47 GHz file in ``build/views-1470`` has the same size
-``imb_shift.sdc``          119,119          118,799          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,693            9,697            Power of the idle, quarter-load and full-load runs at 1.6
-                                                             GHz; the 1.47 GHz report is in ``build/views-1470``
+``imb_shift.sdc``          118,799          119,183          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``       9,697            17,289           Power of the idle, quarter-load and full-load runs at 1.6
+                                                             GHz, with the ingress and lanes by class; the 1.47 GHz
+                                                             report is in ``build/views-1470``
 =========================  ===============  ===============  ==============================================================
 
 The Liberty models written with the 1.47 GHz constraints are byte for byte
@@ -235,7 +236,7 @@ libraries alike. The timing models are written from constraints without port
 drivers, so that no driver is counted into their arcs, and they leave out
 the exceptions that end at ``scan_out``. The SRAM macros have typical-only
 timing views, so figures that rest on them are estimates. The committed
-copies of the power reports of release 3.0 are ``doc/power_report.rst``
+copies of the power reports of release 3.1 are ``doc/power_report.rst``
 (1.6 GHz) and ``doc/power_report_1470.rst`` (1.47 GHz).
 
 Metal-only ECO
@@ -312,6 +313,41 @@ layers too. The decap cells stay as they are: a metal-only ECO can take
 neither their sites nor those of the fillers. At the centre band's west
 mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
 every track of a few edges, so a fix there may need a detour.
+
+Release 3.1
+===========
+
+Release 3.1 lowers the power of release 3.0 at both grades and drops in for
+it at either grade. One layout is signed off at 1.6 GHz (configuration
+``imb_1600``) and at 1.47 GHz (configuration ``imb``). Function, register
+map (ID 0x494D4202), ports, pin places, layers and order, outline, macro
+places, the port budgets of each grade (section Release 3.0), the update
+latency of 60 cycles at LAGS = 2, throughput and the 16 scan chains are
+those of release 3.0. What integration sees change is the following:
+
+- The standard cells take less power, as the following table gives (TT,
+  the three workload runs of the power report, standard cells only).
+
+  ======================  ====================  ====================
+  Figure                  1.47 GHz (``imb``)    1.6 GHz (``imb_1600``)
+  ======================  ====================  ====================
+  Full load, release 3.0  82.761 mW             89.885 mW
+  Full load, release 3.1  73.753 mW             80.098 mW
+  Quarter load            25.624 mW             27.820 mW
+  Idle                    4.882 mW              5.286 mW
+  ======================  ====================  ====================
+
+- Every mask is new, since the netlist and its placement are new. The lanes
+  add without the term stage of release 3.0, so the block has 89,610 routed
+  cells against 97,687. The pins keep release 2.1's places, which the own
+  pin check holds.
+- The clock trees are shallower, with 19,782 core_clk sinks against
+  22,662. At the slow corner their mean arrival is 332.0 ps (release 3.0:
+  350.9 ps) and the latest sink 351.9 ps, 28 ps inside the bound of 380 ps
+  (section Clocks and insertion delay).
+- The static drop with each grade's macro power is @IR@.
+- The hand-off views are written from release 3.1's layout in the same way
+  as release 3.0's (section Hand-off views).
 
 Release 3.0
 ===========
