@@ -2,35 +2,35 @@ name,figure,value
 imb,bench_field_cycles,32
 imb,bench_field_updates,32
 imb,bench_update_latency_cycles,60
-imb,cell_area_um2,16243.3
+imb,cell_area_um2,14744.1
 imb,core_area_um2,49279.4
 imb,die_area_um2,51271.3
 imb,excepted_endpoints,1470
 imb,exceptions,12
-imb,hold_slack_ns,0.008988
+imb,hold_slack_ns,0.009832
 imb,max_delays_ns,1.305
 imb,period_ns,0.68
-imb,power_mw,173.559
-imb,setup_slack_ns,0.051249
-imb,synth_cells,81863
-imb,timed_endpoints,105594
-imb,wire_length_um,1.05467e+06
+imb,power_mw,166.884
+imb,setup_slack_ns,0.054104
+imb,synth_cells,74885
+imb,timed_endpoints,93882
+imb,wire_length_um,1.01742e+06
 imb_1600,bench_field_cycles,32
 imb_1600,bench_field_updates,32
 imb_1600,bench_update_latency_cycles,60
-imb_1600,cell_area_um2,16243.3
+imb_1600,cell_area_um2,14744.1
 imb_1600,core_area_um2,49279.4
 imb_1600,die_area_um2,51271.3
 imb_1600,excepted_endpoints,1470
 imb_1600,exceptions,12
-imb_1600,hold_slack_ns,0.008988
+imb_1600,hold_slack_ns,0.009832
 imb_1600,max_delays_ns,0.625
 imb_1600,period_ns,0.625
-imb_1600,power_mw,188.932
-imb_1600,setup_slack_ns,0.021799
-imb_1600,synth_cells,81863
-imb_1600,timed_endpoints,105594
-imb_1600,wire_length_um,1.05467e+06
+imb_1600,power_mw,181.679
+imb_1600,setup_slack_ns,0.021104
+imb_1600,synth_cells,74885
+imb_1600,timed_endpoints,93882
+imb_1600,wire_length_um,1.01742e+06
 imb_eco,bench_field_cycles,32
 imb_eco,bench_field_updates,32
 imb_eco,bench_update_latency_cycles,59
