@@ -1182,7 +1182,9 @@ Cell             Width (um)   Capacitance
 the 12,300 um² that placement and the tree leave free. The places of section
 8.5 took 7,847 um² of it in release 2.0, near the sources, for 121.7 pF, and
 left the rest (9% of the core) for the timing repairs after global and
-detailed routing. Release 3.0 places 8,672 um² for 134.3 pF. These figures
+detailed routing. Release 3.0 places 8,672 um² for 134.3 pF. Release 3.1
+places 9,789 um² and 152.8 pF in the same places (run pnr-3.1-b4), since
+its smaller netlist leaves more sites free. These figures
 are those of release 2.0's power at 1.47 GHz; at 1.6 GHz the clock network's
 charge per cycle is no smaller, so the bound is no nearer.
 The added decap alone would hold the clock network's charge to a droop of
