@@ -345,7 +345,7 @@ those of release 3.0. What integration sees change is the following:
   22,662. At the slow corner their mean arrival is 332.0 ps (release 3.0:
   350.9 ps) and the latest sink 351.9 ps, 28 ps inside the bound of 380 ps
   (section Clocks and insertion delay).
-- The static drop with each grade's macro power is @IR@.
+- The static drop with each grade's macro power is 1.78% on VDD and 1.69% on VSS at 1.6 GHz, and 1.64% and 1.55% at 1.47 GHz (release 3.0: 1.34% and 1.18%, 1.23% and 1.08%), against the limit of 2.5%. The worst point lies in the rows kept under the blockage in front of the shares macro.
 - The hand-off views are written from release 3.1's layout in the same way
   as release 3.0's (section Hand-off views).
 

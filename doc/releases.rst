@@ -12,7 +12,7 @@ Interference Map Builder: Releases
 Releases
 ========
 
-The imb block has been released six times, and every release is signed
+The imb block has been released seven times, and every release is signed
 off. Each release is rebuilt by ``make signoff`` in a fresh clone checked out
 at its commit, with an empty build folder, followed by the views target that
 the following table gives. The record of each release names its runs, the
@@ -39,6 +39,10 @@ Release  Commit          Views               Record                    Contents
                          views-slow-grade``                            and 1.47 GHz, on one layout: release
                                                                        2.1 folded into the sources, lanes'
                                                                        term stage, latency 60
+3.1      f2041b9         ``make views        ``runs/release-3.1.rst``  Release 3.0's power recovered: the
+                         views-slow-grade``                            lanes without the term stage, latency
+                                                                       kept at 60, the blockage in front of
+                                                                       the shares macro holding cells
 =======  ==============  ==================  ========================  ======================================
 
 Release 1.2 is release 1.1 plus the ECO. Its ``make signoff`` rebuilds
@@ -62,6 +66,8 @@ of release 2.0 at release 2.1's commit, so releases 2.0 and 2.1 are rebuilt
 only at a3f14c8 (``make signoff``, then ``make views`` for 2.0 and ``make
 eco-views`` for 2.1). Release 3.0's ``make signoff`` builds one layout and
 signs it off as ``imb_1600`` and as ``imb``.
+Release 3.1 is built in the same way as release 3.0, and release 3.0 stays
+buildable at 507bed0.
 
 The commits after 9088fb2 up to the ECO's first commit hold only records and
 documents. Those after 479e7b5 up to release 2.0's merge add records,
@@ -294,6 +300,85 @@ Quarter load / full load        at most 35%         34.48%                  33.5
 CI time                         about 30 minutes    41 minutes              23 minutes
 ==============================  ==================  ======================  ==============================
 
+Release 3.1
+===========
+
+Changes
+-------
+
+Release 3.1 takes back on release 3.0's base the power that the 1.6 GHz
+grade cost, with function, register map, ports, pins, outline, macro
+places and latency unchanged. The class split of the power report (run
+power-split-3.0) put 10.17 mW of release 3.0's 89.885 mW at full load at
+1.6 GHz in the lanes' term registers. The changes are the following
+(specification, revision table):
+
+- The lanes add each beat's chip-signed terms from the copy into the
+  accumulators without the term stage. The opener is loaded already
+  negated, so that the adder has one carry, and the energy select stays
+  registered one read ahead. Reading starts three cycles after the close
+  as before, so the update latency stays at 60 cycles at LAGS = 2.
+- The partial blockage in front of the shares macro keeps its rows and
+  holds cells at its density, now 25%, and the floorplan check reports the
+  placed density of every blockage.
+- The power report splits the ingress and the lanes by class, and sets
+  each grade's figures beside release 3.0's.
+- Each layout run reports the latest clock sink of each clock at the slow
+  corner against 380 ps, the latency check holds the latency at every LAGS
+  to the specification's figures, and the select gate test reads the rule
+  behind release 3.0's mutant survivor.
+
+The change of the lane path was reviewed before it landed (design review,
+rows L1 to L3), and the plan of the release before the work (rows P1 to
+P5).
+
+Runs
+----
+
+The release rests on the runs of ``runs/release-3.1.rst``, of which the
+following table gives the main ones.
+
+==================  ============================================  ===================================
+Run                 What was run                                  Result
+==================  ============================================  ===================================
+power-split-3.0     Release 3.0's block with the class split      89.885 / 82.761 mW, term registers
+                                                                  10.17 mW at 1.6 GHz
+pnr-3.1             Layout steps b1, b4 and b5 at 625 ps          Step b4 chosen: 80.098 mW, setup
+                                                                  +21.1 ps, 15 edges of overflow
+tests-3.1           Select gate test, latency at LAGS 2 to 5,     Survivor's rule caught; 60, 61, 61
+                    function check of the new RTL                 and 62 cycles; 30/30 and 19/20
+signoff-clean-3.1   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 93 minutes, every own
+                    fresh clone of b56eb05 with an empty build    check passes at both grades,
+                    folder                                        SIGNOFF PASS for imb_1600 and
+                                                                  imb (27 checks each)
+release-3.1         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS for imb_1600 and
+                    9643a15 and of ``imb`` at f2041b9             imb, 29 checks each
+ci-3.1              ``.ci/run`` in a fresh clone with an empty                                     Not run yet at this commit
+==================  ============================================  ===================================
+
+Main figures
+------------
+
+The following table sets the main figures of release 3.1 at both grades
+beside those of release 3.0. The README gives every target.
+
+==============================  ==================  ===================  ===================
+Figure                          Limit or goal       Release 3.0          Release 3.1
+==============================  ==================  ===================  ===================
+Full load, 1.6 / 1.47 GHz       85.39 / 78.62 mW    89.885 / 82.761 mW   80.098 / 73.753 mW
+Quarter load, 1.6 / 1.47 GHz    release 3.0's       30.424 / 28.019 mW   27.820 / 25.624 mW
+Idle / full load                at most 15%         6.07% / 6.09%        6.60% / 6.62%
+Quarter load / full load        at most 35%         33.85% / 33.86%      34.73% / 34.74%
+Routed cells                    97,687              97,687               89,610
+Setup slack, func, slow         +10 ps (1.6 GHz)    +21.8 / +51.2 ps     +21.1 / +54.1 ps
+Hold slack, func, fast          0                   +9.0 / +9.0 ps       +9.8 / +9.8 ps
+core_clk latest sink / skew     380 / 60 ps         372 / 43.6 ps        352 / 43.2 ps
+Update latency                  60                  60                   60
+Global-route overflow           5 edges             30 edges             15 edges
+Decap                           121.7 pF            134.3 pF             152.8 pF
+CI time                         30 minutes          21 minutes           not run yet
+==============================  ==================  ===================  ===================
+
 Release 3.0
 ===========
 
@@ -478,7 +563,9 @@ Known weaknesses
 ================
 
 The following table lists the known weaknesses, each with the run that
-shows it.
+shows it. Release 3.1 answers three of release 3.0's: the blockage in front
+of the shares macro holds cells (31), the select gate test reads the rule
+behind survivor 107 (34), and the latency is run at every LAGS (36).
 
 ===  ======================  =============================================================
 No.  Run                     Weakness
@@ -609,4 +696,33 @@ No.  Run                     Weakness
 37   pnr-3.0                 The clock cells' wider decap places are filled first and take
                              sites beside the lane accumulators, which get 235 um² of decap
                              against 389 um² in release 2.0.
+38   pnr-3.1                 Quarter load is 34.73% of full load at 1.6 GHz, 0.27 points
+                             under the specification's 35%, since the term stage's removal
+                             took power that scales with the lanes and left the fixed part
+                             (design review, row L1). A later saving in the lanes alone
+                             would break the ratio.
+39   pnr-3.1                 The blockage in front of the shares macro is at 25% because
+                             50% overflowed on 40 edges beside it, on one run at one seed.
+                             The global placer sees it at 100 − 66 + d percent, a figure
+                             found on this placer, and the straps half a pitch apart gave
+                             a placement that filled it to 38.2%. Its restored rows have
+                             no taps of their own, only the endcaps beside them.
+40   pnr-3.1                 The M5 straps half a pitch apart took 11 to 14 edges of
+                             overflow off on a held placement, but were not kept, because
+                             no way was tried to keep the blockage's density with them.
+41   tests-3.1               The select gate test runs outside the sign-off's mutant
+                             check, which runs the locked bench only, so the survivor
+                             still survives there. Its checker follows pairs by the energy
+                             unit's own read and valid signals.
+42   tests-3.1               The flow's latest clock sink is taken midway between the early
+                             and late arrivals, with parasitics of its own extraction, and
+                             its 380 ps bound is written into the script; the own clock
+                             check on the routed SPEF stays the measure.
+43   power-split-3.0         The power report's classes are found by register name, so a
+                             renamed lane or ingress register stops the split until its
+                             class table is updated.
+44   signoff-clean-3.1       The worst static drop, 1.78% on VDD at 1.6 GHz (release 3.0:
+                             1.34%), lies in the rows kept under the blockage in front of
+                             the shares macro (83.1, 87.8 um). It is within the 2.5%
+                             limit, and its cause was not analysed.
 ===  ======================  =============================================================

@@ -119,3 +119,7 @@ pnr-3.1-s1,route,2,90011,,19.8,0,9.7,11,0,pnr-3.1-straps.rst
 pnr-3.1-b4,route,2,89610,,26.1,0,10.0,15,0,pnr-3.1.rst
 pnr-3.1-b5,route,2,88603,,21.3,0,10.7,9,0,pnr-3.1.rst
 signoff-clean-3.1-first,signoff,2,88603,,,,,,,pnr-3.1.rst
+signoff-clean-3.1,signoff,2,89610,14744.1,21.1,0,9.8,15,0,release-3.1.rst
+views-3.1,views,2,,,,,,,,release-3.1.rst
+release-3.1,signoff,2,89610,14744.1,21.1,0,9.8,15,0,release-3.1.rst
+release-3.1-imb,signoff,2,89610,14744.1,54.1,0,9.8,15,0,release-3.1.rst
