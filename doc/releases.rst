@@ -353,7 +353,8 @@ signoff-clean-3.1   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 93 m
                                                                   imb (27 checks each)
 release-3.1         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS for imb_1600 and
                     9643a15 and of ``imb`` at f2041b9             imb, 29 checks each
-ci-3.1              ``.ci/run`` in a fresh clone with an empty                                     Not run yet at this commit
+ci-3.1              ``.ci/run`` in a fresh clone of b0e2c06,      13 of 13 steps in 1,468 s (24
+                    with an empty HOME                            minutes)
 ==================  ============================================  ===================================
 
 Main figures
@@ -376,7 +377,7 @@ core_clk latest sink / skew     380 / 60 ps         372 / 43.6 ps        352 / 4
 Update latency                  60                  60                   60
 Global-route overflow           5 edges             30 edges             15 edges
 Decap                           121.7 pF            134.3 pF             152.8 pF
-CI time                         30 minutes          21 minutes           not run yet
+CI time                         30 minutes          21 minutes           24 minutes
 ==============================  ==================  ===================  ===================
 
 Release 3.0

@@ -53,7 +53,9 @@ release-3.1         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS f
                     9643a15 and of ``imb`` at f2041b9, in the     and imb (29 checks, 1,741 s)
                     checkout beside the locked files              (reports/signoff-release-3.1-imb_1600.txt,
                                                                   reports/signoff-release-3.1-imb.txt)
-ci-3.1              ``.ci/run`` in a fresh clone with an empty                                      Not run yet at this commit
+ci-3.1              ``.ci/run`` in a fresh clone of b0e2c06,      13 of 13 steps pass in 1,468 s (24 minutes); the
+                    with an empty HOME and a bare environment     routed DEF has the release's MD5
+                                                                  (reports/ci-3.1.txt)
 ==================  ============================================  ======================================================
 
 The first clean build, of commit 38eceb8 with step b5's layout, was stopped

@@ -123,3 +123,4 @@ signoff-clean-3.1,signoff,2,89610,14744.1,21.1,0,9.8,15,0,release-3.1.rst
 views-3.1,views,2,,,,,,,,release-3.1.rst
 release-3.1,signoff,2,89610,14744.1,21.1,0,9.8,15,0,release-3.1.rst
 release-3.1-imb,signoff,2,89610,14744.1,54.1,0,9.8,15,0,release-3.1.rst
+ci-3.1,ci,2,,,,,,,,release-3.1.rst
