@@ -62,6 +62,7 @@ module imb_update
 
   // Clear
   logic                           clear_pending;
+  logic                           clear_request_seen;
   logic                           clear_writing;
   logic [BANK_ADDR_W-1:0]         clear_address;
   logic                           reset_clear;
@@ -266,6 +267,12 @@ module imb_update
 
   // A clear waits for issued slots to finish, then zeroes every word. Slot
   // issue stops from the cycle after the request is seen.
+  //
+  // clear_request comes from a cfg_clk flip-flop and is high for one cfg_clk
+  // cycle, so it is seen at two core_clk edges, and never in two cfg_clk
+  // cycles in a row (a write waits for the previous write's response). It is
+  // taken only at the first of the two edges: a clear that ends between them
+  // must not start a second one.
   assign clearing      = clear_pending | clear_writing;
   assign halt          = clearing;
   assign clear_active  = clearing;
@@ -280,7 +287,7 @@ module imb_update
       reset_clear   <= 1'b1;
     end
     else begin
-      if (clear_request && !clearing) begin
+      if (clear_request && !clear_request_seen && !clearing) begin
         clear_pending <= 1'b1;
       end
       if (clear_pending && pipe_empty) begin
@@ -295,6 +302,11 @@ module imb_update
         reset_clear   <= 1'b0;
       end
     end
+  end
+
+  // The request as seen one core_clk edge earlier
+  always_ff @(posedge clk) begin
+    clear_request_seen <= clear_request;
   end
 
   // --------------------------------------------------------------------------
