@@ -105,8 +105,9 @@ The front end must meet the following obligations.
 
 * Deliver each field whole, as 32 accepted beats that begin with the beat
   carrying field_start, with ``s_axis_tuser`` valid on that beat.
-* Space the fields of a slot 32 to CLOSE_BEAT accepted beats apart, and keep
-  streaming at least 10 beats after a slot's last field (interface document,
+* Space the fields of a slot 32 to CLOSE_BEAT accepted beats apart.
+* Keep streaming until beat CLOSE_BEAT of a slot's last field has been
+  accepted, at most 10 beats after the field's last beat (interface document,
   section 3).
 * Hold its beats while ``s_axis_tready`` is low, for as long as it stays low.
   That includes the clear after a core reset, the drain at the end of each

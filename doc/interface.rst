@@ -34,22 +34,22 @@ Name                Dir  Width  Clock         Budget      Description
 ``upd_valid``       out  1      ``core_clk``  313 ps      Message valid
 ``upd_ready``       in   1      ``core_clk``  313 ps      Message ready
 ``s_axil_awaddr``   in   17     ``cfg_clk``   690 ps      Write address, bytes
-``s_axil_awvalid``  in   1      ``cfg_clk``   750 ps
-``s_axil_awready``  out  1      ``cfg_clk``   750 ps
-``s_axil_wdata``    in   32     ``cfg_clk``   750 ps
+``s_axil_awvalid``  in   1      ``cfg_clk``   690 ps
+``s_axil_awready``  out  1      ``cfg_clk``   690 ps
+``s_axil_wdata``    in   32     ``cfg_clk``   690 ps
 ``s_axil_wstrb``    in   4      ``cfg_clk``   690 ps      Byte strobes, honoured per byte
-``s_axil_wvalid``   in   1      ``cfg_clk``   750 ps
-``s_axil_wready``   out  1      ``cfg_clk``   750 ps
+``s_axil_wvalid``   in   1      ``cfg_clk``   690 ps
+``s_axil_wready``   out  1      ``cfg_clk``   690 ps
 ``s_axil_bresp``    out  2      ``cfg_clk``   690 ps      OKAY or SLVERR
-``s_axil_bvalid``   out  1      ``cfg_clk``   750 ps
-``s_axil_bready``   in   1      ``cfg_clk``   750 ps
+``s_axil_bvalid``   out  1      ``cfg_clk``   690 ps
+``s_axil_bready``   in   1      ``cfg_clk``   690 ps
 ``s_axil_araddr``   in   17     ``cfg_clk``   690 ps      Read address, bytes
-``s_axil_arvalid``  in   1      ``cfg_clk``   750 ps
-``s_axil_arready``  out  1      ``cfg_clk``   750 ps
-``s_axil_rdata``    out  32     ``cfg_clk``   750 ps
+``s_axil_arvalid``  in   1      ``cfg_clk``   690 ps
+``s_axil_arready``  out  1      ``cfg_clk``   690 ps
+``s_axil_rdata``    out  32     ``cfg_clk``   690 ps
 ``s_axil_rresp``    out  2      ``cfg_clk``   690 ps      OKAY or SLVERR
-``s_axil_rvalid``   out  1      ``cfg_clk``   750 ps
-``s_axil_rready``   in   1      ``cfg_clk``   750 ps
+``s_axil_rvalid``   out  1      ``cfg_clk``   690 ps
+``s_axil_rready``   in   1      ``cfg_clk``   690 ps
 ``scan_en``         in   1      shift         2.0 ns      Scan enable, held at 0 in the functional
                                                           mode
 ``scan_in``         in   16     shift         2.0 ns      Scan chain inputs
@@ -109,8 +109,9 @@ Front-end contract
 ==================
 
 The front end delivers each field whole, as 32 accepted beats that begin with
-the beat carrying field_start. It may drop ``s_axis_tvalid`` at any time,
-because fields are counted in accepted beats. Within a slot, let d be the
+the beat carrying field_start. ``s_axis_tvalid`` may stay low between beats for any
+time, and the block also loses nothing if an offered beat is withdrawn before
+it is accepted, because fields are counted in accepted beats. Within a slot, let d be the
 number of accepted beats since the field_start of the current field (that beat
 is d = 0). A field_start is handled as the following table gives. CLOSE_BEAT
 is 40 at LAGS = 4, and its value for other LAGS is given in the specification
@@ -136,7 +137,8 @@ field_start.
 
 The framing error count is 16 bits wide and saturates at 0xFFFF. Only a core
 reset clears it. A field_start ignored because of a control reset (section
-8.3) is not counted unless its d is below 32.
+8.3) is not counted unless its d is below 32. A field_start accepted in the
+first ``core_clk`` cycle of a clear is not counted.
 
 Update stream
 =============
@@ -171,7 +173,10 @@ With all lanes enabled, back-to-back fields and ``upd_ready`` high, the block
 takes one field every 32 beats and sends 32 messages per field. The last
 message of a field then leaves at most 64 cycles after the field's beat d = 31
 at LAGS = 4. From release 3.0 on it leaves 60 cycles after beat 31 at LAGS =
-2, the size built, one cycle later than in release 2.1, and 62 at LAGS = 5. The workload run of the testbench reports these figures as
+2, the size built, one cycle later than in release 2.1, and 62 at LAGS = 5.
+The bound holds for every field of a slot, at any field spacing and lane
+enables, while ``upd_ready`` stays high and beats d = 31 to CLOSE_BEAT come
+without gaps. The workload run of the testbench reports these figures as
 field_cycles, field_updates and update_latency_cycles.
 
 Registers
@@ -253,6 +258,10 @@ Bits   Field           Access  Core reset value  Meaning
 15:4                   RO      0                 Reserved
 31:16  FRAMING_ERRORS  RO      0                 Framing error count (section 3)
 =====  ==============  ======  ================  ==============================================
+
+SLOT_ACTIVE is 1 from the edge that accepts a slot's first field_start.
+FRAMING_ERRORS counts an ignored field_start one ``core_clk`` edge after the
+edge that accepts it.
 
 SAMPLE_HELD is set in every ``core_clk`` cycle in which a beat is held back,
 that is, in which ``s_axis_tvalid`` is high and ``s_axis_tready`` is low while
@@ -354,11 +363,19 @@ the following table.
 ================  ====================================  ======================================================
 Cause             Low from                              High again
 ================  ====================================  ======================================================
-Core reset        The core reset (section 8.2)          After the clear that follows the reset
-Clear             The cycle after the core takes the    After the clear
-                  CLEAR request
-Slot drain        The cycle after beat d = CLOSE_BEAT   When the slot's last update has left the update engine
-                  of a slot's last field
+Core reset        The core reset (section 8.2)          After the clear that follows the reset (section 8.5)
+Clear             The second ``core_clk`` cycle of the  With no slot in flight, at the 258th ``core_clk`` edge
+                  clear (section 5.3)                   after the edge at which the clear begins. The clear
+                                                        after a core reset begins at the edge at which the
+                                                        synchronized reset falls. Issued slots delay the
+                                                        writes until they have finished.
+Slot drain        The cycle after beat d = CLOSE_BEAT   With ``upd_ready`` high, from the third cycle after the
+                  of a slot's last field                one in which the slot's last message is transferred,
+                                                        but not before the 44th cycle after the one that
+                                                        accepts beat CLOSE_BEAT (the 55th with lane 31
+                                                        enabled), at LAGS = 2 and 5. The ready also waits for
+                                                        slot 31 of the last field to issue when lane 31 is
+                                                        disabled.
 Unread snapshots  Before a beat that could close a      When those snapshots have been read
                   window of the next field while a
                   snapshot of the previous field is
@@ -466,19 +483,22 @@ First cycle after each reset
 
 After ``core_rst_n`` rises, the synchronized reset falls 2 or 3 ``core_clk``
 cycles later, and the clear of 256 cycles follows at once. ``s_axis_tready``
-rises in the cycle after the last write of the clear, and a beat presented in that
-cycle is accepted. If it carries field_start it starts a slot. ``upd_valid``
+rises at the 258th ``core_clk`` edge after the edge at which the synchronized
+reset falls (section 7.1), and a beat presented in the cycle after that edge
+is accepted. If it carries field_start it starts a slot. ``upd_valid``
 stays low until the first message of that slot. Window reads are served from
 the cycle in which STATUS shows CORE_RESET and CLEAR_BUSY clear. The
 testbench run resets holds ``s_axis_tready`` low for the 256 cycles of the
 clear.
 
 After ``cfg_rst_n`` rises, the synchronized reset falls 2 or 3 ``cfg_clk``
-cycles later. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-rise one ``cfg_clk`` edge after the synchronized reset is first sampled low,
-so a transfer presented in the first cycle after the reset is accepted one
-cycle later. Reads return the reset values. ``s_axil_bvalid`` and
-``s_axil_rvalid`` stay low until a transfer completes.
+cycles later. The readies rise at the edge after the one at which the
+synchronized reset falls. If the first synchronizer stage takes the pin high
+at ``cfg_clk`` edge g, the synchronized reset falls at g + 1,
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are high from
+g + 2, and the first handshake can be at g + 3. Reads return the reset
+values. ``s_axil_bvalid`` and ``s_axil_rvalid`` stay low until a transfer
+completes.
 
 Read-back across the clock domains
 ==================================
@@ -555,7 +575,8 @@ No.  Case                                    Outcome
                                              read 0.
 9    field_start during slot drain           Not accepted while ``s_axis_tready`` is low. Accepted
                                              when it rises, and it starts a new slot with the
-                                             registers of that cycle.
+                                             registers as they stand after the edge that accepts
+                                             it.
 10   field_start with d below 32 in a slot   Ignored and counted (section 3).
 11   Register write during a slot            No effect on the running slot. The next slot latches the
                                              value (specification, section 3.1).

@@ -378,12 +378,13 @@ Slots and fields
 Slot start and end
 ------------------
 
-A slot starts at an accepted field_start that finds the block idle. In that
-cycle the core latches the slot configuration from the registers: the codes,
-the offsets, the lane enables, k, the scheduled beams, the noise floors and the
-whole 8 × 32 schedule table. The latched values hold for the whole slot, so a
-register write takes effect at the next slot start. A write that takes effect
-in the cycle in which a slot starts is not seen by that slot.
+A slot starts at an accepted field_start that finds the block idle. The core
+latches the slot configuration in the cycle after the edge that accepts the
+field_start, so the slot sees every write whose ``s_axil_bvalid`` has risen by
+that edge, and no later one. The configuration is the codes, the offsets, the
+lane enables, k, the scheduled beams, the noise floors and the whole 8 × 32
+schedule table. The latched values hold for the whole slot, so a register
+write takes effect at the next slot start.
 
 The field_start rules that continue or end a slot are given in the interface
 document, section 3. A slot ends after beat CLOSE_BEAT of its last field, so
