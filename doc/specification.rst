@@ -307,8 +307,13 @@ Signal                     Width  From                To                  Clock 
 
 A signal from ``cfg_clk`` holds its value for a whole ``cfg_clk`` cycle, so
 the core sees it at two ``core_clk`` edges. The update engine takes
-``clear_request`` only while no clear is pending or running, so the second
-sight has no effect. ``held_clear`` comes from a flip-flop that is loaded with
+``clear_request`` only at the first of them, the edge in the middle of the
+``cfg_clk`` cycle, and only while no clear is pending or running. A flip-flop
+holds the request for one ``core_clk`` cycle, and the request is taken only
+while that flip-flop is 0, so a clear that ends between the two edges does not
+start another one. A write waits for the response to the previous write, so
+``clear_request`` is never high in two ``cfg_clk`` cycles in a row.
+``held_clear`` comes from a flip-flop that is loaded with
 the decode of the write channel's next state, on the edge that loads the
 write registers, and is high in the cycle in which a write of 1 to STATUS
 bit 3 takes effect (release 2.1 decoded it from the registers without a
