@@ -126,6 +126,44 @@ select-gate-test:
 	@echo "SELECT GATE CHECK PASS"
 
 # ----------------------------------------------------------------------------
+# CONTROL.CLEAR at the end of a clear
+# ----------------------------------------------------------------------------
+
+# The bench writes CONTROL.CLEAR so that the core first sees the request from
+# 8 core_clk edges before the end of a running clear to 3 after it, and
+# expects a second clear only for a request seen after the end. The RTL must
+# pass. In a copy that takes the request at either of its two core_clk edges
+# the request seen first at the last edge of the clear starts a second clear,
+# and the bench must fail at offset +0.
+CLEAR_DIR   = build/clear-request
+CLEAR_BENCH = checks/clear_request_tb.sv
+CLEAR_OLD   = s/clear_request && !clear_request_seen && !clearing/clear_request \&\& !clearing/
+
+.PHONY: clear-request-test
+clear-request-test:
+	rm -rf $(CLEAR_DIR)
+	for copy in rtl before; do \
+	    dir=$(CLEAR_DIR)/$$copy; mkdir -p $$dir/rtl; cp $(RTL_LIST) $$dir/rtl/; \
+	    if [ $$copy = before ]; then \
+	        sed -i '$(CLEAR_OLD)' $$dir/rtl/imb_update.sv; \
+	        if cmp -s rtl/imb_update.sv $$dir/rtl/imb_update.sv; then echo "error: the clear guard not changed"; exit 1; fi; \
+	    fi; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module clear_request_tb \
+	        -Mdir $$dir/obj $$(for file in $(notdir $(RTL_LIST)); do echo $$dir/rtl/$$file; done) \
+	        $(wildcard tb/models/*.v) $(CLEAR_BENCH) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	    timeout 300 $$dir/obj/Vclear_request_tb > $$dir/run.log 2>&1; echo $$? > $$dir/status; \
+	done
+	log=$(CLEAR_DIR)/rtl/run.log; grep "^trial\|^ERROR" $$log; \
+	if [ $$(cat $(CLEAR_DIR)/rtl/status) -ne 0 ] || ! grep -q "^CLEAR REQUEST PASS$$" $$log; then \
+	    echo "error: the RTL fails the clear request test ($$log)"; exit 1; fi
+	log=$(CLEAR_DIR)/before/run.log; grep "FAIL$$" $$log; \
+	if [ $$(cat $(CLEAR_DIR)/before/status) -ne 0 ] && grep -q "^CLEAR REQUEST FAIL$$" $$log && \
+	   grep -q "offset +0 .*FAIL$$" $$log; then \
+	    echo "before: failed as expected at offsets $$(grep 'FAIL$$' $$log | sed -n 's/.*offset \([-+][0-9]*\) .*/\1/p' | sort -un | xargs)"; \
+	else echo "error: the copy with the old clear guard passes at offset +0 ($$log)"; exit 1; fi
+	@echo "CLEAR REQUEST PASS"
+
+# ----------------------------------------------------------------------------
 # Latency at another size
 # ----------------------------------------------------------------------------
 
@@ -277,12 +315,13 @@ worst-paths-test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The steps run in four lanes side by side: the function at both grades,
-# the layout with its sign-off at 1.6 GHz, the early sign-off once the block
-# is placed, and the checks of the routed block once it is routed. Each step
-# runs even when an earlier one failed, so that one run shows every failure,
-# and the layout steps need synthesis and stop with it.
-CI_LANE_FUNCTION     = model-test cases-check signoff-ci signoff-ci-fast
+# The steps run in four lanes side by side: the function at both grades and
+# the CONTROL.CLEAR test, the layout with its sign-off at 1.6 GHz, the early
+# sign-off once the block is placed, and the checks of the routed block once
+# it is routed. Each step runs even when an earlier one failed, so that one
+# run shows every failure, and the layout steps need synthesis and stop with
+# it.
+CI_LANE_FUNCTION     = model-test cases-check signoff-ci signoff-ci-fast clear-request-test
 CI_LANE_LAYOUT       = synth pnr-place pnr-check pnr-final signoff-ci-layout
 CI_LANE_EARLY        = after:pnr-place signoff-early
 CI_LANE_ROUTED       = after:pnr-final equiv equiv-routed checks-final
@@ -359,10 +398,10 @@ check-spares-test: $(SPARE_DEF) $(SPARE_FLOORPLAN)
 
 # Utilization, keep-outs, pins and chains of the placed block, the checks
 # on the routed block, the update latency at every size and the energy
-# unit's gates on disabled pairs
+# unit's gates on disabled pairs, and CONTROL.CLEAR at the end of a clear
 own-checks:
 	$(MAKE) --no-print-directory -k pnr-check pnr-check-test checks-final checks-slow-grade \
-	    latency-check latency-check-test select-gate-test
+	    latency-check latency-check-test select-gate-test clear-request-test
 
 # Power ratios and clock trees of the routed block at the 1.47 GHz clocks
 .PHONY: checks-slow-grade
@@ -388,5 +427,6 @@ help:
 	@echo "make views-slow-grade  Liberty, constraints and power report of the 1.47 GHz grade in build/views-1470"
 	@echo "make bank-assert-test  each bank wrapper's read/write assertion seen to fire on a forced collision"
 	@echo "make select-gate-test  energy gates shut for disabled pairs, and the check seen to fire with select_on stuck"
+	@echo "make clear-request-test CONTROL.CLEAR near the end of a clear, and the test seen to fail on the old guard"
 	@echo "make lags-latency      the workload on a copy of the RTL at LAGS_CHECK (default 5)"
 	@echo "make latency-check     the workload's latency at LAGS 2 to 5 against the specification"
