@@ -662,6 +662,15 @@ leaves one cycle later than in release 2.1 (section 4), which is the only
 change in timing that the ports show at 1.47 GHz. The function revision stays
 2, since the function is unchanged.
 
+Release 3.2 keeps the ports, formats, values, register map, ID and timing of
+release 3.1, and differs in one case. In releases 1.0 to 3.1 a write of
+CONTROL.CLEAR whose request the core first saw at the edge of the last write
+of a running clear started a second clear: ``s_axis_tready`` was high for one
+cycle, a field_start accepted then opened a slot that the second clear
+abandoned, and CLEAR_BUSY rose again. In release 3.2 such a write has no
+effect (section 10, case 7). The function revision stays 2, so software
+cannot tell release 3.2 from release 3.1 by the ID.
+
 Bits 7:0 of ID give the function revision, as the following table gives.
 Releases 1.2 and 2.0 give values at the ports that differ from those of
 releases 1.0 and 1.1 (table above), yet still read 0x01. Software cannot tell
@@ -675,5 +684,5 @@ Release     ID[7:0]   Function at the ports
 ==========  ========  ==========================================================
 1.0, 1.1    0x01      First function
 1.2, 2.0    0x01      Values of release 1.2, with the average floor
-2.1, 3.0    0x02      Values of release 1.2, and STATUS.SAMPLE_HELD
+2.1 to 3.2  0x02      Values of release 1.2, and STATUS.SAMPLE_HELD
 ==========  ========  ==========================================================

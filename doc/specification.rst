@@ -698,7 +698,10 @@ later has not been updated since the clear.
 
 Updates that had not issued are discarded, so the cleared field ends without a
 last-of-field message. A clear request that arrives while a clear is pending or
-running has no further effect. A clear changes neither the registers nor the
+running has no further effect. A request arrives at the first ``core_clk``
+edge at which the update engine sees it (section 2.8), so one first seen at
+the edge of the clear's last write has no effect, and one first seen at the
+next edge starts a new clear. A clear changes neither the registers nor the
 framing error count.
 
 Floorplan
@@ -1304,4 +1307,9 @@ Release  Section   Change
 3.1      8.1       The blockage in front of the shares macro holds cells at
                    25% density, where its rows were cut before and it held
                    none.
+3.2      2.8, 7    The update engine takes ``clear_request`` only at the
+                   first ``core_clk`` edge of its ``cfg_clk`` cycle. In
+                   releases 1.0 to 3.1 a request first seen at the last
+                   edge of a running clear started a second clear, which
+                   abandoned the slot that the next field_start opened.
 =======  ========  ==========================================================
