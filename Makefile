@@ -13,11 +13,12 @@ export FLOW_HOME
 LAGS ?= 2
 export LAGS
 
-# Earlier builds that the power report sets its figures beside. Release 3.0
-# is taken at the grade of the report (CHECK_GRADE, 1600 or 1470).
+# Earlier builds that the power report sets its figures beside. Releases 3.0
+# and 3.1 are taken at the grade of the report (CHECK_GRADE, 1600 or 1470).
 POWER_BASELINE_ARGS = --baseline "Release 1.0, published=runs/reports/power-1.0-published.txt" \
                       --baseline "Release 1.0, corrected=runs/reports/power-1.0-corrected.txt" \
-                      --baseline "Release 3.0 (views-3.0)=runs/reports/power-3.0-$(CHECK_GRADE).txt"
+                      --baseline "Release 3.0 (views-3.0)=runs/reports/power-3.0-$(CHECK_GRADE).txt" \
+                      --baseline "Release 3.1 (views-3.1)=runs/reports/power-3.1-$(CHECK_GRADE).txt"
 
 # Tool rules: synthesis, layout, simulation, equivalence and own checks
 include tools/tools.mk
