@@ -345,7 +345,8 @@ and from release 3.0 on the energy unit starts reading a cycle later (section
 2.4), so the last message leaves CLOSE_BEAT + 21 cycles after beat 31. The
 following table gives the figure at each LAGS. Every value of release 3.1 is
 measured by the bench's workload run at that LAGS (run tests-3.1, ``make
-lags-latency``), and ``make latency-check`` requires them. Of the earlier rows, the values at LAGS = 2 and release 3.0's
+lags-latency``), and ``make latency-check`` requires them. Release 3.2 has
+the values of release 3.1 (run signoff-clean-3.2). Of the earlier rows, the values at LAGS = 2 and release 3.0's
 at LAGS = 5 were measured, and the others follow from CLOSE_BEAT.
 
 ====================  ==  ==  ==  ==
@@ -1193,7 +1194,8 @@ the 12,300 um² that placement and the tree leave free. The places of section
 left the rest (9% of the core) for the timing repairs after global and
 detailed routing. Release 3.0 places 8,672 um² for 134.3 pF. Release 3.1
 places 9,789 um² and 152.8 pF in the same places (run pnr-3.1-b4), since
-its smaller netlist leaves more sites free. These figures
+its smaller netlist leaves more sites free, and release 3.2 places 9,650 um²
+and 150.1 pF (run pnr-3.2). These figures
 are those of release 2.0's power at 1.47 GHz; at 1.6 GHz the clock network's
 charge per cycle is no smaller, so the bound is no nearer.
 The added decap alone would hold the clock network's charge to a droop of
@@ -1222,7 +1224,10 @@ spare cells of section 8.4 on release 2.0's routed database. Release 3.0 merges
 that patch into ``rtl/`` and adds, for the 1.6 GHz grade, the lanes' term
 stage, the energy unit's select registered one read ahead, registered
 enables of the ingress clock gates and the flip-flop of ``held_clear``, each
-for a class of paths that failed at 625 ps (run timing-2.1-625).
+for a class of paths that failed at 625 ps (run timing-2.1-625). Release 3.2
+adds the flip-flop through which the update engine takes ``clear_request``
+once (section 2.8), for a case that its own test fails without it (run
+tests-3.2), and is laid out anew.
 
 At 62% utilization the frozen RTL gives the outline in the following table
 (section 11.1). The flow settings hold these numbers, and sign-off holds the
