@@ -202,27 +202,27 @@ from the routed database with the 1.6 GHz constraints, and ``make
 views-check`` holds them to each other. ``make views-slow-grade`` writes the
 1.47 GHz grade's functional constraints, Liberty models and power report
 into ``build/views-1470``, from the same layout. They are built, not
-committed. The sizes are in bytes, those of release 3.1 (run views-3.1)
-beside release 3.0's (run views-3.0).
+committed. The sizes are in bytes, those of release 3.2 (run views-3.2)
+beside release 3.1's (run views-3.1).
 
 =========================  ===============  ===============  ==============================================================
-File                       Release 3.0      Release 3.1      Content
+File                       Release 3.1      Release 3.2      Content
 =========================  ===============  ===============  ==============================================================
-``imb.gds``                154,028,640      143,057,388      Full layout, the same file that sign-off reads. The 17 SRAM
+``imb.gds``                143,057,388      145,481,224      Full layout, the same file that sign-off reads. The 17 SRAM
                                                              macros are placed as cells without shapes, because the
                                                              platform has no layout of them
 ``imb.lef``                73,069           73,069           Abstract: outline, pins by edge, ``VDD`` and ``VSS`` on M9,
                                                              obstructions over M1 to M9
-``imb_slow.lib``           1,190,137        1,186,817        Timing model at the slow corner (SS, 0.63 V, 100 C)
-``imb_fast.lib``           1,177,477        1,192,839        Timing model at the fast corner, written in a session of its own
-``imb.v``                  13,083,666       11,872,700       Routed netlist with the scan chains
-``imb_lvs.v``              25,381,752       25,811,577       Routed netlist with the physical cells and supply pins, for
+``imb_slow.lib``           1,186,817        1,176,679        Timing model at the slow corner (SS, 0.63 V, 100 C)
+``imb_fast.lib``           1,192,839        1,163,581        Timing model at the fast corner, written in a session of its own
+``imb.v``                  11,872,700       11,839,240       Routed netlist with the scan chains
+``imb_lvs.v``              25,811,577       26,221,609       Routed netlist with the physical cells and supply pins, for
                                                              chip-level LVS
-``imb_nominal.spef``       160,819,111      149,706,085      Parasitics of the platform's one RC set, for both corners
-``imb_func.sdc``           221,432          224,864          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
+``imb_nominal.spef``       149,706,085      155,827,183      Parasitics of the platform's one RC set, for both corners
+``imb_func.sdc``           224,864          222,360          Constraints of the ``func`` mode, standing alone, at 1.6 GHz;
                                                              the 1.47 GHz file in ``build/views-1470`` has the same size
-``imb_shift.sdc``          118,799          119,183          Constraints of the ``shift`` mode, standing alone
-``power_report.rst``       9,697            17,289           Power of the idle, quarter-load and full-load runs at 1.6
+``imb_shift.sdc``          119,183          118,799          Constraints of the ``shift`` mode, standing alone
+``power_report.rst``       17,289           18,599           Power of the idle, quarter-load and full-load runs at 1.6
                                                              GHz, with the ingress and lanes by class; the 1.47 GHz
                                                              report is in ``build/views-1470``
 =========================  ===============  ===============  ==============================================================
@@ -237,7 +237,7 @@ libraries alike. The timing models are written from constraints without port
 drivers, so that no driver is counted into their arcs, and they leave out
 the exceptions that end at ``scan_out``. The SRAM macros have typical-only
 timing views, so figures that rest on them are estimates. The committed
-copies of the power reports of release 3.1 are ``doc/power_report.rst``
+copies of the power reports of release 3.2 are ``doc/power_report.rst``
 (1.6 GHz) and ``doc/power_report_1470.rst`` (1.47 GHz).
 
 Metal-only ECO
@@ -314,6 +314,49 @@ layers too. The decap cells stay as they are: a metal-only ECO can take
 neither their sites nor those of the fillers. At the centre band's west
 mouth (x = 103 to 108 um, y = 80 to 91 um) the global route already uses
 every track of a few edges, so a fix there may need a detour.
+
+Release 3.2
+===========
+
+Release 3.2 drops in for release 3.1 at either grade. One layout is signed
+off at 1.6 GHz (configuration ``imb_1600``) and at 1.47 GHz (configuration
+``imb``). Register map (ID 0x494D4202), ports, pin places, layers and
+order, outline, macro places, the port budgets of each grade (section
+Release 3.0), the update latency of 60 cycles at LAGS = 2, throughput and
+the 16 scan chains are those of release 3.1. What integration sees change
+is the following:
+
+- A write of CONTROL.CLEAR whose request the core first sees at the edge of
+  the last write of a running clear has no effect (interface document,
+  section 11). In earlier releases it started a second clear, and a
+  field_start accepted in the one cycle of ready between the two clears
+  opened a slot that sent no message. Software cannot tell the releases
+  apart by ID, so a driver for both should not write CONTROL.CLEAR while
+  STATUS.CLEAR_BUSY is 1.
+- Every mask is new, since the block was laid out anew. It has 89,028
+  routed cells. The pins keep release 2.1's places, which the own pin check
+  holds.
+- The standard cells take slightly more power, from the new placement, as
+  the following table gives (TT, the three workload runs of the power
+  report, standard cells only).
+
+  ======================  ====================  ====================
+  Figure                  1.47 GHz (``imb``)    1.6 GHz (``imb_1600``)
+  ======================  ====================  ====================
+  Full load, release 3.1  73.753 mW             80.098 mW
+  Full load, release 3.2  74.995 mW             81.447 mW
+  Quarter load            26.219 mW             28.464 mW
+  Idle                    4.958 mW              5.366 mW
+  ======================  ====================  ====================
+
+- At the slow corner the clock trees' mean arrival at the registers is
+  324.3 ps and the latest sink 344.9 ps, 35 ps inside the bound of 380 ps
+  (section Clocks and insertion delay).
+- The static drop with each grade's macro power is 1.34% on VDD and 1.20%
+  on VSS at 1.6 GHz, and 1.23% and 1.11% at 1.47 GHz, against the limit of
+  2.5%.
+- The hand-off views are written from release 3.2's layout in the same way
+  as release 3.1's (section Hand-off views).
 
 Release 3.1
 ===========
