@@ -12,7 +12,7 @@ Interference Map Builder: Releases
 Releases
 ========
 
-The imb block has been released seven times, and every release is signed
+The imb block has been released eight times, and every release is signed
 off. Each release is rebuilt by ``make signoff`` in a fresh clone checked out
 at its commit, with an empty build folder, followed by the views target that
 the following table gives. The record of each release names its runs, the
@@ -43,6 +43,9 @@ Release  Commit          Views               Record                    Contents
                          views-slow-grade``                            lanes without the term stage, latency
                                                                        kept at 60, the blockage in front of
                                                                        the shares macro holding cells
+3.2      3bb48e6         ``make views        ``runs/release-3.2.rst``  CONTROL.CLEAR taken at the first edge
+                         views-slow-grade``                            of its request only, a new layout of
+                                                                       release 3.1's floorplan
 =======  ==============  ==================  ========================  ======================================
 
 Release 1.2 is release 1.1 plus the ECO. Its ``make signoff`` rebuilds
@@ -67,7 +70,9 @@ only at a3f14c8 (``make signoff``, then ``make views`` for 2.0 and ``make
 eco-views`` for 2.1). Release 3.0's ``make signoff`` builds one layout and
 signs it off as ``imb_1600`` and as ``imb``.
 Release 3.1 is built in the same way as release 3.0, and release 3.0 stays
-buildable at 507bed0.
+buildable at 507bed0. Release 3.2 is built in the same way, and release 3.1
+stays buildable at f2041b9, where it was rebuilt with its own routed DEF
+(run rebuild-3.1).
 
 The commits after 9088fb2 up to the ECO's first commit hold only records and
 documents. Those after 479e7b5 up to release 2.0's merge add records,
@@ -299,6 +304,77 @@ Idle / full load                at most 15%         5.26%                   4.63
 Quarter load / full load        at most 35%         34.48%                  33.54%
 CI time                         about 30 minutes    41 minutes              23 minutes
 ==============================  ==================  ======================  ==============================
+
+Release 3.2
+===========
+
+Changes
+-------
+
+Release 3.2 mends one case of CONTROL.CLEAR on release 3.1's base. The
+register unit holds the request for one ``cfg_clk`` cycle, so the update
+engine sees it at two ``core_clk`` edges. A request first seen at the edge
+of a running clear's last write was taken at the next edge, started a
+second clear and abandoned the slot that a waiting field_start had just
+opened (run tests-3.2). The changes are the following (specification,
+revision table):
+
+- The update engine takes the request only at its first edge, through a
+  flip-flop that holds it one ``core_clk`` cycle. The other signals that
+  cross from ``cfg_clk`` were read for the same fault and need no change.
+- ``make clear-request-test`` runs a directed bench that places the
+  request's first edge from 8 edges before the end of a clear to 3 after
+  it, on both phases, and fails on a copy with release 3.1's guard. It runs
+  in CI and in the own checks.
+- The block is laid out anew with release 3.1's floorplan and settings
+  (run pnr-3.2).
+- The documents give the cycle of several port behaviours that they left
+  open, and every AXI4-Lite budget of the 1.6 GHz grade as 690 ps
+  (interface document).
+
+Runs
+----
+
+The release rests on the runs of ``runs/release-3.2.rst``, of which the
+following table gives the main ones.
+
+==================  ============================================  ===================================
+Run                 What was run                                  Result
+==================  ============================================  ===================================
+tests-3.2           The clear request test on the RTL and on a    36 of 36 trials; the copy fails at
+                    copy with release 3.1's guard                 offset 0
+pnr-3.2             ``make pnr-final`` at 625 ps                  Routed, +17.2 ps at sign-off, 30
+                                                                  edges of overflow
+signoff-clean-3.2   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 84 minutes, every own
+                    fresh clone of fb18390 with an empty build    check passes at both grades,
+                    folder                                        SIGNOFF PASS for imb_1600 and
+                                                                  imb (27 checks each)
+release-3.2         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS for imb_1600 and
+                    f472c8a and of ``imb`` at 3bb48e6             imb, 29 checks each
+==================  ============================================  ===================================
+
+Main figures
+------------
+
+The following table sets the main figures of release 3.2 at both grades
+beside those of release 3.1. The README gives every target.
+
+==============================  ==================  ===================  ===================
+Figure                          Limit or goal       Release 3.1          Release 3.2
+==============================  ==================  ===================  ===================
+Full load, 1.6 / 1.47 GHz       85.39 / 78.62 mW    80.098 / 73.753 mW   81.447 / 74.995 mW
+Quarter load, 1.6 / 1.47 GHz    release 3.0's       27.820 / 25.624 mW   28.464 / 26.219 mW
+Idle / full load                at most 15%         6.60% / 6.62%        6.59% / 6.61%
+Quarter load / full load        at most 35%         34.73% / 34.74%      34.95% / 34.96%
+Routed cells                    97,687              89,610               89,028
+Setup slack, func, slow         +10 ps (1.6 GHz)    +21.1 / +54.1 ps     +17.2 / +50.0 ps
+Hold slack, func, fast          0                   +9.8 / +9.8 ps       +8.1 / +8.1 ps
+core_clk latest sink / skew     380 / 60 ps         352 / 43.2 ps        345 / 41.0 ps
+IR drop, VDD, 1.6 GHz           2.5%                1.78%                1.34%
+Update latency                  60                  60                   60
+Global-route overflow           5 edges             15 edges             30 edges
+Decap                           121.7 pF            152.8 pF             150.1 pF
+==============================  ==================  ===================  ===================
 
 Release 3.1
 ===========
@@ -566,7 +642,9 @@ Known weaknesses
 The following table lists the known weaknesses, each with the run that
 shows it. Release 3.1 answers three of release 3.0's: the blockage in front
 of the shares macro holds cells (31), the select gate test reads the rule
-behind survivor 107 (34), and the latency is run at every LAGS (36).
+behind survivor 107 (34), and the latency is run at every LAGS (36). In
+release 3.2 the worst static drop no longer lies under that blockage
+(44).
 
 ===  ======================  =============================================================
 No.  Run                     Weakness
@@ -725,5 +803,24 @@ No.  Run                     Weakness
 44   signoff-clean-3.1       The worst static drop, 1.78% on VDD at 1.6 GHz (release 3.0:
                              1.34%), lies in the rows kept under the blockage in front of
                              the shares macro (83.1, 87.8 um). It is within the 2.5%
-                             limit, and its cause was not analysed.
+                             limit, and its cause was not analysed. Release 3.2's layout
+                             drops 1.34%, at an SINR macro.
+45   pnr-3.2                 A one-gate change laid out anew moved quarter load from
+                             34.73% to 34.95% of full load and overflow from 15 to 30
+                             edges, from placement alone. The ratio is 0.05 points under
+                             the specification's 35%, and the power check's idle + N
+                             bound of 13.33% is met at 13.26%, so the next layout may
+                             miss either.
+46   tests-3.2               ID stays 0x494D4202, because the locked bench reads it, so
+                             software cannot tell release 3.2 from 3.1 and must keep
+                             clear writes away from a running clear to be safe on both.
+47   tests-3.2               The clear request bench probes four signals inside the
+                             core to place and measure each request, compares no P' or
+                             SINR value with the model, and runs at 625 ps and LAGS = 2
+                             only. The outcome at 2 and 3 edges after the clear follows
+                             from meeting cases 13 and 8, which give no cycle.
+48   signoff-clean-3.2       The sign-off's mutant check runs the locked bench, which
+                             never writes CONTROL.CLEAR in the last cycles of a clear, so
+                             a mutant of the new flip-flop would survive there; the
+                             default draws did not pick one.
 ===  ======================  =============================================================

@@ -128,3 +128,5 @@ pnr-3.2,route,2,89028,14702.5,16.4,0,9.9,30,0,pnr-3.2.rst
 rebuild-3.1,route,2,89610,14744.1,26.1,0,10.0,15,0,pnr-3.2.rst
 signoff-clean-3.2,signoff,2,89028,14702.5,17.2,0,8.1,30,0,release-3.2.rst
 views-3.2,views,2,,,,,,,,release-3.2.rst
+release-3.2,signoff,2,89028,14702.5,17.2,0,8.1,30,0,release-3.2.rst
+release-3.2-imb,signoff,2,89028,14702.5,50.0,0,8.1,30,0,release-3.2.rst
