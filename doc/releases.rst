@@ -351,6 +351,8 @@ signoff-clean-3.2   ``make signoff SIGNOFF_ARGS=--record`` in a   Exit 0 in 84 m
                                                                   imb (27 checks each)
 release-3.2         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS for imb_1600 and
                     f472c8a and of ``imb`` at 3bb48e6             imb, 29 checks each
+ci-3.2              ``.ci/run`` in a fresh clone of 08a202c,      14 of 14 steps in 1,539 s (26
+                    with an empty HOME                            minutes)
 ==================  ============================================  ===================================
 
 Main figures
@@ -374,6 +376,7 @@ IR drop, VDD, 1.6 GHz           2.5%                1.78%                1.34%
 Update latency                  60                  60                   60
 Global-route overflow           5 edges             15 edges             30 edges
 Decap                           121.7 pF            152.8 pF             150.1 pF
+CI time                         30 minutes          24 minutes           26 minutes
 ==============================  ==================  ===================  ===================
 
 Release 3.1

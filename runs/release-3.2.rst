@@ -50,6 +50,9 @@ release-3.2         ``signoff run --release`` of ``imb_1600`` at  SIGNOFF PASS f
                     f472c8a and of ``imb`` at 3bb48e6, in the     and imb (29 checks, 1,786 s)
                     checkout beside the locked files              (reports/signoff-release-3.2-imb_1600.txt,
                                                                   reports/signoff-release-3.2-imb.txt)
+ci-3.2              ``.ci/run`` in a fresh clone of 08a202c,      14 of 14 steps pass in 1,539 s (26 minutes), the
+                    with an empty HOME and a bare environment     clear request test among them; the routed DEF has
+                                                                  the release's MD5 (reports/ci-3.2.txt)
 ==================  ============================================  ======================================================
 
 The views were first built with documents not yet committed, so their

@@ -130,3 +130,4 @@ signoff-clean-3.2,signoff,2,89028,14702.5,17.2,0,8.1,30,0,release-3.2.rst
 views-3.2,views,2,,,,,,,,release-3.2.rst
 release-3.2,signoff,2,89028,14702.5,17.2,0,8.1,30,0,release-3.2.rst
 release-3.2-imb,signoff,2,89028,14702.5,50.0,0,8.1,30,0,release-3.2.rst
+ci-3.2,ci,2,,,,,,,,release-3.2.rst
