@@ -369,13 +369,13 @@ Clear             The second ``core_clk`` cycle of the  With no slot in flight, 
                                                         after a core reset begins at the edge at which the
                                                         synchronized reset falls. Issued slots delay the
                                                         writes until they have finished.
-Slot drain        The cycle after beat d = CLOSE_BEAT   With ``upd_ready`` high, from the third cycle after the
-                  of a slot's last field                one in which the slot's last message is transferred,
-                                                        but not before the 44th cycle after the one that
-                                                        accepts beat CLOSE_BEAT (the 55th with lane 31
-                                                        enabled), at LAGS = 2 and 5. The ready also waits for
-                                                        slot 31 of the last field to issue when lane 31 is
-                                                        disabled.
+Slot drain        The cycle after beat d = CLOSE_BEAT   With ``upd_ready`` high through the slot, from a cycle
+                  of a slot's last field                between the later of T + 3 and C + 44 and the later of
+                                                        T + 3 and C + 55, where C is the cycle that accepts
+                                                        beat CLOSE_BEAT and T the one in which the slot's last
+                                                        message is transferred, at LAGS = 2 and 5. With lane
+                                                        31 enabled it is T + 3. Within that range the cycle
+                                                        depends on the lane enables.
 Unread snapshots  Before a beat that could close a      When those snapshots have been read
                   window of the next field while a
                   snapshot of the previous field is

@@ -396,10 +396,10 @@ The field_start rules that continue or end a slot are given in the interface
 document, section 3. A slot ends after beat CLOSE_BEAT of its last field, so
 the sample register, the lane copies and the window counters load until all
 windows of that field have closed. ``s_axis_tready`` then stays low until the
-slot's last update has left the update engine, which is when its message has
-been pushed into the egress FIFO. Only then is the block idle and the idle
-clock gating takes over. The next field_start therefore always starts a new
-slot with a new latch of the configuration.
+update engine holds nothing of the slot, the share-group markers of disabled
+lanes included (interface document, section 7.1). Only then is the block idle
+and the idle clock gating takes over. The next field_start therefore always
+starts a new slot with a new latch of the configuration.
 
 Field contexts
 --------------
